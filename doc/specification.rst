@@ -1,0 +1,440 @@
+Paired-carrier soft demodulator
+===============================
+
+The demodulator sits between timing recovery and the LDPC decoder of the modem.
+Its transponder channel carries the far terminal's carrier and the echo of our
+own uplink on top of each other. We do not cancel the echo. For every received
+symbol we score every joint hypothesis of desired point and own-signal replica,
+keep the max-log minima per bit, and send four soft bits per symbol to the
+decoder. A decision-directed tracker refreshes the desired phase, the own
+carrier's phase and amplitude, and the LLR scale once per block of 256
+symbols.
+
+The block is ``demod``, hardened flat in IHP SG13G2 at 135 MHz (``clk_core``,
+7.407 ns), with a 50 MHz register port (``clk_cfg``), about 32,000 standard
+cells and six single-port SRAMs. What is seen at the ports and in the registers
+is given in the interface document (*Interface*). This document gives the
+arithmetic, the schedules and the implementation plan.
+
+Data flow
+---------
+
+#. ``align`` takes received symbols into a 256-entry FIFO and own labels into a
+   4096-label window, and hands the sequencer one symbol at a time with the
+   label of its own symbol.
+#. ``slot_seq`` starts one slot per symbol, T cycles long, and drives the eight
+   read addresses of the register file.
+#. ``hyp_gen`` forms the four-point replica cloud of the next symbol during
+   the current slot, and refills the idle bank of the register file after each
+   block.
+#. ``hyp_rf`` holds two banks of 16 scaled desired points. Each of its eight
+   read ports feeds one ``metric_lane``.
+#. Each lane subtracts a desired point from a replica-subtracted symbol and
+   squares the residual.
+#. ``maxlog`` keeps the per-bit minima and the overall winner, and scales the
+   minima's differences into LLRs.
+#. ``llr_out`` packs two symbols a word into the LLR buffers and drives the AXI
+   master.
+#. ``tracker`` accumulates error terms of the winners over each block,
+   updates the estimates, and writes them into the history SRAM.
+#. ``cfg_port`` and ``cfg_regs`` carry the register handshake across the
+   clocks and hold the configuration.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right, which rounds towards minus infinity. ``sat_N(x)``
+clamps x to the range of an N-bit signed number.
+
+Constellations
+~~~~~~~~~~~~~~
+
+The unit constellations are 10-bit (I, Q) pairs, indexed by the DVB-S2 bit
+label, from ``model/tables.py``. The PSK points and the 16APSK outer ring have a
+radius of 511 and the 16APSK inner ring 179 (511 / 2.85), each component
+rounded half up. The table generator also writes ``rtl/const_rom.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - Label d: angle
+   * - QPSK
+     - 0: π/4, 1: -π/4, 2: 3π/4, 3: -3π/4
+   * - 8PSK
+     - 0: π/4, 1: 0, 2: π, 3: 5π/4, 4: π/2, 5: 7π/4, 6: 3π/4, 7: 3π/2
+   * - 16APSK outer
+     - 0: π/4, 1: -π/4, 2: 3π/4, 3: -3π/4, 4: π/12, 5: -π/12, 6: 11π/12,
+       7: -11π/12, 8: 5π/12, 9: -5π/12, 10: 7π/12, 11: -7π/12
+   * - 16APSK inner
+     - 12: π/4, 13: -π/4, 14: 3π/4, 15: -3π/4
+
+Phases and the sine table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Phases are 16-bit unsigned, 65536 to a turn, and wrap. The top nine bits
+address a quarter-wave table S of 128 unsigned 10-bit entries,
+S[i] = round(1023 sin((i + 0.5) π / 256)), so the table needs no entry for 1.0
+and cosine is the same table read backwards. With quadrant q = phase[15:14]
+and index i = phase[13:7]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - S[127 - i]
+     - S[i]
+   * - 1
+     - -S[i]
+     - S[127 - i]
+   * - 2
+     - -S[127 - i]
+     - -S[i]
+   * - 3
+     - S[i]
+     - -S[127 - i]
+
+Phasors and points
+~~~~~~~~~~~~~~~~~~
+
+A phasor of amplitude A (11-bit unsigned) and phase φ is
+``P = ((A cos φ + 512) >>> 10, (A sin φ + 512) >>> 10)``, 12 bits each.
+
+The product of a phasor P and a unit point c is
+
+``pt(P, c) = (sat_12((P_I c_I - P_Q c_Q + 256) >>> 9), sat_12((P_I c_Q + P_Q c_I + 256) >>> 9))``.
+
+- Bank entry d: p_d = pt(G, c(d)) with the desired phasor G = phasor(DES_AMP,
+  θd). Entries beyond the constellation's size are written as zero.
+- Replica phasors: R_k = phasor(ρ, θo + (2k - 3) SPACING) for k = 0 to 3, the
+  phase sum taken modulo 65536.
+- Replica cloud of symbol n: o_k = pt(R_k, c_own(m)), where c_own is the
+  constellation of OWN_MOD, addressed by the label's low 2, 3 or 4 bits. If
+  n < OFFSET, o_k = 0.
+
+Metrics
+~~~~~~~
+
+For received y = (y_I, y_Q), 12 bits each:
+
+- z_k = y - o_k, 13 bits, exact.
+- residual r = (sat_11(z_k,I - p_d,I), sat_11(z_k,Q - p_d,Q)).
+- metric m(d, k) = (r_I² + r_Q²) >> 6, a 16-bit unsigned value, since
+  2 · 1024² >> 6 = 32768.
+
+Every hypothesis (d, k) with d below the constellation's size M and k from 0
+to 3 is scored, 4M in all.
+
+LLRs
+~~~~
+
+For each label bit b, min0[b] and min1[b] are the smallest metrics over the
+hypotheses whose label has bit b at 0 and at 1. With the LLR scale s (12-bit
+unsigned):
+
+``LLR[b] = sat_8(((min1[b] - min0[b]) s + 2048) >>> 12)``,
+
+which rounds half up. Byte j of a symbol's half word holds LLR[B - 1 - j] for
+a constellation of B bits a label; the unused bytes are zero.
+
+Winner
+~~~~~~
+
+The winner is the hypothesis with the smallest key m · 64 + d · 4 + k, so ties
+go to the lower label, then the lower replica. Its residual r*, its point
+p* = p_d* and its replica o* = o_k* feed the tracker. The key makes the winner
+independent of the order in which the lanes score the hypotheses.
+
+Tracker
+-------
+
+Per block b (symbols 256b to 256b + 255) the tracker sums, over the winners,
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Term
+     - Width
+   * - a_d
+     - r*_Q p*_I - r*_I p*_Q
+     - 32-bit signed
+   * - a_o
+     - r*_Q o*_I - r*_I o*_Q
+     - 32-bit signed
+   * - a_r
+     - r*_I o*_I + r*_Q o*_Q
+     - 32-bit signed
+   * - a_n
+     - m*
+     - 24-bit unsigned
+
+After the block's last symbol, with c16(x) = sat_16(x >>> 14):
+
+- θd ← (θd + ((c16(a_d) · MU_D) >>> 8)) mod 65536
+- θo ← (θo + ((c16(a_o) · MU_O) >>> 8)) mod 65536
+- ρ ← clamp(ρ + ((c16(a_r) · MU_A) >>> 8), 0, 2047)
+- s ← clamp(s + ((sat_16(NOISE_TARGET - ((s · (a_n >> 8)) >> 8)) · MU_N) >>> 8), 1, 4095)
+
+The step sizes and NOISE_TARGET are those of the epoch that holds the block's
+last symbol. The new bank is then built from the updated θd and the captured
+DES_AMP and MODCOD, and the new replica phasors from θo, ρ and the captured
+SPACING. A step size of zero freezes its estimate.
+
+Epochs
+~~~~~~
+
+Epoch 0 starts at the first symbol after start. Epoch e ≥ 1 starts at symbol
+n_e = 256e + J - 1, J taken from the ModCod of epoch e - 1 (14, 8 and 5 for
+QPSK, 8PSK and 16APSK). Everything that a symbol uses (bank, replica phasors,
+LLR scale, MODCOD, OWN_MOD, OFFSET) is that of its epoch. The accumulators
+follow blocks, not epochs, so the first J - 1 symbols of a block are scored
+with the previous epoch's bank but count in the new block.
+
+J is chosen so that (J - 1) T is at least 26 cycles: the refresh, which takes
+18 cycles from the block's last decision (see *Tracker loop*), is over before
+the first slot that needs it, even at full rate, and the sequencer's hold of
+that slot never acts in normal traffic. The schedule is therefore free of
+cycle timing and the model is exact.
+
+Symbol slot
+-----------
+
+A slot lasts T = 4M / 8 cycles. Bank entries are stored in label order. In slot
+cycle t, lane l scores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - T
+     - d
+     - k
+   * - 16APSK
+     - 8
+     - ((l + t) mod 8) + 8 floor(t / 4)
+     - t mod 4
+   * - 8PSK
+     - 4
+     - (l + t) mod 8
+     - t
+   * - QPSK
+     - 2
+     - (l + t) mod 4
+     - t + 2 floor(l / 4)
+
+In 16APSK and 8PSK every read port reads a different entry in every cycle, so
+synthesis cannot merge the read ports. The reduction rotates the eight metrics
+back by t, so position j holds label bits [2:0] = j, and takes the per-bit
+minima over fixed groups of four positions. Label bit 3 of 16APSK is
+floor(t / 4), so its two running minima are chosen by the cycle count.
+
+The register-file read is one cycle from the read-address register to the lane
+operand register. The replica cloud depends only on the symbol number, so the
+cloud of the next symbol is formed during the current slot from its own label
+alone. The replica-subtracted symbols z_k = y - o_k are registered in the
+slot's first read cycle and held for the whole slot, so back-to-back slots
+never see the next symbol's values.
+
+Latency
+-------
+
+.. list-table:: Symbol latency budget (cycles)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - input register, FIFO write and read, or the bypass
+     - 3
+   * - wait for the slot in progress, at most
+     - 4
+   * - slot start
+     - 1
+   * - eight slot cycles
+     - 8
+   * - read, residual, square, sum (after the last issue)
+     - 4
+   * - unrotate, group minima, running minima
+     - 2
+   * - LLR difference, scale, round and saturate
+     - 3
+   * - LLR buffer write
+     - 1
+   * - total (limit 32)
+     - 26
+
+The wait is at most 4 cycles because a symbol is accepted only once the one
+before it has started its slot, and the input path takes 3 cycles of that
+slot's 8.
+
+Tracker loop
+~~~~~~~~~~~~
+
+From the last decision of a block to the last write of the refreshed bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - error products of the winning residual
+     - 2
+   * - close the accumulators
+     - 1
+   * - estimate update
+     - 2
+   * - sine table addressed from the new phase
+     - 1
+   * - desired phasor
+     - 2
+   * - complex multiplier pipeline
+     - 2
+   * - eight writes of two entries
+     - 8
+   * - total (limit 20)
+     - 18
+
+The winner's label, replica, metric, residual and point travel with the
+compare tree, because every read port is busy in every 16APSK cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 7.407 ns
+     - datapath, SRAMs, configuration registers
+   * - ``clk_cfg``
+     - 20 ns
+     - register handshake, PORT_STATUS
+   * - both, mode ``shift``
+     - 40 ns
+     - scan shift
+
+The only crossing is the register handshake. ``cfg_req`` and the acknowledge
+each pass a two-flop synchronizer, and address, data and read data are
+qualified by them. Each reset is asserted asynchronously and released through
+a two-flop synchronizer of its own clock. A second synchronizer of each reset,
+in the other clock, clears that side's half of the handshake. In
+``test_mode`` the flip-flop resets come straight from the pins.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable
+on ``scan_en``. They sit on each register-file row, on the lane pipeline, on
+the tracker accumulators and on the configuration registers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_align/u_rx_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - receive FIFO, 256 symbols
+   * - ``u_align/u_own_ram0``, ``u_own_ram1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - own window, 512 words of eight labels, interleaved by word address
+   * - ``u_tracker/u_hist_ram``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - one entry per epoch
+   * - ``u_llr/u_llr_ram0``, ``u_llr_ram1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - LLR buffer, 512 words, interleaved by word address
+
+Read data appears about 5.2 ns after the clock at the slow corner, so every
+output goes straight into a register at the pin edge. The BIST inputs are tied
+inactive and A_DLY is tied to 1 in the wrappers.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle with its long edge on the west. Utilization is the
+standard cells (without fill and decap) plus macros over the core area, on the
+final routed database. Scan, the clock tree, repair and hold buffers add about
+35% to the synthesized cell area, so the core is sized as
+
+``core area = (1.35 · synthesized cell area + 0.406 mm²) / 0.53``,
+
+where 0.406 mm² is the six SRAMs (3 · 416.64 · 118.78 + 596.48 · 118.78 +
+2 · 784.48 · 118.78 um²). With 0.49 mm² synthesized this is about 2.0 mm², a
+core of about 1120 x 1790 um.
+
+Data enter at the south-west and leave at the north-west. The receive and own
+SRAMs sit on the south edge, the LLR pair and the history SRAM on the north
+edge, none of them rotated, pins facing the logic. The LLR pair sits flush
+west, facing each other across an 80 um channel that carries the LLR pins and
+the buffer registers. The history SRAM sits under the west end of
+``u_llr_ram1``, back to back with it, so the column east of it stays open. The
+register file is fenced at the centre of the free core with about 12,000 um²
+of room for repair buffers, and every lane's operand register lies within
+200 um of the fence.
+
+The west edge carries the three AXI buses in order from the south (symbol,
+own symbol, LLR), each LSB first. The register port, clocks, resets and scan
+pins use the south edge east of the own-window pair. Signals route on Metal1
+to Metal5; the grid uses Metal1 rails, Metal5 straps over the SRAMs' Metal4
+supply pins and TopMetal1 straps that carry the supply pins. TopMetal2 is left
+to the chip.
+
+Unit interfaces
+---------------
+
+The sequencer, generator, register file, lanes, reduction and tracker form the
+datapath core. The periphery (``align``, ``llr_out``, ``cfg_port``,
+``cfg_regs``) meets it through these signals, all on ``clk_core`` except the
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``accept_enable``
+     - seq, align
+     - The datapath is started and RUN is 1.
+   * - ``slots_stopped``
+     - seq, align
+     - Slots are stopped because ``llr_room`` is low.
+   * - ``head_valid``, ``head_data[31:0]``, ``head_pop``
+     - align, seq
+     - Oldest accepted symbol whose slot has not started; ``head_pop`` marks
+       the cycle in which its slot starts.
+   * - ``own_read``, ``own_position[11:0]``, ``own_label[3:0]``
+     - seq, align
+     - Label of own symbol m (position m mod 4096), valid in the third cycle
+       after ``own_read``.
+   * - ``own_count[31:0]``
+     - align, seq
+     - Own symbols accepted since start.
+   * - ``llr_valid``, ``llr_data[31:0]``, ``llr_frame``
+     - maxlog, llr_out
+     - One symbol's half word and its frame-start flag.
+   * - ``llr_room``
+     - llr_out, seq
+     - The buffer has 16 free half words and 12 free frame markers.
+   * - ``mem_request``, ``mem_write``, ``mem_select[2:0]``,
+       ``mem_address[7:0]``, ``mem_write_data[63:0]``
+     - cfg_regs, units
+     - Memory window access, a one-cycle request with the rest held.
+   * - ``mem_read_data[63:0]``
+     - units, cfg_regs
+     - Registered read data of the selected SRAM, zero from the others,
+       valid from the fourth cycle after ``mem_request``.
+   * - configuration and status
+     - cfg_regs, core
+     - Captured register values, the capture request and epoch number, the
+       estimates and the status events.
