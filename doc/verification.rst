@@ -47,3 +47,340 @@ value a line.
 
 A case never ends with a lone symbol waiting for its word: its last symbol
 either completes a word or is followed by a frame start.
+
+Reference model
+---------------
+
+The model follows the specification's *Arithmetic*, *Tracker* and *Epochs*
+and the interface document's *Starting*, *Bank switches* and *LLR stream*. It
+is written in Python with the standard library only, so CI needs nothing
+beyond ``python3``. ``run(writes, symbols, own_words)`` takes the register
+writes as they appear in ``config.hex`` (issue point, address, data), the
+``s_sym_tdata`` words and the ``s_own_tdata`` words, and returns these fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Content
+   * - ``words``
+     - LLR words as (``m_llr_tuser``, ``m_llr_tdata``), in order.
+   * - ``history``
+     - History SRAM words of epochs 1, 2, ...
+   * - ``epoch_starts``
+     - First symbol of every epoch that a symbol reached.
+   * - ``write_epochs``
+     - Epoch in which each in-traffic write to a shadowed register took
+       effect, as EPOCH[15:0] reports it.
+   * - ``modcod_mismatches``
+     - Symbols whose tag ModCod differs from the MODCOD in use.
+       STATUS.MODCOD_MISMATCH is set from the first of them on.
+   * - ``symbol_llrs``, ``winners``
+     - LLRs and winning hypothesis of every symbol, for debugging.
+   * - ``lone_symbol``
+     - Half word of a last symbol that still waits for its word, if any.
+
+The model stops with an error when a symbol needs an own symbol that was
+never sent, and it refuses writes to CTRL and to the memory window, which it
+does not model. It knows nothing of cycles, stalls or flow control.
+
+``python3 model/gen_cases.py`` writes every case and prints one line per case.
+With ``--check`` it compares the committed files with the model instead and
+fails on any difference. ``python3 model/test_model.py`` runs the property
+checks in about 2 s.
+
+Channel
+~~~~~~~
+
+The cases are drawn with fixed seeds. Every symbol carries a random desired
+label at 0.98 times DES_AMP with a slowly drifting phase (a linear drift plus a
+slow sinusoid), the echo of own symbol n - OFFSET at a fixed amplitude with its
+own drifting phase, and Gaussian noise on I and Q. The sum is rounded half up
+and saturated to 12 bits. The channel follows the ModCod, OWN_MOD, OFFSET and
+DES_AMP of each symbol's epoch, so in-traffic writes keep the link working. The
+tag carries the frame start in bit 31, the ModCod in use in bits [25:24] and
+random values in bits [30:26], which the block must ignore. Own labels are
+random 4-bit values, so the upper label bits that QPSK and 8PSK ignore are
+exercised as well. Frames start every 1024 symbols unless the case says
+otherwise, and the own stream ends with the transfer that holds own symbol
+N - 1 - OFFSET for the last symbol N - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 22 13 38
+
+   * - Case
+     - Symbols
+     - MODCOD, OWN_MOD
+     - OFFSET
+     - Purpose
+   * - ``apsk16_workload``
+     - 2048
+     - 16APSK, 16APSK
+     - 5
+     - Sustained workload with non-zero step sizes.
+   * - ``qpsk_blocks``
+     - 1600
+     - QPSK, 8PSK
+     - 37
+     - QPSK at full rate across six block ends.
+   * - ``psk8_blocks``
+     - 1600
+     - 8PSK, QPSK
+     - 200
+     - 8PSK at full rate across six block ends.
+   * - ``frame_odd``
+     - 700
+     - 16APSK, 16APSK
+     - 12
+     - Frames start at 0, 101, 333, 334 and 500. The tag names QPSK or 8PSK
+       on symbols 57, 333, 334 and 611.
+   * - ``reg_traffic``
+     - 2320
+     - 16APSK, then 8PSK, QPSK, 16APSK
+     - 20, 300, 3
+     - In-traffic writes of every shadowed register (table below).
+   * - ``offset_max``
+     - 4400
+     - QPSK, QPSK
+     - 4095 written
+     - OFFSET is stored as 3840, so symbols 0 to 3839 see a zero replica.
+   * - ``offset_zero``
+     - 600
+     - 8PSK, 8PSK
+     - 0
+     - Every symbol has a replica.
+   * - ``restart``
+     - 300
+     - reset values (16APSK)
+     - 0
+     - Only INIT_PHASE and INIT_GAIN are written, so the shadowed registers
+       keep their reset values. It is run after each reset.
+   * - ``frozen``
+     - 600
+     - 3, 3 (16APSK)
+     - 64
+     - All step sizes are zero, so every history word equals the initial
+       estimates. It also covers code 3 in MODCOD and OWN_MOD.
+
+The in-traffic writes of ``reg_traffic`` all lie between 16 and 160 symbols
+into their block. Two STEP writes in block 5 check that the later one wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Issue point
+     - Register
+     - Value
+     - Epoch
+   * - 40
+     - STEP
+     - 0x2018_4060
+     - 1
+   * - 300, 310
+     - MODE, NOISE_TARGET
+     - 0x21 (8PSK, own 16APSK), 120
+     - 2
+   * - 560, 600
+     - OFFSET, SPACING
+     - 300, 0x0A0
+     - 3
+   * - 830
+     - DES_AMP
+     - 900
+     - 4
+   * - 1100, 1120
+     - MODE, NOISE_TARGET
+     - 0x10 (QPSK, own 8PSK), 125
+     - 5
+   * - 1300, 1310, 1400
+     - STEP, OFFSET, STEP
+     - 0, 3, 0x1810_5030
+     - 6
+   * - 1600, 1610, 1620
+     - MODE, DES_AMP, NOISE_TARGET
+     - 0x02 (16APSK, own QPSK), 1024, 115
+     - 7
+   * - 1850
+     - SPACING
+     - 0x180
+     - 8
+   * - 2100
+     - STEP
+     - 0x0808_2020
+     - 9
+
+Its epochs start at symbols 0, 260, 516, 775, 1031, 1287, 1549, 1805, 2052
+and 2308, which shows J following the previous epoch's ModCod.
+
+``python3 model/gen_cases.py`` gives these figures. The shares count only the
+LLRs that a constellation uses, and a sign error is an LLR whose sign
+disagrees with the sent bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Words
+     - Epochs
+     - History
+     - +127
+     - -128
+     - Zero
+     - Sign errors
+   * - ``apsk16_workload``
+     - 1024
+     - 8
+     - 8
+     - 17.87%
+     - 15.76%
+     - 0.20%
+     - 2.29%
+   * - ``qpsk_blocks``
+     - 800
+     - 7
+     - 6
+     - 36.72%
+     - 35.56%
+     - 0.03%
+     - 2.75%
+   * - ``psk8_blocks``
+     - 800
+     - 7
+     - 6
+     - 27.06%
+     - 27.21%
+     - 0.06%
+     - 2.27%
+   * - ``frame_odd``
+     - 351
+     - 3
+     - 2
+     - 18.11%
+     - 14.79%
+     - 0.04%
+     - 1.89%
+   * - ``reg_traffic``
+     - 1160
+     - 10
+     - 9
+     - 25.91%
+     - 24.68%
+     - 0.07%
+     - 1.43%
+   * - ``offset_max``
+     - 2200
+     - 18
+     - 17
+     - 28.75%
+     - 27.53%
+     - 0.03%
+     - 2.49%
+   * - ``offset_zero``
+     - 300
+     - 3
+     - 2
+     - 26.28%
+     - 28.33%
+     - 0.11%
+     - 2.00%
+   * - ``restart``
+     - 150
+     - 2
+     - 1
+     - 19.75%
+     - 20.17%
+     - 0.08%
+     - 2.67%
+   * - ``frozen``
+     - 300
+     - 3
+     - 2
+     - 17.83%
+     - 14.62%
+     - 0.08%
+     - 2.12%
+
+Every LLR value from -128 to 127 occurs in at least one case, and every bit
+of ``m_llr_tdata`` and ``m_llr_tuser`` toggles in ``frame_odd``. The cases
+take about 270 kB together.
+
+Property checks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Rule
+   * - Worked points
+     - Phasor and point products of worked values, with the rounding towards
+       minus infinity of ``>>>``.
+   * - Residual and metric limits
+     - Residuals saturate at -1024 and 1023, the largest residual gives the
+       metric 32768, and LLRs saturate at -128 and 127 and round half up.
+   * - Tie-break
+     - Equal metrics go to the lower label, then the lower replica, and a
+       lower metric wins over a lower label.
+   * - Noise-free signs
+     - Symbols built exactly on a joint hypothesis give non-zero LLRs whose
+       signs equal the sent bits, in the byte order of the LLR stream, for
+       every constellation and code 3.
+   * - OFFSET clamp
+     - 4095 and 3841 are stored as 3840, and symbol 3840 then needs own
+       symbol 0.
+   * - Frame starts
+     - Starts at 0, 3, 4 and 8 give ``m_llr_tuser`` 1, 2, 3, 1, 0, 1, with the
+       closed upper halves empty.
+   * - Epoch switch
+     - ModCod writes at issue points 100, 255, 256 and 600 give epochs
+       starting at 0, 269, 516, 775 and 1037.
+   * - Tracker
+     - The closing epoch's step sizes are used, zero steps freeze the
+       estimates, and the clamps, the phase wrap and the history fields hold.
+
+Each check was seen to fail on a broken copy of the model. With J taken from
+the new epoch's ModCod the epoch check reported starts at 260, 519 and 781,
+and with the LLR bytes in the order of the label bits the noise-free check
+failed for every constellation. ``gen_cases.py --check`` failed on a case file
+with one changed word, and a case with an in-traffic write 10 symbols into a
+block was refused.
+
+Decisions
+~~~~~~~~~
+
+The model settles these points, which the specification and the interface
+document leave open.
+
+#. OFFSET takes bits [11:0] of the written data first, and a field value
+   above 3840 is then stored as 3840. A write of 0x1005 stores 5.
+#. MODCOD 3 acts as 16APSK for the switch lead too, so J is 5.
+#. The tag ModCod is compared with the 2-bit MODCOD field as written, so
+   MODCOD 3 with a tag of 2 is a mismatch.
+#. A one-symbol frame gives a word with ``m_llr_tuser`` = 3. The closed word
+   keeps bit 0 of its own frame start.
+#. A history word is written for every block that closes, also when no symbol
+   reaches the epoch that it starts. A run of 2048 symbols gives eight words.
+#. The LLR scale is clamped to 1 to 4095 at every block end, even with
+   MU_N = 0. An initial scale of 0 gives zero LLRs in epoch 0 and becomes 1
+   at the first block end.
+#. NOISE_TARGET is unsigned. Only the difference in the scale update is
+   saturated to 16 signed bits.
+#. The tracker sums never reach their widths (each term is at most 2^22 and a
+   metric at most 2^15, over 256 symbols), so wrapping and saturation give
+   the same result.
+#. In-traffic writes to INIT_PHASE and INIT_GAIN have no effect until the next
+   start. In-traffic writes with equal issue points take effect in file order.
+#. A write issued at point k always takes effect in epoch floor(k / 256) + 1.
+   The model has no notion of the 40-cycle window of *Bank switches*, so cases
+   must keep to the issue-point rule above.
+
+The decision-directed own-phase loop measures its error against the winning
+replica hypothesis, not against the middle of the four. In ``apsk16_workload``
+the own phase estimate therefore trails the channel by 230 to 470 units of
+2π/65536, within the 3 · SPACING that the hypotheses cover, and the desired
+phase trails by up to about 400 units. This is a property of the tracker as
+specified, not of the model, and the step sizes of the cases were not tuned
+to remove it.

@@ -52,13 +52,15 @@ def sine_table():
     return [round_half_up(SINE_AMPLITUDE * math.sin((index + 0.5) * step)) for index in range(SINE_ENTRIES)]
 
 
+SINE_TABLE = sine_table()
+
+
 def cos_sin(phase):
     """Cosine and sine of a 16-bit phase, from the top nine bits."""
     quadrant = (phase >> 14) & 3
     index = (phase >> 7) & (SINE_ENTRIES - 1)
-    table = sine_table()
-    rising = table[index]
-    falling = table[SINE_ENTRIES - 1 - index]
+    rising = SINE_TABLE[index]
+    falling = SINE_TABLE[SINE_ENTRIES - 1 - index]
     if quadrant == 0:
         return falling, rising
     if quadrant == 1:

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+each working concrete cases through it. Every finding below changed the plan
+as its fix says. The last two columns name the test or run that covers the
+finding and where it stands; a status names the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 28 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - high
+     - 16APSK burst accepted at cycles 0, 1, 2 with the slots starting at 4,
+       12, 20 gave latencies of 22, 29 and 36 cycles.
+     - ``s_sym_tready`` is low while an accepted symbol waits for its slot,
+       so a symbol waits at most for the slot in progress.
+     - bench run ``bursts`` (every word against the 35-cycle port bound)
+     - open
+   * - R2
+     - high
+     - The next slot overwrote z_k while slot n's last two cycles were still
+       in the lanes, so 16 of 64 metrics used the next symbol.
+     - z_k registered in the slot's first read cycle and held with the slot.
+     - bench runs ``workload``, ``qpsk``, ``psk8`` (back-to-back slots,
+       bit-exact against the model)
+     - open
+   * - R3
+     - medium
+     - The tracker loop had no error products and no source for the winning
+       point; it needed 19 of 20 cycles.
+     - The winner's label, replica, metric, residual and point travel with
+       the compare tree; one-cycle quarter-wave table; budget 18 cycles.
+     - own simulation check of decision to last bank write at every block
+       end, all three constellations
+     - open
+   * - R4
+     - medium
+     - In QPSK a switch 5 symbols after the block end held a slot 15
+       cycles, and a burst then broke the latency.
+     - J per constellation with (J - 1) T of at least 26 cycles: 5, 8, 14.
+     - bench runs ``qpsk`` and ``psk8`` at full rate across block
+       boundaries, with latency and bit-exact checks
+     - open
+   * - R5
+     - low
+     - One LLR multiplier took 6 cycles and a late cloud 2 more, which broke
+       the latency table.
+     - Four scaling multipliers; cloud of symbol n formed during slot n - 1
+       from its own label alone; table recounted.
+     - latency checks of R1
+     - open
+   * - R6
+     - high
+     - After a core reset the first 260 symbols met a bank never written; a
+       ModCod change kept the old points for up to 260 symbols.
+     - First bank written from the start estimates before the first slot;
+       ModCod changes applied at a bank switch with a full rewrite.
+     - bench run ``registers`` (ModCod changes in traffic); gate-level runs
+       from random starts
+     - open
+   * - R7
+     - medium
+     - A step-size write synchronized on a block's last cycle landed in block
+       b or b + 1 depending on the clock phase.
+     - Shadow registers applied together at the next bank switch; EPOCH
+       readable.
+     - bench run ``registers`` (writes at several clock phases, bit-exact)
+     - open
+   * - R8
+     - high
+     - A core reset in mid-handshake replayed write X and answered the next
+       read with its stale acknowledge.
+     - Each reset clears both halves through the other domain's
+       synchronizer; a cut request is answered once with an error flag and
+       never replayed.
+     - bench runs ``core_reset`` and ``cfg_reset`` (every handshake phase, an
+       access in the first cycle after each reset)
+     - open
+   * - R9
+     - high
+     - After a reset at an odd symbol offset every later frame started in
+       [63:32].
+     - A frame always starts in [31:0]; a start in the upper half closes the
+       word with ``m_llr_tuser[1]``.
+     - bench run ``frames`` (frame starts on odd symbols)
+     - open
+   * - R10
+     - high
+     - After an LLR stall longer than the buffers a backlog of k symbols
+       never drained at 16APSK, adding 8k cycles to every later symbol.
+     - The acceptance rule of R1 holds the input after a stall until no
+       accepted symbol waits. LANES with spare rate preferred if the cell
+       count allows.
+     - bench run ``llr_stall`` (latency of the symbols accepted after it)
+     - open
+   * - R11
+     - high
+     - With a soft blockage in the LLR channel, 347 nets left through the
+       east mouth at 65 to 91% of the tracks for 800 um.
+     - No blockage in the channel; SRAM and output registers under the pins.
+     - global route of the placed design, congestion map committed
+     - open
+   * - R12
+     - medium
+     - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
+       with a 95-track gap.
+     - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
+     - the same global route and the layout picture
+     - open
+   * - R13
+     - high
+     - Sized from the synthesized area, the frozen outline would read 63% at
+       sign-off.
+     - Utilization defined on the routed database; core sized as (1.35 x
+       synthesized area + 0.406 mm²) / 0.53.
+     - utilization script on the first full pass, before the outline is
+       frozen
+     - open
+   * - R14
+     - low
+     - About 1,400 repair buffers of the register file landed outside its
+       exclusive fence.
+     - The fence reserves about 12,000 um²; repair buffers join its group
+       before each legalization.
+     - region script after placement and after the clock tree
+     - open
