@@ -160,9 +160,11 @@ high, each word is presented (``m_llr_tvalid`` high) no later than 35 cycles
 after the acceptance of the symbol that completes it, that is its upper symbol
 or the frame start that closes it.
 
-Throughput is one symbol every T = 4M/8 cycles for a constellation of M points
-(8 cycles for 16APSK, 4 for 8PSK, 2 for QPSK). At the channel rate of one
-symbol every 8 cycles the slots keep up with every ModCod.
+The slots take one symbol every T = 4M/8 cycles for a constellation of M points
+(8 cycles for 16APSK, 4 for 8PSK, 2 for QPSK). The input port takes at most one
+symbol every 3 cycles, because ``s_sym_tready`` is registered, so QPSK peaks at
+one symbol every 3 cycles. At the channel rate of one symbol every 8 cycles the
+block keeps up with every ModCod.
 
 Register port
 -------------
@@ -411,14 +413,16 @@ of its own clock, so that no half is left waiting for the other.
        at once and stays low during the reset.
    * - Register-port reset, request pending
      - The core half of the handshake is cleared, so the request is never
-       replayed. A request that is high at the first ``clk_cfg`` edge after
-       the port leaves reset is answered as cut (``cfg_ack`` once,
+       replayed. A request that is high at the port's first active edge (the
+       third rising ``clk_cfg`` edge after ``rst_cfg_n`` rises) is answered
+       as cut (``cfg_ack`` once,
        ``cfg_rdata`` = 0, PORT_STATUS.CUT set) and not performed. A write
        that the core had already performed stays performed.
    * - Register access in the first cycle after a register-port reset
-     - The port leaves reset on the second rising ``clk_cfg`` edge after
-       ``rst_cfg_n`` rises. A request raised before that edge is answered as
-       cut and not performed; one raised later is performed normally.
+     - The port's flip-flops first sample on the third rising ``clk_cfg``
+       edge after ``rst_cfg_n`` rises. A request that is high at that edge is
+       answered as cut and not performed; one raised after it is performed
+       normally.
 
 Meeting requests
 ----------------
