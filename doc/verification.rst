@@ -384,3 +384,153 @@ the own phase estimate therefore trails the channel by 230 to 470 units of
 phase trails by up to about 400 units. This is a property of the tracker as
 specified, not of the model, and the step sizes of the cases were not tuned
 to remove it.
+
+Testbench runs
+--------------
+
+Every run begins with a power-on reset of both domains. The testbench applies
+it twice, because a reset synchronizer that starts low in a two-state
+simulation gives the flip-flops behind it no edge on the first pulse. A case
+then gets its set-up writes and CTRL.RUN = 1, the own stream is offered 80
+cycles ahead of the symbols, and each in-traffic write is issued at its issue
+point. The register host moves ``cfg_req`` 1 ns after a ``clk_cfg`` edge, and
+resets are asserted and released between clock edges.
+
+These checks hold in every run from the end of the power-on reset, so the same
+runs serve the gate-level simulations from random starts:
+
+- Every LLR word, ``m_llr_tuser`` included, equals the next line of
+  ``llr.hex``, and no word is missing or extra.
+- ``m_llr_tvalid`` stays high with stable data until the word is taken.
+- The own window never takes more labels than the symbols accepted plus 256.
+- ``s_sym_tready``, ``s_own_tready`` and ``m_llr_tvalid`` are low 0.5 ns after
+  ``rst_core_n`` falls and stay low through the core reset. Both ready signals
+  stay low while the datapath is stopped.
+- ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after
+  ``cfg_req`` has fallen, a register-port reset aside. ``cfg_rdata`` is stable
+  while ``cfg_ack`` is high, and zero for a write.
+- At the end of each case SYMBOLS, both fields of EPOCH, STATUS, EST_PHASE and
+  EST_GAIN are read, and every history word is read through the memory test
+  window. The testbench works out EPOCH from the writes and the J of each
+  epoch, and expects the estimates of the history word of the current epoch.
+
+Where a run checks latency, every word must be presented within 35 cycles of
+the acceptance of the symbol that completes it (*Interface*, section
+*Latency*). Only symbols accepted while ``m_llr_tready`` has stayed high since
+are counted, and a run fails when it checked fewer words than it should.
+
+A run is selected by ``+test``, and ``+seed`` seeds the bursts and the random
+ready pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 33 44 12
+
+   * - Run
+     - Stimulus
+     - Checks beyond those above
+     - Finding
+   * - ``workload``
+     - ``apsk16_workload``, one symbol offered every 8 cycles,
+       ``m_llr_tready`` high.
+     - Latency of every word. ``FIGURE cycles_per_symbol`` is the number of
+       cycles between the acceptances of the first and the last symbol over
+       the symbols between (limit 8.0). This run is the power workload.
+     - R2, R5
+   * - ``qpsk``
+     - ``qpsk_blocks`` with ``s_sym_tvalid`` always high, across six block
+       boundaries.
+     - Latency of every word.
+     - R2, R4
+   * - ``psk8``
+     - ``psk8_blocks`` in the same way.
+     - Latency of every word.
+     - R2, R4
+   * - ``bursts``
+     - ``apsk16_workload`` in bursts of 1 to 24 symbols with
+       ``s_sym_tvalid`` high throughout, and gaps of 0 to 39 cycles.
+     - Latency of every word.
+     - R1, R5
+   * - ``llr_stall``
+     - ``apsk16_workload`` at full rate with ``m_llr_tready`` low from the
+       start, for at least 8192 cycles and until ``s_sym_tready`` has been
+       low for 64 cycles.
+     - At least 1264 symbols taken during the stall (1008 half words in the
+       LLR buffer and 256 in the receive FIFO). Latency of every symbol
+       accepted after the stall.
+     - R10
+   * - ``core_reset``
+     - ``restart`` with ``rst_core_n`` in mid-traffic and both streams valid.
+       Then a core reset with a write raised, a read raised, a write
+       acknowledged, its request lowered and its acknowledge lowered, and
+       with a request raised during the reset. A write and a read raised on
+       the first ``clk_cfg`` edge after the reset. Then ``restart`` from the
+       beginning.
+     - Registers at their reset values, and nothing accepted before RUN. A
+       cut request is answered once with ``cfg_rdata`` = 0 and PORT_STATUS.CUT
+       and is not performed. No write is replayed and no acknowledge follows
+       within 40 cycles. A request raised during the reset is performed after
+       it. The restart is bit-exact with latency.
+     - R6, R8
+   * - ``cfg_reset``
+     - ``psk8_blocks`` at one symbol every 8 cycles. ``rst_cfg_n`` alone with
+       the port idle, with a request pending (held, then dropped), with a
+       write acknowledged and after its request is lowered. Requests raised
+       after the second and after the third ``clk_cfg`` edge after
+       ``rst_cfg_n`` rises.
+     - Both streams bit-exact with latency throughout. ``cfg_ack`` is low
+       0.5 ns after ``rst_cfg_n`` falls. Registers keep their values. A held
+       request is answered as cut, and so is one raised after the second
+       edge, which is not performed. One raised after the third edge is
+       performed.
+     - R8
+   * - ``registers``
+     - ``reg_traffic`` three times with a core reset between. Each in-traffic
+       write is raised 0 to 3 ``clk_cfg`` cycles after its issue point, and
+       in the second and third pass ``clk_cfg`` is delayed by a different
+       fraction of a core period before each write.
+     - Every write acknowledged before the last symbol of its block, and read
+       back from its shadow. EPOCH at the end, ID and STATUS in traffic.
+     - R6, R7
+   * - ``frames``
+     - ``frame_odd``, with frame starts on odd symbols and tags that disagree
+       with the ModCod. ``m_llr_tready`` high for the first half, then high in
+       40% of the cycles.
+     - ``m_llr_tuser`` of every word. Latency in the first half.
+       STATUS.MODCOD_MISMATCH set, then cleared by writing 1.
+     - R9
+   * - ``memtest``
+     - All six SRAMs at twelve addresses each, first with a pattern and then
+       with its inverse, every memory written before any is read. MEM_CTRL
+       codes 6 and 7, and MEM_CTRL with RUN = 1. Then a core reset and
+       ``restart``.
+     - Read-back zero-extended to 64 bits. Codes 6 and 7 change no word and
+       leave MEM_RDATA as it was. With RUN = 1 nothing is accessed and
+       MEM_ERR is set. The restart is bit-exact.
+     -
+   * - ``offsets``
+     - ``offset_max`` (OFFSET written as 4095), a core reset, then
+       ``offset_zero``. In each, the own stream stops at about half the labels
+       that the case needs until the symbol stream has waited 200 cycles.
+     - Exactly label + OFFSET + 1 symbols accepted while the own stream
+       waits, with OFFSET stored as 3840. Bit-exact.
+     -
+   * - ``pause``
+     - Reads after reset, writes to unlisted and read-only addresses, OFFSET
+       written as 4000, 3841 and 3840. Then ``frozen`` (MODCOD 3, step sizes
+       0) with RUN = 0 for 300 cycles after 150, 250 and 509 symbols, and
+       RUN = 1 written twice.
+     - Reset values, zero from unlisted addresses, read-only registers
+       unchanged. No symbol accepted after RUN = 0 is acknowledged, and every
+       completed word sent during the pause. SYMBOLS while paused.
+     -
+
+Finding R3 concerns the refresh timing inside the block, which no port
+shows, so none of these runs covers it.
+
+The checks were seen to fail on purpose. In a scratch build, a wrapper around
+the top flipped one bit of word 100, hid 40 cycles of ``m_llr_tready`` from
+the block, raised ``s_sym_tready`` during a core reset, raised one
+``cfg_ack`` without a request, and flipped bit 0 of MEM_RDATA_LO. The word,
+latency, reset, handshake and history checks each failed their run, and the
+same build without a fault passed.

@@ -1,0 +1,470 @@
+// Hypothesis generator. After each block (and once at start) it turns the new
+// estimates into the desired phasor G and the four replica phasors R_k through
+// one pipelined sine-table and amplitude unit, then writes the 16 points
+// pt(G, c(d)) of the idle bank, two a cycle. Every symbol it also forms the
+// four-point replica cloud pt(R_k, c_own) of the next symbol with two more
+// complex multipliers, pair k = 0, 1 first and then k = 2, 3.
+module hyp_gen (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Refresh
+  input  logic             refresh_start,
+  input  logic [15:0]      phase_d,
+  input  logic [15:0]      phase_o,
+  input  logic [10:0]      amplitude,
+  input  logic [1:0]       modcod,
+  input  logic [10:0]      des_amp,
+  input  logic [11:0]      spacing,
+  input  logic             bank_active,
+  input  logic             bank_taken,
+  output logic             bank_ready,
+  output logic             phasors_ready,
+
+  // Register-file write ports
+  output logic             write_enable_a,
+  output logic [4:0]       write_address_a,
+  output logic [23:0]      write_data_a,
+  output logic             write_enable_b,
+  output logic [4:0]       write_address_b,
+  output logic [23:0]      write_data_b,
+
+  // Replica cloud
+  input  logic             cloud_launch,
+  input  logic             cloud_epoch_start,
+  input  logic [19:0]      cloud_point,
+  output logic [3:0][23:0] cloud
+);
+
+  // Phase sequence
+  // Step 0 looks up the desired phase. Step 1 waits for the captured SPACING,
+  // which is valid from the cycle after refresh_start. Steps 2 to 5 look up
+  // the four replica phases.
+  logic        sequence_busy;
+  logic [2:0]  sequence_step;
+  logic [15:0] replica_phase;
+  logic [15:0] lookup_phase;
+  logic        lookup_enable;
+  logic [2:0]  lookup_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_busy <= 1'b0;
+      sequence_step <= '0;
+    end else if (refresh_start) begin
+      sequence_busy <= 1'b1;
+      sequence_step <= 3'd1;
+    end else if (sequence_busy) begin
+      sequence_busy <= (sequence_step != 3'd5);
+      sequence_step <= sequence_step + 3'd1;
+    end
+  end
+
+  // Replica phase accumulator, no reset
+  always_ff @(posedge clk) begin
+    if (sequence_busy && sequence_step == 3'd1) begin
+      replica_phase <= phase_o - 16'(3 * spacing);
+    end else if (sequence_busy) begin
+      replica_phase <= replica_phase + {3'd0, spacing, 1'b0};
+    end
+  end
+
+  assign lookup_enable = refresh_start || (sequence_busy && sequence_step >= 3'd2);
+  assign lookup_phase = refresh_start ? phase_d : replica_phase;
+  assign lookup_tag = refresh_start ? 3'd0 : sequence_step - 3'd1;
+
+  // Quarter-wave table
+  logic [6:0] table_index;
+  logic [9:0] rising;
+  logic [9:0] falling;
+  logic signed [10:0] cosine;
+  logic signed [10:0] sine;
+
+  assign table_index = lookup_phase[13:7];
+
+  sine_rom u_rising (
+    .index (table_index),
+    .value (rising)
+  );
+
+  sine_rom u_falling (
+    .index (~table_index),
+    .value (falling)
+  );
+
+  always_comb begin
+    case (lookup_phase[15:14])
+      2'd0: begin
+        cosine = $signed({1'b0, falling});
+        sine = $signed({1'b0, rising});
+      end
+      2'd1: begin
+        cosine = -$signed({1'b0, rising});
+        sine = $signed({1'b0, falling});
+      end
+      2'd2: begin
+        cosine = -$signed({1'b0, falling});
+        sine = -$signed({1'b0, rising});
+      end
+      default: begin
+        cosine = $signed({1'b0, rising});
+        sine = -$signed({1'b0, falling});
+      end
+    endcase
+  end
+
+  // Lookup stage
+  logic               scale_valid;
+  logic [2:0]         scale_tag;
+  logic signed [10:0] scale_cosine;
+  logic signed [10:0] scale_sine;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_valid <= 1'b0;
+      scale_tag <= '0;
+    end else begin
+      scale_valid <= lookup_enable;
+      scale_tag <= lookup_tag;
+    end
+  end
+
+  // Cosine and sine, no reset
+  always_ff @(posedge clk) begin
+    if (lookup_enable) begin
+      scale_cosine <= cosine;
+      scale_sine <= sine;
+    end
+  end
+
+  // Amplitude stage
+  logic [10:0]        phasor_amplitude;
+  logic signed [21:0] scaled_cosine;
+  logic signed [21:0] scaled_sine;
+  logic               round_valid;
+  logic [2:0]         round_tag;
+  logic signed [21:0] round_cosine;
+  logic signed [21:0] round_sine;
+
+  assign phasor_amplitude = (scale_tag == 3'd0) ? des_amp : amplitude;
+  assign scaled_cosine = $signed({1'b0, phasor_amplitude}) * scale_cosine;
+  assign scaled_sine = $signed({1'b0, phasor_amplitude}) * scale_sine;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+      round_tag <= '0;
+    end else begin
+      round_valid <= scale_valid;
+      round_tag <= scale_tag;
+    end
+  end
+
+  // Amplitude products, no reset
+  always_ff @(posedge clk) begin
+    if (scale_valid) begin
+      round_cosine <= scaled_cosine;
+      round_sine <= scaled_sine;
+    end
+  end
+
+  // Phasor rounding
+  logic signed [21:0] rounded_cosine;
+  logic signed [21:0] rounded_sine;
+  logic [23:0]        phasor;
+  logic [23:0]        desired_phasor;
+  logic [3:0][23:0]   replica_next;
+  logic [3:0][23:0]   replica_current;
+
+  assign rounded_cosine = round_cosine + 22'sd512;
+  assign rounded_sine = round_sine + 22'sd512;
+  assign phasor = {rounded_sine[21:10], rounded_cosine[21:10]};
+
+  // Phasors, no reset
+  always_ff @(posedge clk) begin
+    if (round_valid && round_tag == 3'd0) begin
+      desired_phasor <= phasor;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (round_valid && round_tag == 3'(k + 1)) begin
+        replica_next[k] <= phasor;
+      end
+    end
+    if (cloud_launch && cloud_epoch_start) begin
+      replica_current <= replica_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phasors_ready <= 1'b0;
+    end else if (round_valid && round_tag == 3'd4) begin
+      phasors_ready <= 1'b1;
+    end else if (cloud_launch && cloud_epoch_start) begin
+      phasors_ready <= 1'b0;
+    end
+  end
+
+  // Bank sequence
+  // Every constellation is symmetric about the I axis and the origin, so the
+  // four products of one base point c give pt(G, c), pt(G, conj c),
+  // pt(G, -conj c) and pt(G, -c) exactly, with only signs changed before the
+  // rounding. One complex multiplier therefore writes two entries a cycle.
+  // The base point is looked up a cycle ahead of the multiplier.
+  logic       bank_start;
+  logic       plan_busy;
+  logic [2:0] plan_count;
+  logic       plan_enable;
+  logic [2:0] plan_step;
+  logic [3:0] plan_base;
+  logic [9:0] base_i;
+  logic [9:0] base_q;
+
+  assign bank_start = round_valid && round_tag == 3'd0;
+  assign plan_enable = bank_start || plan_busy;
+  assign plan_step = bank_start ? 3'd0 : plan_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_busy <= 1'b0;
+      plan_count <= '0;
+    end else if (plan_enable) begin
+      plan_busy <= (plan_step != 3'd7);
+      plan_count <= plan_step + 3'd1;
+    end
+  end
+
+  always_comb begin
+    plan_base = {plan_step[2:1], 2'b00};
+    if (modcod == 2'd1) begin
+      plan_base = (plan_step[1:0] == 2'd2) ? 4'd1 : (plan_step[1:0] == 2'd3) ? 4'd4 : 4'd0;
+    end
+  end
+
+  const_rom u_base_rom (
+    .constellation (modcod),
+    .label         (plan_base),
+    .point_i       (base_i),
+    .point_q       (base_q)
+  );
+
+  // Base point and write plan
+  logic        multiply_valid;
+  logic [19:0] multiply_point;
+  logic [1:0][3:0] multiply_label;
+  logic [1:0][1:0] multiply_form;
+  logic [1:0]  multiply_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_valid <= 1'b0;
+      multiply_label <= '0;
+      multiply_form <= '0;
+      multiply_zero <= '0;
+    end else begin
+      multiply_valid <= plan_enable;
+      if (plan_enable) begin
+        {multiply_label, multiply_form, multiply_zero} <= write_plan(modcod, plan_step);
+      end
+    end
+  end
+
+  // Base point, no reset
+  always_ff @(posedge clk) begin
+    if (plan_enable) begin
+      multiply_point <= {base_q, base_i};
+    end
+  end
+
+  // Bank products
+  logic signed [11:0] desired_i;
+  logic signed [11:0] desired_q;
+  logic signed [9:0]  unit_i;
+  logic signed [9:0]  unit_q;
+  logic signed [21:0] bank_ii;
+  logic signed [21:0] bank_qq;
+  logic signed [21:0] bank_iq;
+  logic signed [21:0] bank_qi;
+  logic               derive_valid;
+  logic [1:0][3:0]    derive_label;
+  logic [1:0][1:0]    derive_form;
+  logic [1:0]         derive_zero;
+
+  assign desired_i = desired_phasor[11:0];
+  assign desired_q = desired_phasor[23:12];
+  assign unit_i = multiply_point[9:0];
+  assign unit_q = multiply_point[19:10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derive_valid <= 1'b0;
+      derive_label <= '0;
+      derive_form <= '0;
+      derive_zero <= '0;
+    end else begin
+      derive_valid <= multiply_valid;
+      if (multiply_valid) begin
+        derive_label <= multiply_label;
+        derive_form <= multiply_form;
+        derive_zero <= multiply_zero;
+      end
+    end
+  end
+
+  // Products, no reset
+  always_ff @(posedge clk) begin
+    if (multiply_valid) begin
+      bank_ii <= desired_i * unit_i;
+      bank_qq <= desired_q * unit_q;
+      bank_iq <= desired_i * unit_q;
+      bank_qi <= desired_q * unit_i;
+    end
+  end
+
+  // Derived points
+  logic signed [22:0] sum_c_i;
+  logic signed [22:0] sum_c_q;
+  logic signed [22:0] sum_conj_i;
+  logic signed [22:0] sum_conj_q;
+  logic [1:0][23:0]   bank_point;
+  logic               write_last;
+
+  assign sum_c_i = 23'(bank_ii) - 23'(bank_qq);
+  assign sum_c_q = 23'(bank_iq) + 23'(bank_qi);
+  assign sum_conj_i = 23'(bank_ii) + 23'(bank_qq);
+  assign sum_conj_q = 23'(bank_qi) - 23'(bank_iq);
+
+  for (genvar port = 0; port < 2; port++) begin : g_derive
+    logic [1:0] form;
+
+    assign form = derive_form[port];
+    assign bank_point[port] = {round_point(form[0] ? sum_conj_q : sum_c_q, form[1]),
+                               round_point(form[0] ? sum_conj_i : sum_c_i, form[1])};
+  end
+
+  // Write ports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_a <= 1'b0;
+      write_enable_b <= 1'b0;
+      write_address_a <= '0;
+      write_address_b <= '0;
+      write_data_a <= '0;
+      write_data_b <= '0;
+      write_last <= 1'b0;
+      bank_ready <= 1'b0;
+    end else begin
+      write_enable_a <= derive_valid;
+      write_enable_b <= derive_valid;
+      write_last <= derive_valid && !multiply_valid;
+      if (derive_valid) begin
+        write_address_a <= {~bank_active, derive_label[0]};
+        write_address_b <= {~bank_active, derive_label[1]};
+        write_data_a <= derive_zero[0] ? 24'd0 : bank_point[0];
+        write_data_b <= derive_zero[1] ? 24'd0 : bank_point[1];
+      end
+      if (write_enable_a && write_last) begin
+        bank_ready <= 1'b1;
+      end else if (bank_taken) begin
+        bank_ready <= 1'b0;
+      end
+    end
+  end
+
+  // Cloud sequence
+  logic        cloud_high;
+  logic        cloud_sum_valid;
+  logic        cloud_sum_high;
+  logic [19:0] held_point;
+  logic [1:0][23:0] cloud_phasor;
+  logic [1:0][23:0] cloud_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cloud_high <= 1'b0;
+      cloud_sum_valid <= 1'b0;
+      cloud_sum_high <= 1'b0;
+    end else begin
+      cloud_high <= cloud_launch;
+      cloud_sum_valid <= cloud_launch || cloud_high;
+      cloud_sum_high <= cloud_high;
+    end
+  end
+
+  // Held own point, no reset
+  always_ff @(posedge clk) begin
+    if (cloud_launch) begin
+      held_point <= cloud_point;
+    end
+  end
+
+  // The first cloud of an epoch takes R_k straight from the new phasors,
+  // because replica_current is loaded from them in the launch cycle.
+  always_comb begin
+    if (cloud_high) begin
+      cloud_phasor = {replica_current[3], replica_current[2]};
+    end else if (cloud_epoch_start) begin
+      cloud_phasor = {replica_next[1], replica_next[0]};
+    end else begin
+      cloud_phasor = {replica_current[1], replica_current[0]};
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_cloud
+    point_multiplier u_multiplier (
+      .clk           (clk),
+      .enable        (cloud_launch || cloud_high),
+      .phasor        (cloud_phasor[port]),
+      .unit_point    (cloud_high ? held_point : cloud_point),
+      .product_point (cloud_product[port])
+    );
+  end
+
+  // Cloud, no reset
+  always_ff @(posedge clk) begin
+    if (cloud_sum_valid && !cloud_sum_high) begin
+      cloud[0] <= cloud_product[0];
+      cloud[1] <= cloud_product[1];
+    end
+    if (cloud_sum_valid && cloud_sum_high) begin
+      cloud[2] <= cloud_product[0];
+      cloud[3] <= cloud_product[1];
+    end
+  end
+
+  // Labels, forms (bit 0 conjugates, bit 1 negates) and zero flags of ports
+  // A and B in each of the eight write cycles
+  function automatic logic [13:0] write_plan(input logic [1:0] code, input logic [2:0] step);
+    logic [3:0] base;
+    base = {step[2:1], 2'b00};
+    if (code == 2'd1) begin
+      case (step)
+        3'd0:    return {4'd5, 4'd0, 2'd1, 2'd0, 2'b00};
+        3'd1:    return {4'd3, 4'd6, 2'd2, 2'd3, 2'b00};
+        3'd2:    return {4'd2, 4'd1, 2'd2, 2'd0, 2'b00};
+        3'd3:    return {4'd7, 4'd4, 2'd1, 2'd0, 2'b00};
+        default: return {step, 1'b1, step, 1'b0, 4'd0, 2'b11};
+      endcase
+    end else if (code == 2'd0 && step >= 3'd2) begin
+      return {step, 1'b1, step, 1'b0, 4'd0, 2'b11};
+    end else if (step[0]) begin
+      return {base | 4'd3, base | 4'd2, 2'd2, 2'd3, 2'b00};
+    end else begin
+      return {base | 4'd1, base, 2'd1, 2'd0, 2'b00};
+    end
+  endfunction
+
+  // Round half up and saturate a sum, or its negation (-x + 256 = ~x + 257)
+  function automatic logic [11:0] round_point(input logic signed [22:0] sum, input logic negate);
+    logic signed [22:0] rounded;
+    rounded = (negate ? ~sum : sum) + (negate ? 23'sd257 : 23'sd256);
+    if ($signed(rounded[22:9]) > 14'sd2047) begin
+      return 12'h7FF;
+    end else if ($signed(rounded[22:9]) < -14'sd2048) begin
+      return 12'h800;
+    end else begin
+      return rounded[20:9];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,425 @@
+// Decision-directed tracker. Each slot winner gives three error products and
+// its metric, which are summed over the 256 symbols of a block in clock-gated
+// accumulators. After the block's last symbol the estimates of the desired
+// phase, own phase, own amplitude and LLR scale are updated, the new ones are
+// written to the history SRAM, and they become the current estimates at the
+// epoch switch. The history SRAM is also the memory-window target 3.
+module tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        start_load,
+  input  logic [15:0] init_phase_d,
+  input  logic [15:0] init_phase_o,
+  input  logic [10:0] init_amp,
+  input  logic [11:0] init_scale,
+  input  logic        epoch_switch,
+
+  input  logic        winner_valid,
+  input  logic        winner_block_end,
+  input  logic [15:0] winner_metric,
+  input  logic [21:0] winner_residual,
+  input  logic [23:0] winner_point,
+  input  logic [23:0] winner_replica,
+
+  input  logic [7:0]  mu_d,
+  input  logic [7:0]  mu_o,
+  input  logic [7:0]  mu_a,
+  input  logic [7:0]  mu_n,
+  input  logic [15:0] noise_target,
+
+  output logic        estimates_ready,
+  output logic [15:0] phase_d,
+  output logic [15:0] phase_o,
+  output logic [10:0] amplitude,
+  output logic [11:0] scale,
+
+  output logic [15:0] est_phase_d,
+  output logic [15:0] est_phase_o,
+  output logic [10:0] est_amp,
+  output logic [11:0] est_scale,
+
+  input  logic        mem_request,
+  input  logic        mem_write,
+  input  logic [2:0]  mem_select,
+  input  logic [7:0]  mem_address,
+  input  logic [63:0] mem_write_data,
+  output logic [63:0] mem_read_data
+);
+
+  // Error products
+  logic signed [10:0] residual_i;
+  logic signed [10:0] residual_q;
+  logic signed [11:0] point_i;
+  logic signed [11:0] point_q;
+  logic signed [11:0] replica_i;
+  logic signed [11:0] replica_q;
+
+  assign residual_i = winner_residual[10:0];
+  assign residual_q = winner_residual[21:11];
+  assign point_i = winner_point[11:0];
+  assign point_q = winner_point[23:12];
+  assign replica_i = winner_replica[11:0];
+  assign replica_q = winner_replica[23:12];
+
+  logic               product_valid;
+  logic               product_block_end;
+  logic signed [22:0] product_qp;
+  logic signed [22:0] product_ip;
+  logic signed [22:0] product_qo;
+  logic signed [22:0] product_io;
+  logic signed [22:0] product_ii;
+  logic signed [22:0] product_qq;
+  logic [15:0]        product_metric;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_block_end <= 1'b0;
+    end else begin
+      product_valid <= winner_valid;
+      product_block_end <= winner_valid && winner_block_end;
+    end
+  end
+
+  // Products, no reset
+  always_ff @(posedge clk) begin
+    if (winner_valid) begin
+      product_qp <= residual_q * point_i;
+      product_ip <= residual_i * point_q;
+      product_qo <= residual_q * replica_i;
+      product_io <= residual_i * replica_q;
+      product_ii <= residual_i * replica_i;
+      product_qq <= residual_q * replica_q;
+      product_metric <= winner_metric;
+    end
+  end
+
+  // Error terms
+  logic               term_valid;
+  logic               term_block_end;
+  logic signed [23:0] term_d;
+  logic signed [23:0] term_o;
+  logic signed [23:0] term_r;
+  logic [15:0]        term_metric;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_block_end <= 1'b0;
+    end else begin
+      term_valid <= product_valid;
+      term_block_end <= product_block_end;
+    end
+  end
+
+  // Terms, no reset
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      term_d <= 24'(product_qp) - 24'(product_ip);
+      term_o <= 24'(product_qo) - 24'(product_io);
+      term_r <= 24'(product_ii) + 24'(product_qq);
+      term_metric <= product_metric;
+    end
+  end
+
+  // Block accumulators
+  logic               accumulator_clk;
+  logic               accumulator_clear;
+  logic               close_valid;
+  logic signed [31:0] sum_d;
+  logic signed [31:0] sum_o;
+  logic signed [31:0] sum_r;
+  logic [23:0]        sum_n;
+  logic signed [31:0] next_d;
+  logic signed [31:0] next_o;
+  logic signed [31:0] next_r;
+  logic [23:0]        next_n;
+
+  // The first term of a block loads instead of adding, so no clear cycle is
+  // needed between back-to-back QPSK winners.
+  assign next_d = (accumulator_clear ? 32'sd0 : sum_d) + 32'(term_d);
+  assign next_o = (accumulator_clear ? 32'sd0 : sum_o) + 32'(term_o);
+  assign next_r = (accumulator_clear ? 32'sd0 : sum_r) + 32'(term_r);
+  assign next_n = (accumulator_clear ? 24'd0 : sum_n) + 24'(term_metric);
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  // Accumulators, no reset
+  always_ff @(posedge accumulator_clk) begin
+    sum_d <= next_d;
+    sum_o <= next_o;
+    sum_r <= next_r;
+    sum_n <= next_n;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator_clear <= 1'b1;
+      close_valid <= 1'b0;
+    end else begin
+      close_valid <= term_valid && term_block_end;
+      if (start_load) begin
+        accumulator_clear <= 1'b1;
+      end else if (term_valid) begin
+        accumulator_clear <= term_block_end;
+      end
+    end
+  end
+
+  // Block results, no reset
+  // The corrections c16 = sat_16(sum >>> 14) are taken from the adders in the
+  // closing cycle, so the step multipliers start from registers.
+  logic signed [15:0] correction_d;
+  logic signed [15:0] correction_o;
+  logic signed [15:0] correction_r;
+  logic [15:0]        noise_sum;
+
+  always_ff @(posedge clk) begin
+    if (term_valid && term_block_end) begin
+      correction_d <= correction(next_d[31:14]);
+      correction_o <= correction(next_o[31:14]);
+      correction_r <= correction(next_r[31:14]);
+      noise_sum <= next_n[23:8];
+    end
+  end
+
+  // Steps
+  logic               update_valid;
+  logic signed [23:0] scaled_d;
+  logic signed [23:0] scaled_o;
+  logic signed [23:0] scaled_r;
+  logic [19:0]        noise_low;
+  logic [19:0]        noise_high;
+  logic [15:0]        step_d;
+  logic [15:0]        step_o;
+  logic signed [15:0] step_a;
+  logic [19:0]        product_low;
+  logic [19:0]        product_high;
+  logic [7:0]         block_mu_n;
+  logic [15:0]        block_noise_target;
+
+  assign scaled_d = correction_d * $signed({1'b0, mu_d});
+  assign scaled_o = correction_o * $signed({1'b0, mu_o});
+  assign scaled_r = correction_r * $signed({1'b0, mu_a});
+  assign noise_low = scale * noise_sum[7:0];
+  assign noise_high = scale * noise_sum[15:8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= close_valid;
+    end
+  end
+
+  // Steps and the closing block's noise settings, no reset
+  // MU_N and NOISE_TARGET are kept here because the capture that follows
+  // replaces them before the noise loop reaches them.
+  always_ff @(posedge clk) begin
+    if (close_valid) begin
+      step_d <= scaled_d[23:8];
+      step_o <= scaled_o[23:8];
+      step_a <= scaled_r[23:8];
+      product_low <= noise_low;
+      product_high <= noise_high;
+      block_mu_n <= mu_n;
+      block_noise_target <= noise_target;
+    end
+  end
+
+  // Estimate update and LLR scale loop
+  logic signed [16:0] amplitude_sum;
+  logic [27:0]        noise_full;
+  logic [19:0]        noise_product;
+  logic signed [20:0] noise_difference;
+  logic signed [15:0] noise_error;
+  logic signed [23:0] scaled_noise;
+  logic signed [15:0] noise_step;
+  logic signed [16:0] scale_sum;
+  logic               noise_product_valid;
+  logic               noise_error_valid;
+  logic               noise_step_valid;
+  logic               scale_valid;
+
+  assign amplitude_sum = $signed({6'd0, amplitude}) + step_a;
+  assign noise_full = {product_high, 8'd0} + {8'd0, product_low};
+  assign noise_difference = $signed({5'd0, block_noise_target}) - $signed({1'b0, noise_product});
+  assign scaled_noise = noise_error * $signed({1'b0, block_mu_n});
+  assign scale_sum = $signed({5'd0, scale}) + noise_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimates_ready <= 1'b0;
+      noise_product_valid <= 1'b0;
+      noise_error_valid <= 1'b0;
+      noise_step_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      phase_d <= '0;
+      phase_o <= '0;
+      amplitude <= '0;
+      scale <= '0;
+    end else begin
+      estimates_ready <= update_valid || start_load;
+      noise_product_valid <= update_valid;
+      noise_error_valid <= noise_product_valid;
+      noise_step_valid <= noise_error_valid;
+      scale_valid <= noise_step_valid;
+      if (start_load) begin
+        phase_d <= init_phase_d;
+        phase_o <= init_phase_o;
+        amplitude <= init_amp;
+        scale <= init_scale;
+      end else begin
+        if (update_valid) begin
+          phase_d <= phase_d + step_d;
+          phase_o <= phase_o + step_o;
+          amplitude <= clamp_amplitude(amplitude_sum);
+        end
+        if (noise_step_valid) begin
+          scale <= clamp_scale(scale_sum);
+        end
+      end
+    end
+  end
+
+  // Noise loop, no reset
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      noise_product <= noise_full[27:8];
+    end
+    if (noise_product_valid) begin
+      noise_error <= saturate_16(noise_difference);
+    end
+    if (noise_error_valid) begin
+      noise_step <= scaled_noise[23:8];
+    end
+  end
+
+  // Current-epoch estimates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_phase_d <= '0;
+      est_phase_o <= '0;
+      est_amp <= '0;
+      est_scale <= '0;
+    end else if (start_load) begin
+      est_phase_d <= init_phase_d;
+      est_phase_o <= init_phase_o;
+      est_amp <= init_amp;
+      est_scale <= init_scale;
+    end else if (epoch_switch) begin
+      est_phase_d <= phase_d;
+      est_phase_o <= phase_o;
+      est_amp <= amplitude;
+      est_scale <= scale;
+    end
+  end
+
+  // History entry
+  logic        history_pending;
+  logic [7:0]  history_epoch;
+  logic        history_access;
+  logic        window_access;
+  logic        window_write;
+  logic        window_read_done;
+  logic        history_enable;
+  logic        history_write;
+  logic [7:0]  history_address;
+  logic [47:0] history_data;
+  logic [47:0] history_read_data;
+  logic [47:0] window_read_data;
+
+  assign history_access = history_pending && !window_access;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_pending <= 1'b0;
+      history_epoch <= '0;
+      window_access <= 1'b0;
+      window_write <= 1'b0;
+      window_read_done <= 1'b0;
+      window_read_data <= '0;
+    end else begin
+      if (start_load) begin
+        history_epoch <= '0;
+      end else if (update_valid) begin
+        history_epoch <= history_epoch + 8'd1;
+      end
+
+      if (scale_valid) begin
+        history_pending <= 1'b1;
+      end else if (history_access) begin
+        history_pending <= 1'b0;
+      end
+
+      window_access <= mem_request && (mem_select == 3'd3);
+      window_write <= mem_write;
+      window_read_done <= window_access && !window_write;
+      if (window_read_done) begin
+        window_read_data <= history_read_data;
+      end
+    end
+  end
+
+  // The window wins the SRAM, and a history write waits for the next free
+  // cycle. Window requests come at most once per register access.
+  assign history_enable = window_access || history_access;
+  assign history_write = window_access ? window_write : 1'b1;
+  assign history_address = window_access ? mem_address : history_epoch;
+  assign history_data = window_access ? mem_write_data[47:0]
+                      : {1'b0, scale, amplitude, phase_o[15:4], phase_d[15:4]};
+
+  sram_256x48 u_hist_ram (
+    .clk        (clk),
+    .enable     (history_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_data),
+    .bit_mask   ({48{1'b1}}),
+    .read_data  (history_read_data)
+  );
+
+  assign mem_read_data = (mem_select == 3'd3) ? {16'd0, window_read_data} : 64'd0;
+
+  function automatic logic signed [15:0] correction(input logic signed [17:0] shifted);
+    return saturate_16(21'(shifted));
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -21'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  function automatic logic [10:0] clamp_amplitude(input logic signed [16:0] value);
+    if (value < 17'sd0) begin
+      return 11'd0;
+    end else if (value > 17'sd2047) begin
+      return 11'd2047;
+    end else begin
+      return value[10:0];
+    end
+  endfunction
+
+  function automatic logic [11:0] clamp_scale(input logic signed [16:0] value);
+    if (value < 17'sd1) begin
+      return 12'd1;
+    end else if (value > 17'sd4095) begin
+      return 12'd4095;
+    end else begin
+      return value[11:0];
+    end
+  endfunction
+
+endmodule

@@ -1,0 +1,21 @@
+include = "signoff/demod.limits.toml"
+design = "design.json"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/demod_scan.sdc"]
+
+# SRAMs: u_rx_ram, u_own_ram0 and u_own_ram1; u_hist_ram; u_llr_ram0 and u_llr_ram1
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
