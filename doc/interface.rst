@@ -326,10 +326,12 @@ Bank switches
 
 The tracker closes block b after symbol 256b + 255. The estimates are updated
 from that block, and the shadow registers that were written since the last
-switch are captured. A register write acknowledged before symbol 256b + 255 is
-accepted takes effect in epoch b + 1; a write acknowledged later than 40
-``clk_core`` cycles after that acceptance takes effect in epoch b + 2 or
-later. EPOCH tells which. The refreshed bank, the replica phasors, the LLR
+switch are captured once that symbol has been scored. A register write
+acknowledged before symbol 256b + 255 is accepted takes effect in epoch b + 1.
+One acknowledged later takes effect in epoch b + 1 or a later one, because a
+full LLR buffer or a lagging own stream can delay the capture; EPOCH tells
+which. Without such stalls, a write acknowledged more than 40 ``clk_core``
+cycles after that acceptance takes effect in epoch b + 2 or later. The refreshed bank, the replica phasors, the LLR
 scale and the captured registers apply from symbol 256(b + 1) + J - 1, the
 first symbol of epoch b + 1. J is 14, 8 and 5 for QPSK, 8PSK and 16APSK, taken
 from the ModCod in use before the switch. Step sizes and NOISE_TARGET of epoch

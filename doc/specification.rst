@@ -248,10 +248,10 @@ Latency
 
    * - Step
      - Cycles
-   * - input register, FIFO write and read, or the bypass
-     - 3
+   * - input register and the bypass, or FIFO write and read
+     - 2
    * - wait for the slot in progress, at most
-     - 4
+     - 5
    * - slot start
      - 1
    * - eight slot cycles
@@ -267,9 +267,11 @@ Latency
    * - total (limit 32)
      - 26
 
-The wait is at most 4 cycles because a symbol is accepted only once the one
-before it has started its slot, and the input path takes 3 cycles of that
-slot's 8.
+The wait is at most 5 cycles because a symbol is accepted only once the one
+before it has started its slot, and the input path takes 2 cycles of that
+slot's 8. The own simulation check ``make check-latency`` measured at most 25
+cycles (16APSK), 17 (8PSK) and 14 (QPSK), and ``make check-loop`` 18 cycles at
+every block end in all three constellations.
 
 Tracker loop
 ~~~~~~~~~~~~
@@ -368,8 +370,10 @@ final routed database. Scan, the clock tree, repair and hold buffers add about
 ``core area = (1.35 · synthesized cell area + 0.406 mm²) / 0.53``,
 
 where 0.406 mm² is the six SRAMs (3 · 416.64 · 118.78 + 596.48 · 118.78 +
-2 · 784.48 · 118.78 um²). With 0.49 mm² synthesized this is about 2.0 mm², a
-core of about 1120 x 1790 um.
+2 · 784.48 · 118.78 um²). The plan assumed 0.49 mm² of synthesized cells, which
+gives about 2.0 mm². The trial synthesis gave 1.125 mm² (runs, *Trial synthesis
+and the lane count*), so the core is about 3.4 mm², 1458 x 2336 um, and the
+floorplan script computes it from the synthesis report of each run.
 
 Data enter at the south-west and leave at the north-west. The receive and own
 SRAMs sit on the south edge, the LLR pair and the history SRAM on the north
