@@ -208,7 +208,8 @@ module demod #(
   logic                  bank_ready;
   logic                  phasors_ready;
   logic                  cloud_launch;
-  logic                  cloud_epoch_start;
+  logic                  replica_switch;
+  logic                  estimates_update;
   logic [19:0]           cloud_point;
   logic [3:0][23:0]      cloud;
   logic                  read_enable;
@@ -248,14 +249,14 @@ module demod #(
     .own_count         (own_count),
     .llr_room          (llr_room),
     .start_load        (start_load),
-    .estimates_ready   (estimates_ready),
+    .estimates_update  (estimates_update),
     .epoch_switch      (epoch_switch),
     .bank_active       (bank_active),
     .bank_taken        (bank_taken),
     .bank_ready        (bank_ready),
     .phasors_ready     (phasors_ready),
     .cloud_launch      (cloud_launch),
-    .cloud_epoch_start (cloud_epoch_start),
+    .replica_switch    (replica_switch),
     .cloud_point       (cloud_point),
     .cloud             (cloud),
     .read_enable       (read_enable),
@@ -305,7 +306,7 @@ module demod #(
     .write_address_b   (write_address_b),
     .write_data_b      (write_data_b),
     .cloud_launch      (cloud_launch),
-    .cloud_epoch_start (cloud_epoch_start),
+    .replica_switch    (replica_switch),
     .cloud_point       (cloud_point),
     .cloud             (cloud)
   );
@@ -411,6 +412,7 @@ module demod #(
     .mu_a             (mu_a),
     .mu_n             (mu_n),
     .noise_target     (noise_target),
+    .estimates_update (estimates_update),
     .estimates_ready  (estimates_ready),
     .phase_d          (phase_d),
     .phase_o          (phase_o),

@@ -1,9 +1,9 @@
-// Hypothesis generator. After each block (and once at start) it turns the new
+// Hypothesis generator. After each block, and once at start, it turns the new
 // estimates into the desired phasor G and the four replica phasors R_k through
 // one pipelined sine-table and amplitude unit, then writes the 16 points
-// pt(G, c(d)) of the idle bank, two a cycle. Every symbol it also forms the
-// four-point replica cloud pt(R_k, c_own) of the next symbol with two more
-// complex multipliers, pair k = 0, 1 first and then k = 2, 3.
+// pt(G, c(d)) of the idle bank, two a cycle from one complex multiplier. For
+// every symbol it also forms the replica cloud pt(R_k, c_own) of the next one
+// with two complex multipliers, k = 0, 1 first and then k = 2, 3.
 module hyp_gen (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,16 +30,16 @@ module hyp_gen (
   output logic [23:0]      write_data_b,
 
   // Replica cloud
+  input  logic             replica_switch,
   input  logic             cloud_launch,
-  input  logic             cloud_epoch_start,
   input  logic [19:0]      cloud_point,
   output logic [3:0][23:0] cloud
 );
 
   // Phase sequence
-  // Step 0 looks up the desired phase. Step 1 waits for the captured SPACING,
-  // which is valid from the cycle after refresh_start. Steps 2 to 5 look up
-  // the four replica phases.
+  // The capture takes effect in the cycle of refresh_start, so DES_AMP and
+  // SPACING of the new epoch are read from then on. Step 0 looks up the
+  // desired phase, steps 1 to 4 the four replica phases.
   logic        sequence_busy;
   logic [2:0]  sequence_step;
   logic [15:0] replica_phase;
@@ -55,23 +55,23 @@ module hyp_gen (
       sequence_busy <= 1'b1;
       sequence_step <= 3'd1;
     end else if (sequence_busy) begin
-      sequence_busy <= (sequence_step != 3'd5);
+      sequence_busy <= (sequence_step != 3'd4);
       sequence_step <= sequence_step + 3'd1;
     end
   end
 
   // Replica phase accumulator, no reset
   always_ff @(posedge clk) begin
-    if (sequence_busy && sequence_step == 3'd1) begin
+    if (refresh_start) begin
       replica_phase <= phase_o - 16'(3 * spacing);
     end else if (sequence_busy) begin
       replica_phase <= replica_phase + {3'd0, spacing, 1'b0};
     end
   end
 
-  assign lookup_enable = refresh_start || (sequence_busy && sequence_step >= 3'd2);
+  assign lookup_enable = refresh_start || sequence_busy;
   assign lookup_phase = refresh_start ? phase_d : replica_phase;
-  assign lookup_tag = refresh_start ? 3'd0 : sequence_step - 3'd1;
+  assign lookup_tag = refresh_start ? 3'd0 : sequence_step;
 
   // Quarter-wave table
   logic [6:0] table_index;
@@ -116,6 +116,7 @@ module hyp_gen (
   // Lookup stage
   logic               scale_valid;
   logic [2:0]         scale_tag;
+  logic [10:0]        scale_amplitude;
   logic signed [10:0] scale_cosine;
   logic signed [10:0] scale_sine;
 
@@ -129,16 +130,14 @@ module hyp_gen (
     end
   end
 
-  // Cosine and sine, no reset
+  // Lookup registers, no reset
   always_ff @(posedge clk) begin
-    if (lookup_enable) begin
-      scale_cosine <= cosine;
-      scale_sine <= sine;
-    end
+    scale_cosine <= cosine;
+    scale_sine <= sine;
+    scale_amplitude <= refresh_start ? des_amp : amplitude;
   end
 
   // Amplitude stage
-  logic [10:0]        phasor_amplitude;
   logic signed [21:0] scaled_cosine;
   logic signed [21:0] scaled_sine;
   logic               round_valid;
@@ -146,9 +145,8 @@ module hyp_gen (
   logic signed [21:0] round_cosine;
   logic signed [21:0] round_sine;
 
-  assign phasor_amplitude = (scale_tag == 3'd0) ? des_amp : amplitude;
-  assign scaled_cosine = $signed({1'b0, phasor_amplitude}) * scale_cosine;
-  assign scaled_sine = $signed({1'b0, phasor_amplitude}) * scale_sine;
+  assign scaled_cosine = $signed({1'b0, scale_amplitude}) * scale_cosine;
+  assign scaled_sine = $signed({1'b0, scale_amplitude}) * scale_sine;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,10 +160,8 @@ module hyp_gen (
 
   // Amplitude products, no reset
   always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      round_cosine <= scaled_cosine;
-      round_sine <= scaled_sine;
-    end
+    round_cosine <= scaled_cosine;
+    round_sine <= scaled_sine;
   end
 
   // Phasor rounding
@@ -190,7 +186,7 @@ module hyp_gen (
         replica_next[k] <= phasor;
       end
     end
-    if (cloud_launch && cloud_epoch_start) begin
+    if (replica_switch) begin
       replica_current <= replica_next;
     end
   end
@@ -200,7 +196,7 @@ module hyp_gen (
       phasors_ready <= 1'b0;
     end else if (round_valid && round_tag == 3'd4) begin
       phasors_ready <= 1'b1;
-    end else if (cloud_launch && cloud_epoch_start) begin
+    end else if (replica_switch) begin
       phasors_ready <= 1'b0;
     end
   end
@@ -322,24 +318,19 @@ module hyp_gen (
   end
 
   // Derived points
-  logic signed [22:0] sum_c_i;
-  logic signed [22:0] sum_c_q;
-  logic signed [22:0] sum_conj_i;
-  logic signed [22:0] sum_conj_q;
-  logic [1:0][23:0]   bank_point;
-  logic               write_last;
-
-  assign sum_c_i = 23'(bank_ii) - 23'(bank_qq);
-  assign sum_c_q = 23'(bank_iq) + 23'(bank_qi);
-  assign sum_conj_i = 23'(bank_ii) + 23'(bank_qq);
-  assign sum_conj_q = 23'(bank_qi) - 23'(bank_iq);
+  // Each component is +-a +-b + 256 of two products, with the signs set by
+  // the form, so one three-operand addition forms it before the shift.
+  logic [1:0][23:0] bank_point;
+  logic             write_last;
 
   for (genvar port = 0; port < 2; port++) begin : g_derive
-    logic [1:0] form;
+    logic conjugate;
+    logic negate;
 
-    assign form = derive_form[port];
-    assign bank_point[port] = {round_point(form[0] ? sum_conj_q : sum_c_q, form[1]),
-                               round_point(form[0] ? sum_conj_i : sum_c_i, form[1])};
+    assign conjugate = derive_form[port][0];
+    assign negate = derive_form[port][1];
+    assign bank_point[port] = {round_point(bank_iq, bank_qi, conjugate ^ negate, negate),
+                               round_point(bank_ii, bank_qq, negate, !(conjugate ^ negate))};
   end
 
   // Write ports
@@ -372,10 +363,11 @@ module hyp_gen (
   end
 
   // Cloud sequence
-  logic        cloud_high;
-  logic        cloud_sum_valid;
-  logic        cloud_sum_high;
-  logic [19:0] held_point;
+  // The own point stays at the head of the sequencer's queue for both cycles
+  // of a launch, k = 0, 1 in the launch cycle and k = 2, 3 in the next.
+  logic             cloud_high;
+  logic             cloud_sum_valid;
+  logic             cloud_sum_high;
   logic [1:0][23:0] cloud_phasor;
   logic [1:0][23:0] cloud_product;
 
@@ -391,31 +383,14 @@ module hyp_gen (
     end
   end
 
-  // Held own point, no reset
-  always_ff @(posedge clk) begin
-    if (cloud_launch) begin
-      held_point <= cloud_point;
-    end
-  end
-
-  // The first cloud of an epoch takes R_k straight from the new phasors,
-  // because replica_current is loaded from them in the launch cycle.
-  always_comb begin
-    if (cloud_high) begin
-      cloud_phasor = {replica_current[3], replica_current[2]};
-    end else if (cloud_epoch_start) begin
-      cloud_phasor = {replica_next[1], replica_next[0]};
-    end else begin
-      cloud_phasor = {replica_current[1], replica_current[0]};
-    end
-  end
+  assign cloud_phasor = cloud_high ? {replica_current[3], replica_current[2]}
+                      : {replica_current[1], replica_current[0]};
 
   for (genvar port = 0; port < 2; port++) begin : g_cloud
     point_multiplier u_multiplier (
       .clk           (clk),
-      .enable        (cloud_launch || cloud_high),
       .phasor        (cloud_phasor[port]),
-      .unit_point    (cloud_high ? held_point : cloud_point),
+      .unit_point    (cloud_point),
       .product_point (cloud_product[port])
     );
   end
@@ -454,10 +429,15 @@ module hyp_gen (
     end
   endfunction
 
-  // Round half up and saturate a sum, or its negation (-x + 256 = ~x + 257)
-  function automatic logic [11:0] round_point(input logic signed [22:0] sum, input logic negate);
+  // Round half up and saturate +-a +-b, using -x = ~x + 1
+  function automatic logic [11:0] round_point(input logic signed [21:0] a, input logic signed [21:0] b,
+                                              input logic negate_a, input logic negate_b);
+    logic signed [21:0] term_a;
+    logic signed [21:0] term_b;
     logic signed [22:0] rounded;
-    rounded = (negate ? ~sum : sum) + (negate ? 23'sd257 : 23'sd256);
+    term_a = negate_a ? ~a : a;
+    term_b = negate_b ? ~b : b;
+    rounded = 23'(term_a) + 23'(term_b) + 23'sd256 + 23'(negate_a) + 23'(negate_b);
     if ($signed(rounded[22:9]) > 14'sd2047) begin
       return 12'h7FF;
     end else if ($signed(rounded[22:9]) < -14'sd2048) begin

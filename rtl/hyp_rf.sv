@@ -42,7 +42,7 @@ module hyp_rf #(
       .gated_clk   (row_clk)
     );
 
-    // Written before first read, no reset
+    // Row data, no reset
     always_ff @(posedge row_clk) begin
       value <= hit_a ? write_data_a : write_data_b;
     end

@@ -1,7 +1,7 @@
 // Max-log reduction of the eight lane metrics over one slot. Each cycle the
-// metrics are rotated back by the slot cycle t, so position j holds label bits
-// [2:0] = j, and the per-bit group minima update running minima; label bit 3
-// of 16APSK follows t[2]. The winner is the smallest key m * 64 + d * 4 + k and
+// metrics, seen rotated back by the slot cycle t so that position j holds
+// label bits [2:0] = j, give per-bit group minima that update running minima;
+// label bit 3 of 16APSK follows t[2]. The winner is the smallest key m * 64 + d * 4 + k and
 // carries its residual, point and replica for the tracker. After the slot the
 // minima differences are scaled by the epoch's LLR scale, rounded half up and
 // saturated to 8 bits.
@@ -53,7 +53,7 @@ module maxlog #(
 
   // Context delay to the metric cycle
   logic [LANE_DEPTH-1:0][CONTEXT_BITS-1:0] context_pipe;
-  logic [LANE_DEPTH-1:0][3:0]              replica_pipe;
+  logic [1:0][1:0]                         operand_replica;
   logic [CONTEXT_BITS-1:0]                 context_metric;
 
   logic        metric_valid;
@@ -67,14 +67,13 @@ module maxlog #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       context_pipe <= '0;
-      replica_pipe <= '0;
+      operand_replica <= '0;
     end else begin
       context_pipe[0] <= {read_valid, read_cycle, read_last, read_modcod, read_frame, read_block_end,
                           read_epoch_start};
-      replica_pipe[0] <= read_replica;
+      operand_replica <= read_replica;
       for (int stage = 1; stage < LANE_DEPTH; stage++) begin
         context_pipe[stage] <= context_pipe[stage-1];
-        replica_pipe[stage] <= replica_pipe[stage-1];
       end
     end
   end
@@ -94,7 +93,7 @@ module maxlog #(
     logic [11:0] replica_i;
     logic [11:0] replica_q;
 
-    assign held = replica_symbol[replica_pipe[0][2*group +: 2]];
+    assign held = replica_symbol[operand_replica[group]];
     assign replica_i = slot_symbol[11:0] - held[11:0];
     assign replica_q = slot_symbol[23:12] - held[24:13];
     assign group_replica[group] = {replica_q, replica_i};
@@ -108,40 +107,40 @@ module maxlog #(
     end
   end
 
-  // Unrotate
-  logic [7:0][15:0] position;
-
-  for (genvar j = 0; j < 8; j++) begin : g_position
-    assign position[j] = metric[3'(j) - metric_cycle];
-  end
-
   // Group minima
-  logic [15:0] pair_01;
-  logic [15:0] pair_23;
-  logic [15:0] pair_45;
-  logic [15:0] pair_67;
-  logic [15:0] pair_02;
-  logic [15:0] pair_46;
-  logic [15:0] pair_13;
-  logic [15:0] pair_57;
+  // Position j holds lane (j - t) mod 8, so every group of four positions is
+  // a fixed pattern of lanes turned by t. The minima of adjacent and of
+  // alternate lanes are formed first and only their results are selected by
+  // t, which keeps the cycle at two comparator levels and one selection.
+  logic [7:0][15:0] adjacent;
+  logic [7:0][15:0] window;
+  logic [3:0][15:0] split;
+  logic [15:0]      even_lanes;
+  logic [15:0]      odd_lanes;
   logic [2:0][15:0] group_zero;
   logic [2:0][15:0] group_one;
 
-  assign pair_01 = minimum(position[0], position[1]);
-  assign pair_23 = minimum(position[2], position[3]);
-  assign pair_45 = minimum(position[4], position[5]);
-  assign pair_67 = minimum(position[6], position[7]);
-  assign pair_02 = minimum(position[0], position[2]);
-  assign pair_46 = minimum(position[4], position[6]);
-  assign pair_13 = minimum(position[1], position[3]);
-  assign pair_57 = minimum(position[5], position[7]);
+  for (genvar lane = 0; lane < 8; lane++) begin : g_adjacent
+    assign adjacent[lane] = minimum(metric[lane], metric[(lane + 1) % 8]);
+  end
 
-  assign group_zero[0] = minimum(pair_02, pair_46);
-  assign group_one[0] = minimum(pair_13, pair_57);
-  assign group_zero[1] = minimum(pair_01, pair_45);
-  assign group_one[1] = minimum(pair_23, pair_67);
-  assign group_zero[2] = minimum(pair_01, pair_23);
-  assign group_one[2] = minimum(pair_45, pair_67);
+  for (genvar lane = 0; lane < 8; lane++) begin : g_window
+    assign window[lane] = minimum(adjacent[lane], adjacent[(lane + 2) % 8]);
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_split
+    assign split[lane] = minimum(adjacent[lane], adjacent[lane + 4]);
+  end
+
+  assign even_lanes = minimum(minimum(metric[0], metric[2]), minimum(metric[4], metric[6]));
+  assign odd_lanes = minimum(minimum(metric[1], metric[3]), minimum(metric[5], metric[7]));
+
+  assign group_zero[0] = metric_cycle[0] ? odd_lanes : even_lanes;
+  assign group_one[0] = metric_cycle[0] ? even_lanes : odd_lanes;
+  assign group_zero[1] = split[2'(3'd0 - metric_cycle)];
+  assign group_one[1] = split[2'(3'd2 - metric_cycle)];
+  assign group_zero[2] = window[3'd0 - metric_cycle];
+  assign group_one[2] = window[3'd4 - metric_cycle];
 
   // Lane keys
   candidate_t [LANES-1:0] lane_candidate;
@@ -204,14 +203,13 @@ module maxlog #(
     end
   end
 
-  // Group minima and candidates, no reset
+  // Stage A data, no reset
+  // Loaded every cycle, since the gated lanes hold their outputs while idle.
   always_ff @(posedge clk) begin
-    if (metric_valid) begin
-      reduce_zero <= group_zero;
-      reduce_one <= group_one;
-      reduce_winner <= group_winner;
-      reduce_replica <= replica_delay[LANE_DEPTH-1];
-    end
+    reduce_zero <= group_zero;
+    reduce_one <= group_one;
+    reduce_winner <= group_winner;
+    reduce_replica <= replica_delay[LANE_DEPTH-1];
   end
 
   // Running minima and winner

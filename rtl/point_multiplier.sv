@@ -1,7 +1,6 @@
 // Complex product pt(P, c) of a 12-bit phasor and a 10-bit unit point, products registered
 module point_multiplier (
   input  logic        clk,
-  input  logic        enable,
   input  logic [23:0] phasor,
   input  logic [19:0] unit_point,
   output logic [23:0] product_point
@@ -24,12 +23,10 @@ module point_multiplier (
 
   // Products, no reset
   always_ff @(posedge clk) begin
-    if (enable) begin
-      product_ii <= phasor_i * unit_i;
-      product_qq <= phasor_q * unit_q;
-      product_iq <= phasor_i * unit_q;
-      product_qi <= phasor_q * unit_i;
-    end
+    product_ii <= phasor_i * unit_i;
+    product_qq <= phasor_q * unit_q;
+    product_iq <= phasor_i * unit_q;
+    product_qi <= phasor_q * unit_i;
   end
 
   // Sum, round and saturate

@@ -1,10 +1,10 @@
-// Slot sequencer. A slot starts (head_pop) when a symbol waits, the previous
-// slot has issued its last cycle, the symbol's replica cloud is ready and the
-// LLR buffer has room; at an epoch's first symbol it also waits for the
-// refreshed bank. Each slot cycle drives the eight read addresses and the
+// Slot sequencer. A slot starts when a symbol waits, the previous slot has
+// issued its last cycle, the symbol's replica cloud is ready and the LLR
+// buffer has room, and at an epoch's first symbol the refreshed bank must be
+// written as well. Each slot cycle drives the eight read addresses and the
 // lane context. Ahead of the slots a fetcher reads the own label of every
-// symbol in order into a four-entry queue of own points, from which the
-// generator forms the next cloud while the current slot starts.
+// symbol in order into a six-entry queue of own points, from which the
+// generator forms the next cloud.
 module slot_seq #(
   parameter int LANES = 8
 ) (
@@ -35,7 +35,7 @@ module slot_seq #(
 
   // Tracker
   output logic                  start_load,
-  input  logic                  estimates_ready,
+  input  logic                  estimates_update,
   output logic                  epoch_switch,
 
   // Generator
@@ -43,8 +43,8 @@ module slot_seq #(
   output logic                  bank_taken,
   input  logic                  bank_ready,
   input  logic                  phasors_ready,
+  output logic                  replica_switch,
   output logic                  cloud_launch,
-  output logic                  cloud_epoch_start,
   output logic [19:0]           cloud_point,
   input  logic [3:0][23:0]      cloud,
 
@@ -63,10 +63,12 @@ module slot_seq #(
   output logic [3:0][25:0]      replica_symbol
 );
 
+  localparam int QUEUE_DEPTH = 6;
+
   // Start
-  // The first RUN after reset loads the initial estimates; estimates_ready
-  // then captures epoch 0 and starts the first bank. Input opens once that
-  // bank is written.
+  // The first RUN after reset loads the initial estimates and captures epoch
+  // 0 in the same cycle, and the generator writes the first bank. Input opens
+  // once that bank is written.
   typedef enum logic [1:0] {
     STOPPED,
     STARTING,
@@ -103,7 +105,9 @@ module slot_seq #(
   logic        fetch_crossing;
   logic        slot_crossing;
 
-  assign capture = estimates_ready;
+  // A block capture comes with the estimate update, after the step sizes
+  // were read and one cycle before the generator reads DES_AMP and SPACING.
+  assign capture = start_load || estimates_update;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +165,7 @@ module slot_seq #(
 
   assign own_lead = own_count - fetch_own_symbol;
   assign fetch_available = fetch_zero || (fetched_last ? own_ahead_two : own_ahead_one);
-  assign fetch_room = ({1'b0, queue_count} + {1'b0, flight_count}) < 4'd4;
+  assign fetch_room = ({1'b0, queue_count} + {1'b0, flight_count}) < 4'(QUEUE_DEPTH);
   assign fetch_crossing = fetch_epoch_start && !fetch_switched && next_for_fetch;
   assign fetch = fetch_room && fetch_available && fetch_settled && (!fetch_epoch_start || fetch_switched);
 
@@ -257,13 +261,13 @@ module slot_seq #(
 
   // Own-point queue
   // Entry 0 is the head, so the generator's operands come straight from a
-  // register.
-  logic [3:0][20:0] queue_entry;
+  // register. Six entries let the fetcher run far enough ahead in QPSK that
+  // its two-cycle stop at an epoch's first symbol costs no slot.
+  logic [QUEUE_DEPTH-1:0][20:0] queue_entry;
   logic             queue_head_first;
   logic             pop;
 
   assign {queue_head_first, cloud_point} = queue_entry[0];
-  assign cloud_epoch_start = queue_head_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,10 +279,10 @@ module slot_seq #(
 
   // Queue entries, no reset
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (push && entry == int'(queue_count) - int'(pop)) begin
         queue_entry[entry] <= push_entry;
-      end else if (pop && entry < 3) begin
+      end else if (pop && entry < QUEUE_DEPTH - 1) begin
         queue_entry[entry] <= queue_entry[entry+1];
       end
     end
@@ -289,25 +293,40 @@ module slot_seq #(
   // the end of X + 2, so the cloud is complete for a slot starting at X + 2,
   // whose z_k are registered at the end of X + 3. Launching in the previous
   // slot's start cycle keeps that slot's cloud until its own z_k capture.
+  // The head leaves the queue after the second launch cycle. Before the first
+  // cloud of an epoch the generator takes the new replica phasors. That may
+  // happen at the end of the second cycle of the last launch of the old epoch,
+  // when k = 2, 3 have just used the old ones, so QPSK keeps its full rate.
   logic cloud_full;
   logic cloud_recent;
   logic cloud_ready;
+  logic replica_switched;
+  logic switch_due;
 
-  assign pop = (queue_count != 3'd0) && (!cloud_full || head_pop)
-            && (!queue_head_first || phasors_ready);
-  assign cloud_launch = pop;
+  assign switch_due = pop ? (queue_count >= 3'd2) && queue_entry[1][20]
+                    : (queue_count != 3'd0) && queue_head_first;
+  assign replica_switch = switch_due && phasors_ready && !replica_switched;
+  assign cloud_launch = (queue_count != 3'd0) && (!cloud_full || head_pop) && !cloud_recent
+                     && (!queue_head_first || replica_switched);
+  assign pop = cloud_recent;
   assign cloud_ready = cloud_full && !cloud_recent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cloud_full <= 1'b0;
       cloud_recent <= 1'b0;
+      replica_switched <= 1'b0;
     end else begin
       cloud_recent <= cloud_launch;
       if (cloud_launch) begin
         cloud_full <= 1'b1;
       end else if (head_pop) begin
         cloud_full <= 1'b0;
+      end
+      if (replica_switch) begin
+        replica_switched <= 1'b1;
+      end else if (pop && queue_head_first) begin
+        replica_switched <= 1'b0;
       end
     end
   end

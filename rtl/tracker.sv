@@ -1,9 +1,10 @@
-// Decision-directed tracker. Each slot winner gives three error products and
-// its metric, which are summed over the 256 symbols of a block in clock-gated
-// accumulators. After the block's last symbol the estimates of the desired
-// phase, own phase, own amplitude and LLR scale are updated, the new ones are
-// written to the history SRAM, and they become the current estimates at the
-// epoch switch. The history SRAM is also the memory-window target 3.
+// Decision-directed tracker. Each slot winner gives three error terms and its
+// metric, which pass a clock-gated product and term pipeline and are summed
+// over the 256 symbols of a block in clock-gated accumulators. After the
+// block's last symbol the desired phase, own phase, own amplitude and LLR
+// scale are updated and written to the history SRAM, and they become the
+// current estimates at the epoch switch. The history SRAM is also target 3 of
+// the memory window.
 module tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,6 +30,7 @@ module tracker (
   input  logic [7:0]  mu_n,
   input  logic [15:0] noise_target,
 
+  output logic        estimates_update,
   output logic        estimates_ready,
   output logic [15:0] phase_d,
   output logic [15:0] phase_o,
@@ -49,29 +51,37 @@ module tracker (
 );
 
   // Error products
-  logic signed [10:0] residual_i;
-  logic signed [10:0] residual_q;
-  logic signed [11:0] point_i;
-  logic signed [11:0] point_q;
-  logic signed [11:0] replica_i;
-  logic signed [11:0] replica_q;
+  // The six products r p and r o are split at bit 6 of the 12-bit factor,
+  // and the halves are joined in the term stage, so that both stages of the
+  // two-cycle budget stay short. Products 0 to 5 are r_Q p_I, r_I p_Q,
+  // r_Q o_I, r_I o_Q, r_I o_I and r_Q o_Q.
+  localparam int PRODUCTS = 6;
+
+  logic [10:0] residual_i;
+  logic [10:0] residual_q;
 
   assign residual_i = winner_residual[10:0];
   assign residual_q = winner_residual[21:11];
-  assign point_i = winner_point[11:0];
-  assign point_q = winner_point[23:12];
-  assign replica_i = winner_replica[11:0];
-  assign replica_q = winner_replica[23:12];
 
-  logic               product_valid;
-  logic               product_block_end;
-  logic signed [22:0] product_qp;
-  logic signed [22:0] product_ip;
-  logic signed [22:0] product_qo;
-  logic signed [22:0] product_io;
-  logic signed [22:0] product_ii;
-  logic signed [22:0] product_qq;
-  logic [15:0]        product_metric;
+  logic [PRODUCTS-1:0][10:0] factor_residual;
+  logic [PRODUCTS-1:0][11:0] factor_other;
+  logic [PRODUCTS-1:0][16:0] factor_low;
+  logic [PRODUCTS-1:0][16:0] factor_high;
+
+  assign factor_residual = {residual_q, residual_i, residual_i, residual_q, residual_i, residual_q};
+  assign factor_other = {winner_replica[23:12], winner_replica[11:0], winner_replica[23:12], winner_replica[11:0],
+                         winner_point[23:12], winner_point[11:0]};
+
+  for (genvar k = 0; k < PRODUCTS; k++) begin : g_product
+    assign factor_low[k] = $signed(factor_residual[k]) * $signed({1'b0, factor_other[k][5:0]});
+    assign factor_high[k] = $signed(factor_residual[k]) * $signed(factor_other[k][11:6]);
+  end
+
+  logic                      product_valid;
+  logic                      product_block_end;
+  logic [PRODUCTS-1:0][16:0] product_low;
+  logic [PRODUCTS-1:0][16:0] product_high;
+  logic [15:0]               product_metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,26 +93,29 @@ module tracker (
     end
   end
 
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (winner_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   // Products, no reset
-  always_ff @(posedge clk) begin
-    if (winner_valid) begin
-      product_qp <= residual_q * point_i;
-      product_ip <= residual_i * point_q;
-      product_qo <= residual_q * replica_i;
-      product_io <= residual_i * replica_q;
-      product_ii <= residual_i * replica_i;
-      product_qq <= residual_q * replica_q;
-      product_metric <= winner_metric;
-    end
+  always_ff @(posedge product_clk) begin
+    product_low <= factor_low;
+    product_high <= factor_high;
+    product_metric <= winner_metric;
   end
 
   // Error terms
-  logic               term_valid;
-  logic               term_block_end;
-  logic signed [23:0] term_d;
-  logic signed [23:0] term_o;
-  logic signed [23:0] term_r;
-  logic [15:0]        term_metric;
+  logic                      term_valid;
+  logic                      term_block_end;
+  logic signed [23:0]        term_d;
+  logic signed [23:0]        term_o;
+  logic signed [23:0]        term_r;
+  logic [15:0]               term_metric;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,14 +127,21 @@ module tracker (
     end
   end
 
+  logic term_clk;
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
   // Terms, no reset
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      term_d <= 24'(product_qp) - 24'(product_ip);
-      term_o <= 24'(product_qo) - 24'(product_io);
-      term_r <= 24'(product_ii) + 24'(product_qq);
-      term_metric <= product_metric;
-    end
+  always_ff @(posedge term_clk) begin
+    term_d <= joined(product_high[0], product_high[1], product_low[0], product_low[1], 1'b1);
+    term_o <= joined(product_high[2], product_high[3], product_low[2], product_low[3], 1'b1);
+    term_r <= joined(product_high[4], product_high[5], product_low[4], product_low[5], 1'b0);
+    term_metric <= product_metric;
   end
 
   // Block accumulators
@@ -181,13 +201,12 @@ module tracker (
   logic signed [15:0] correction_r;
   logic [15:0]        noise_sum;
 
+  // Loaded every cycle and read only in the cycle after the closing term.
   always_ff @(posedge clk) begin
-    if (term_valid && term_block_end) begin
-      correction_d <= correction(next_d[31:14]);
-      correction_o <= correction(next_o[31:14]);
-      correction_r <= correction(next_r[31:14]);
-      noise_sum <= next_n[23:8];
-    end
+    correction_d <= correction(next_d[31:14]);
+    correction_o <= correction(next_o[31:14]);
+    correction_r <= correction(next_r[31:14]);
+    noise_sum <= next_n[23:8];
   end
 
   // Steps
@@ -195,21 +214,20 @@ module tracker (
   logic signed [23:0] scaled_d;
   logic signed [23:0] scaled_o;
   logic signed [23:0] scaled_r;
-  logic [19:0]        noise_low;
-  logic [19:0]        noise_high;
+  logic [3:0][15:0]   noise_partial;
   logic [15:0]        step_d;
   logic [15:0]        step_o;
   logic signed [15:0] step_a;
-  logic [19:0]        product_low;
-  logic [19:0]        product_high;
+  logic [3:0][15:0]   noise_part;
   logic [7:0]         block_mu_n;
   logic [15:0]        block_noise_target;
 
   assign scaled_d = correction_d * $signed({1'b0, mu_d});
   assign scaled_o = correction_o * $signed({1'b0, mu_o});
   assign scaled_r = correction_r * $signed({1'b0, mu_a});
-  assign noise_low = scale * noise_sum[7:0];
-  assign noise_high = scale * noise_sum[15:8];
+  for (genvar k = 0; k < 4; k++) begin : g_noise
+    assign noise_partial[k] = scale * noise_sum[4*k +: 4];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,16 +237,17 @@ module tracker (
     end
   end
 
-  // Steps and the closing block's noise settings, no reset
+  assign estimates_update = update_valid;
+
+  // Steps, no reset
   // MU_N and NOISE_TARGET are kept here because the capture that follows
   // replaces them before the noise loop reaches them.
   always_ff @(posedge clk) begin
+    step_d <= scaled_d[23:8];
+    step_o <= scaled_o[23:8];
+    step_a <= scaled_r[23:8];
+    noise_part <= noise_partial;
     if (close_valid) begin
-      step_d <= scaled_d[23:8];
-      step_o <= scaled_o[23:8];
-      step_a <= scaled_r[23:8];
-      product_low <= noise_low;
-      product_high <= noise_high;
       block_mu_n <= mu_n;
       block_noise_target <= noise_target;
     end
@@ -249,7 +268,8 @@ module tracker (
   logic               scale_valid;
 
   assign amplitude_sum = $signed({6'd0, amplitude}) + step_a;
-  assign noise_full = {product_high, 8'd0} + {8'd0, product_low};
+  assign noise_full = {noise_part[3], 12'd0} + {4'd0, noise_part[2], 8'd0} + {8'd0, noise_part[1], 4'd0}
+                    + {12'd0, noise_part[0]};
   assign noise_difference = $signed({5'd0, block_noise_target}) - $signed({1'b0, noise_product});
   assign scaled_noise = noise_error * $signed({1'b0, block_mu_n});
   assign scale_sum = $signed({5'd0, scale}) + noise_step;
@@ -291,15 +311,9 @@ module tracker (
 
   // Noise loop, no reset
   always_ff @(posedge clk) begin
-    if (update_valid) begin
-      noise_product <= noise_full[27:8];
-    end
-    if (noise_product_valid) begin
-      noise_error <= saturate_16(noise_difference);
-    end
-    if (noise_error_valid) begin
-      noise_step <= scaled_noise[23:8];
-    end
+    noise_product <= noise_full[27:8];
+    noise_error <= saturate_16(noise_difference);
+    noise_step <= scaled_noise[23:8];
   end
 
   // Current-epoch estimates
@@ -387,6 +401,17 @@ module tracker (
   );
 
   assign mem_read_data = (mem_select == 3'd3) ? {16'd0, window_read_data} : 64'd0;
+
+  // a +- b from the halves of both products, high and low parts combined first
+  function automatic logic signed [23:0] joined(input logic signed [16:0] high_a, input logic signed [16:0] high_b,
+                                                input logic signed [16:0] low_a, input logic signed [16:0] low_b,
+                                                input logic subtract);
+    logic signed [17:0] high;
+    logic signed [17:0] low;
+    high = subtract ? 18'(high_a) - 18'(high_b) : 18'(high_a) + 18'(high_b);
+    low = subtract ? 18'(low_a) - 18'(low_b) : 18'(low_a) + 18'(low_b);
+    return 24'($signed({high, 6'd0})) + 24'(low);
+  endfunction
 
   function automatic logic signed [15:0] correction(input logic signed [17:0] shifted);
     return saturate_16(21'(shifted));

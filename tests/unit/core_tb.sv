@@ -77,7 +77,8 @@ module core_tb;
   logic                  bank_ready;
   logic                  phasors_ready;
   logic                  cloud_launch;
-  logic                  cloud_epoch_start;
+  logic                  replica_switch;
+  logic                  estimates_update;
   logic [19:0]           cloud_point;
   logic [3:0][23:0]      cloud;
   logic                  read_enable;
@@ -128,9 +129,9 @@ module core_tb;
     .epoch_current(epoch_current), .accept_enable(accept_enable), .slots_stopped(slots_stopped),
     .head_valid(head_valid), .head_data(head_data), .head_pop(head_pop), .own_read(own_read),
     .own_position(own_position), .own_label(own_label), .own_count(own_count), .llr_room(llr_room),
-    .start_load(start_load), .estimates_ready(estimates_ready), .epoch_switch(epoch_switch),
+    .start_load(start_load), .estimates_update(estimates_update), .epoch_switch(epoch_switch),
     .bank_active(bank_active), .bank_taken(bank_taken), .bank_ready(bank_ready),
-    .phasors_ready(phasors_ready), .cloud_launch(cloud_launch), .cloud_epoch_start(cloud_epoch_start),
+    .phasors_ready(phasors_ready), .cloud_launch(cloud_launch), .replica_switch(replica_switch),
     .cloud_point(cloud_point), .cloud(cloud), .read_enable(read_enable), .read_address(read_address),
     .read_valid(read_valid), .read_cycle(read_cycle), .read_last(read_last), .read_modcod(read_modcod),
     .read_frame(read_frame), .read_block_end(read_block_end), .read_epoch_start(read_epoch_start),
@@ -142,7 +143,7 @@ module core_tb;
     .bank_active(bank_active), .bank_taken(bank_taken), .bank_ready(bank_ready),
     .phasors_ready(phasors_ready), .write_enable_a(write_enable_a), .write_address_a(write_address_a),
     .write_data_a(write_data_a), .write_enable_b(write_enable_b), .write_address_b(write_address_b),
-    .write_data_b(write_data_b), .cloud_launch(cloud_launch), .cloud_epoch_start(cloud_epoch_start),
+    .write_data_b(write_data_b), .cloud_launch(cloud_launch), .replica_switch(replica_switch),
     .cloud_point(cloud_point), .cloud(cloud));
 
   hyp_rf #(.PORTS(LANES)) u_rf (
@@ -175,7 +176,7 @@ module core_tb;
     .winner_block_end(winner_block_end), .winner_metric(winner_metric),
     .winner_residual(winner_residual), .winner_point(winner_point), .winner_replica(winner_replica),
     .mu_d(mu_d), .mu_o(mu_o), .mu_a(mu_a), .mu_n(mu_n), .noise_target(noise_target),
-    .estimates_ready(estimates_ready), .phase_d(phase_d), .phase_o(phase_o), .amplitude(amplitude),
+    .estimates_update(estimates_update), .estimates_ready(estimates_ready), .phase_d(phase_d), .phase_o(phase_o), .amplitude(amplitude),
     .scale(scale), .est_phase_d(est_phase_d), .est_phase_o(est_phase_o), .est_amp(est_amp),
     .est_scale(est_scale), .mem_request(1'b0), .mem_write(1'b0), .mem_select(3'd0),
     .mem_address(8'd0), .mem_write_data(64'd0), .mem_read_data(tracker_read_data));
