@@ -156,9 +156,11 @@ The latency of a symbol is counted from its acceptance to the cycle in which
 its LLRs are written into the LLR buffer. With ``m_llr_tready`` high and the
 own symbols present, it is at most 32 cycles for every accepted symbol, bursts
 included. At the ports this is seen as follows: with ``m_llr_tready`` held
-high, each word is presented (``m_llr_tvalid`` high) no later than 35 cycles
-after the acceptance of the symbol that completes it, that is its upper symbol
-or the frame start that closes it.
+high and no earlier word waiting in the LLR buffer, each word is presented
+(``m_llr_tvalid`` high) no later than 35 cycles after the acceptance of the
+symbol that completes it, that is its upper symbol or the frame start that
+closes it. After a stall the buffer drains at about one word every two
+cycles, and words queue behind it until it is empty.
 
 The slots take one symbol every T = 4M/8 cycles for a constellation of M points
 (8 cycles for 16APSK, 4 for 8PSK, 2 for QPSK). The input port takes at most one

@@ -163,6 +163,17 @@ N - 1 - OFFSET for the last symbol N - 1.
      - 64
      - All step sizes are zero, so every history word equals the initial
        estimates. It also covers code 3 in MODCOD and OWN_MOD.
+   * - ``phase_wrap``
+     - 3600
+     - QPSK, QPSK
+     - 9
+     - Fast-turning carriers take both phase estimates through all four
+       quadrants of the sine table.
+   * - ``low_level``
+     - 1200
+     - 8PSK, 16APSK
+     - 100
+     - A weak input drives the LLR scale from 2000 down to 1728.
 
 The in-traffic writes of ``reg_traffic`` all lie between 16 and 160 symbols
 into their block. Two STEP writes in block 5 check that the later one wins.
@@ -301,10 +312,26 @@ disagrees with the sent bit.
      - 14.62%
      - 0.08%
      - 2.12%
+   * - ``phase_wrap``
+     - 1800
+     - 15
+     - 14
+     - 1.46%
+     - 1.71%
+     - 0.10%
+     - 1.25%
+   * - ``low_level``
+     - 600
+     - 5
+     - 4
+     - 37.58%
+     - 38.69%
+     - 0.08%
+     - 1.08%
 
 Every LLR value from -128 to 127 occurs in at least one case, and every bit
 of ``m_llr_tdata`` and ``m_llr_tuser`` toggles in ``frame_odd``. The cases
-take about 270 kB together.
+take about 360 kB together.
 
 Property checks
 ~~~~~~~~~~~~~~~
@@ -419,6 +446,30 @@ the acceptance of the symbol that completes it (*Interface*, section
 *Latency*). Only symbols accepted while ``m_llr_tready`` has stayed high since
 are counted, and a run fails when it checked fewer words than it should.
 
+Where a run checks the peak rate, ``s_sym_tvalid`` is held high and the mean
+spacing of the acceptances over the whole case must not exceed max(3, T)
+cycles, that is 3 for QPSK and 4 for 8PSK. The input takes at most one symbol
+every 3 cycles, and a symbol that finds the FIFO empty bypasses it, so the
+next one is taken as soon as its predecessor starts its slot.
+
+The testbench also measures the cycles from the ``cfg_req`` that writes
+RUN = 1 to the first cycle in which either ready is high. A start writes the
+first bank, 16 entries on two write ports, before the readies rise, and a
+resume after RUN = 0 writes none. The start must therefore take at least 8
+cycles longer than a resume.
+
+The ``qpsk`` run also uses the case ``phase_wrap`` of 3600 QPSK symbols, with
+an own carrier in QPSK and OFFSET 9. Both carriers turn fast (5 and -4 units
+of 2π/65536 a symbol), so the estimates cross all four quadrants and the
+desired phase wraps through zero. Its 15 epochs read most of the sine-table
+entries that the other cases leave unread.
+
+The ``psk8`` run also uses the case ``low_level`` of 1200 8PSK symbols, with an
+own carrier in 16APSK and OFFSET 100. DES_AMP is 200 and the own echo 110
+input LSBs, so every metric is small and the LLR scale works in its upper
+range. It starts at 2000 and falls to 1728 by epoch 4, while the LLRs spread
+as in the other cases.
+
 A run is selected by ``+test``, and ``+seed`` seeds the bursts and the random
 ready pattern.
 
@@ -439,12 +490,13 @@ ready pattern.
      - R2, R5
    * - ``qpsk``
      - ``qpsk_blocks`` with ``s_sym_tvalid`` always high, across six block
-       boundaries.
-     - Latency of every word.
+       boundaries. Then a core reset and ``phase_wrap`` in the same way.
+     - Latency of every word. Peak rate.
      - R2, R4
    * - ``psk8``
-     - ``psk8_blocks`` in the same way.
-     - Latency of every word.
+     - ``psk8_blocks`` in the same way. Then a core reset and ``low_level``
+       in the same way.
+     - Latency of every word. Peak rate.
      - R2, R4
    * - ``bursts``
      - ``apsk16_workload`` in bursts of 1 to 24 symbols with
@@ -464,13 +516,19 @@ ready pattern.
        Then a core reset with a write raised, a read raised, a write
        acknowledged, its request lowered and its acknowledge lowered, and
        with a request raised during the reset. A write and a read raised on
-       the first ``clk_cfg`` edge after the reset. Then ``restart`` from the
-       beginning.
+       the first ``clk_cfg`` edge after the reset. Then ``restart`` runs to
+       symbol 255 again and again, with a core reset each time a chosen
+       number of cycles later. A binary search over that delay (0 to 96)
+       finds the last reset that still cuts the history write of block 0, so
+       one reset falls in the cycle just before that write. Then ``restart``
+       from the beginning.
      - Registers at their reset values, and nothing accepted before RUN. A
        cut request is answered once with ``cfg_rdata`` = 0 and PORT_STATUS.CUT
        and is not performed. No write is replayed and no acknowledge follows
        within 40 cycles. A request raised during the reset is performed after
-       it. The restart is bit-exact with latency.
+       it. History word 0, filled with a pattern before each start, keeps it,
+       and word 1 holds either its own pattern or the entry of epoch 1. The
+       restart is bit-exact with latency.
      - R6, R8
    * - ``cfg_reset``
      - ``psk8_blocks`` at one symbol every 8 cycles. ``rst_cfg_n`` alone with
@@ -522,7 +580,8 @@ ready pattern.
        RUN = 1 written twice.
      - Reset values, zero from unlisted addresses, read-only registers
        unchanged. No symbol accepted after RUN = 0 is acknowledged, and every
-       completed word sent during the pause. SYMBOLS while paused.
+       completed word sent during the pause. SYMBOLS while paused. The start
+       takes at least 8 cycles longer to raise a ready than each resume.
      -
 
 Finding R3 concerns the refresh timing inside the block, which no port
@@ -534,3 +593,35 @@ the block, raised ``s_sym_tready`` during a core reset, raised one
 ``cfg_ack`` without a request, and flipped bit 0 of MEM_RDATA_LO. The word,
 latency, reset, handshake and history checks each failed their run, and the
 same build without a fault passed.
+
+The peak-rate, start and history-search checks and the case ``low_level`` were
+seen to fail on scratch copies of the RTL, each with one fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Fault
+     - Run
+     - Report
+   * - FIFO bypass taken only while the head register is full
+     - ``qpsk``, ``psk8``
+     - 6.000 cycles per symbol
+   * - Sequencer treats the datapath as started from reset
+     - ``pause``
+     - ready 13 cycles after RUN = 1 at the start and after each resume
+   * - Sequencer never starts
+     - ``pause``
+     - no ready after RUN = 1
+   * - History write flag without its asynchronous reset
+     - ``core_reset``
+     - history word 0 reads zero after the reset 27 cycles after symbol 255
+   * - History address one too high
+     - ``core_reset``
+     - block 0 never written, even 96 cycles after symbol 255
+   * - History data bit 0 inverted
+     - ``core_reset``
+     - history word 1 neither kept nor the entry of epoch 1
+   * - Bit 10 of the lowest partial product of the LLR-scale update held low
+     - ``psk8``
+     - ``low_level`` word 131 differs

@@ -147,6 +147,22 @@ CASE_LIST = [
          [(dm.MODE, mode(3, 3)), (dm.OFFSET, 64), (dm.STEP, 0),
           (dm.DES_AMP, 1000), (dm.NOISE_TARGET, 115),
           (dm.INIT_PHASE, init_phase(1500, -2500)), (dm.INIT_GAIN, init_gain(500, 64))]),
+
+    # Both carriers turn fast enough for the estimates to cross quadrants, and
+    # the desired phase wraps through zero.
+    Case("phase_wrap", 20, 3600, Channel(noise=300, desired_phase=58000, desired_drift=5, wobble=0,
+                                         own_amplitude=600, own_phase=40000, own_drift=-4),
+         [(dm.MODE, mode(QPSK, QPSK)), (dm.OFFSET, 9), (dm.STEP, step(200, 200, 24, 24)),
+          (dm.SPACING, 0x1D0), (dm.DES_AMP, 1100), (dm.NOISE_TARGET, 250),
+          (dm.INIT_PHASE, init_phase(58000, 40000)), (dm.INIT_GAIN, init_gain(600, 24))]),
+
+    # A weak input makes every metric small, so the LLR scale works in its
+    # upper range and falls from 2000 through the blocks.
+    Case("low_level", 21, 1200, Channel(noise=35, desired_phase=1500, desired_drift=0.1, wobble=40,
+                                        own_amplitude=110, own_phase=-2500, own_drift=-0.05),
+         [(dm.MODE, mode(PSK8, APSK16)), (dm.OFFSET, 100), (dm.STEP, step(255, 255, 64, 160)),
+          (dm.SPACING, 0x100), (dm.DES_AMP, 200), (dm.NOISE_TARGET, 115),
+          (dm.INIT_PHASE, init_phase(1500, -2500)), (dm.INIT_GAIN, init_gain(104, 2000))]),
 ]
 
 

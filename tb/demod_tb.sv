@@ -45,6 +45,9 @@ module demod_tb;
   localparam int ACK_LIMIT = 200;
   localparam int PROGRESS_LIMIT = 6000;
 
+  // 16 bank entries on two write ports
+  localparam int BANK_WRITE_CYCLES = 8;
+
   // stimulus modes
   localparam int SOURCE_FULL = 0;
   localparam int SOURCE_CHANNEL = 1;
@@ -410,6 +413,9 @@ module demod_tb;
   bit llr_previous_ready;
   logic [65:0] llr_previous_word;
   int symbol_wait_cycles;
+  bit start_watch;
+  longint start_request_cycle;
+  int ready_delay;
 
   // stream controls, written by the test sequence
   bit symbol_source_on;
@@ -450,6 +456,16 @@ module demod_tb;
         fail($sformatf("datapath stopped: s_sym_tready %b s_own_tready %b, both expected low", s_sym_tready, s_own_tready));
       if (expect_llr_quiet && m_llr_tvalid)
         fail("m_llr_tvalid high after a core reset before any symbol was accepted");
+    end
+
+    // first ready after RUN = 1
+    if (start_watch && cfg_req && start_request_cycle < 0) begin
+      start_request_cycle = cycle;
+      expect_stopped = 0;
+    end
+    if (start_watch && (s_sym_tready || s_own_tready)) begin
+      ready_delay = int'(cycle - start_request_cycle);
+      start_watch = 0;
     end
 
     // received symbols
@@ -796,6 +812,18 @@ module demod_tb;
     llr_previous_valid = 0;
   endtask
 
+  // RUN = 1, and the cycles from its cfg_req to the first ready
+  task automatic run_and_watch();
+    start_request_cycle = -1;
+    start_watch = 1;
+    reg_write(REG_CTRL, 32'h1);
+    for (int waited = 0; start_watch && waited < PROGRESS_LIMIT; waited++) @(posedge clk_core);
+    if (start_watch) begin
+      fail("neither s_sym_tready nor s_own_tready rose after RUN = 1");
+      start_watch = 0;
+    end
+  endtask
+
   task automatic setup_case();
     for (int i = 0; i < config_count; i++)
       if (issue_point(i) == SETUP_POINT) reg_write(config_address(i), config_data(i));
@@ -806,8 +834,7 @@ module demod_tb;
     setup_case();
     latency_window = latency;
     llr_check_on = 1;
-    expect_stopped = 0;
-    reg_write(REG_CTRL, 32'h1);
+    run_and_watch();
     expect_llr_quiet = 0;
     own_source_on = 1;
     wait_core(80);
@@ -905,11 +932,31 @@ module demod_tb;
     $display("FIGURE cycles_per_symbol %0.3f", cycles_per_symbol);
   endtask
 
+  // With s_sym_tvalid held high the input takes a symbol every max(3, T)
+  // cycles: s_sym_tready is registered, and the bypass around the empty FIFO
+  // lets the next symbol in as soon as its predecessor starts its slot.
+  function automatic int slot_cycles(input logic [1:0] modcod);
+    case (modcod)
+      2'd0: return 2;
+      2'd1: return 4;
+      default: return 8;
+    endcase
+  endfunction
+
   task automatic run_full_rate(input string name);
+    real cycles_per_symbol;
+    int peak;
     load_case(name);
     start_case(SOURCE_FULL, 1);
     finish_case();
     expect_run_checked(word_count);
+    for (int e = 1; e < epoch_total; e++)
+      if (epoch_modcod[e] != epoch_modcod[0]) fatal($sformatf("%s changes its ModCod, so it has no single peak rate", name));
+    peak = slot_cycles(epoch_modcod[0]) > 3 ? slot_cycles(epoch_modcod[0]) : 3;
+    cycles_per_symbol = real'(accept_cycle[symbol_count - 1] - accept_cycle[0]) / real'(symbol_count - 1);
+    $display("%s at full rate: %0.3f cycles per symbol, peak %0d", name, cycles_per_symbol, peak);
+    if (cycles_per_symbol > real'(peak))
+      fail($sformatf("%s at full rate took %0.3f cycles per symbol, the peak is %0d", name, cycles_per_symbol, peak));
   endtask
 
   task automatic run_bursts();
@@ -1089,6 +1136,54 @@ module demod_tb;
     reg_expect(REG_EST_GAIN, 32'h0, 32'hFFFF_FFFF, what);
   endtask
 
+  // core reset around the first history write
+  localparam logic [63:0] HISTORY_MARK [2] = '{64'h0000_A55A_3CC3_0FF0, 64'h0000_5AA5_C33C_F00F};
+  localparam int HISTORY_CUT_LATEST = 96;
+
+  task automatic history_cut(input int delay, output bit written);
+    logic [63:0] word;
+    memory_write(MEMORY_HISTORY, 0, HISTORY_MARK[0]);
+    memory_write(MEMORY_HISTORY, 1, HISTORY_MARK[1]);
+    start_case(SOURCE_FULL, 0);
+    wait_symbols(BLOCK);
+    wait_core(delay);
+    core_reset_assert();
+    wait_core(8);
+    core_reset_release();
+    llr_check_on = 0;
+    symbol_source_on = 0;
+    own_source_on = 0;
+    memory_read(MEMORY_HISTORY, 1, word);
+    written = word === {16'h0, history_file[0][47:0]};
+    if (!written && word !== HISTORY_MARK[1])
+      fail($sformatf("core reset %0d cycles after symbol %0d: history word 1 reads %h, neither kept nor the epoch 1 entry",
+                     delay, BLOCK - 1, word));
+    memory_expect(MEMORY_HISTORY, 0, HISTORY_MARK[0], $sformatf("core reset %0d cycles after symbol %0d", delay, BLOCK - 1));
+  endtask
+
+  // A reset cuts the history write of block 0 up to some delay and lets it
+  // through after. The search ends with a reset in the last cycle before that
+  // write, which must not turn into a write elsewhere.
+  task automatic history_cut_search();
+    int cut;
+    int done;
+    bit written;
+    cut = 0;
+    done = HISTORY_CUT_LATEST;
+    history_cut(cut, written);
+    if (written) fail("the history write of block 0 came before the earliest core reset of the search");
+    history_cut(done, written);
+    if (!written) fail($sformatf("the history write of block 0 was cut by a core reset %0d cycles after symbol %0d", done, BLOCK - 1));
+    while (done - cut > 1) begin
+      int middle;
+      middle = (cut + done) / 2;
+      history_cut(middle, written);
+      if (written) done = middle;
+      else cut = middle;
+    end
+    $display("history write of block 0 cut by a core reset up to %0d cycles after symbol %0d", cut, BLOCK - 1);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     bit answered;
@@ -1125,6 +1220,7 @@ module demod_tb;
     core_reset_request_waits();
     core_reset_first_cycle(1'b1);
     core_reset_first_cycle(1'b0);
+    history_cut_search();
 
     // restart, bit-exact
     core_reset(16);
@@ -1440,7 +1536,7 @@ module demod_tb;
   // register map and RUN pauses
   localparam logic [11:0] UNLISTED [8] = '{12'h00A, 12'h00F, 12'h015, 12'h01F, 12'h025, 12'h100, 12'h800, 12'hFFE};
 
-  task automatic pause_at(input int symbols);
+  task automatic pause_at(input int symbols, input int start_delay);
     int held;
     wait_symbols(symbols);
     reg_write(REG_CTRL, 32'h0);
@@ -1451,11 +1547,16 @@ module demod_tb;
     if (words_received != words_done_by(held))
       fail($sformatf("paused after %0d symbols: %0d words sent, expected %0d", held, words_received, words_done_by(held)));
     reg_expect(REG_SYMBOLS, held, 32'hFFFF_FFFF, "SYMBOLS while paused");
-    expect_stopped = 0;
-    reg_write(REG_CTRL, 32'h1);
+
+    // A resume writes no bank, so the start must take the bank's writes longer
+    run_and_watch();
+    if (start_delay < ready_delay + BANK_WRITE_CYCLES)
+      fail($sformatf("ready rose %0d cycles after RUN = 1 at the start and %0d after a resume, so the start wrote no bank",
+                     start_delay, ready_delay));
   endtask
 
   task automatic run_pause();
+    int start_delay;
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     expect_reset_values("after reset");
     reg_expect(REG_INIT_PHASE, 32'h0, 32'hFFFF_FFFF, "after reset");
@@ -1490,11 +1591,12 @@ module demod_tb;
     // pauses around the first block end
     load_case("frozen");
     start_case(SOURCE_FULL, 1);
-    pause_at(150);
+    start_delay = ready_delay;
+    pause_at(150, start_delay);
     reg_write(REG_CTRL, 32'h1);
     reg_expect(REG_CTRL, 32'h1, 32'h1, "RUN written twice");
-    pause_at(250);
-    pause_at(509);
+    pause_at(250, start_delay);
+    pause_at(509, start_delay);
     finish_case();
     expect_run_checked(word_count / 2);
   endtask
@@ -1530,6 +1632,9 @@ module demod_tb;
     llr_previous_ready = 0;
     llr_previous_word = '0;
     symbol_wait_cycles = 0;
+    start_watch = 0;
+    start_request_cycle = -1;
+    ready_delay = -1;
     symbol_source_on = 0;
     symbol_source_mode = SOURCE_FULL;
     symbol_flush = 1;
@@ -1571,8 +1676,16 @@ module demod_tb;
 
     case (test_name)
       "workload": run_workload();
-      "qpsk": run_full_rate("qpsk_blocks");
-      "psk8": run_full_rate("psk8_blocks");
+      "qpsk": begin
+        run_full_rate("qpsk_blocks");
+        core_reset(12);
+        run_full_rate("phase_wrap");
+      end
+      "psk8": begin
+        run_full_rate("psk8_blocks");
+        core_reset(12);
+        run_full_rate("low_level");
+      end
       "bursts": run_bursts();
       "llr_stall": run_llr_stall();
       "core_reset": run_core_reset();
