@@ -1,0 +1,49 @@
+# demod flow: ORFS synthesis, then the project's own openroad stages
+
+DEMOD_BUILD ?= build/demod
+FLOW_THREADS ?= 8
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(DEMOD_BUILD)/orfs NUM_CORES=$(FLOW_THREADS)
+ORFS_RESULTS := $(DEMOD_BUILD)/orfs/results/ihp-sg13g2/demod/base
+ORFS_REPORTS := $(DEMOD_BUILD)/orfs/reports/ihp-sg13g2/demod/base
+OPENROAD_STAGE = DEMOD_BUILD=$(DEMOD_BUILD) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+SDC_FILES := flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc
+STAGE_SCRIPTS := flow/scripts/load.tcl
+DEMOD_SOURCES ?= $(wildcard design.json rtl/*.sv rtl/lib/*.sv)
+
+.PHONY: synth floorplan place check-floorplan early
+
+synth: $(DEMOD_BUILD)/1_synth.odb
+floorplan: $(DEMOD_BUILD)/2_floorplan.odb
+place: $(DEMOD_BUILD)/3_place.odb $(DEMOD_BUILD)/3_place.png
+
+# Synthesis
+$(DEMOD_BUILD)/1_synth.odb: flow/config.mk flow/constraints/demod_func.sdc $(DEMOD_SOURCES)
+	mkdir -p $(DEMOD_BUILD)
+	$(ORFS) synth
+	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DONT_USE_CELLS \
+	  | sed -nE 's/^([A-Z_]+): (.*)$$/set \1 {\2}/p' > $(DEMOD_BUILD)/views.tcl
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(DEMOD_BUILD)/1_synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(DEMOD_BUILD)/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan, pins, scan replacement, region and grid
+$(DEMOD_BUILD)/2_floorplan.odb: $(DEMOD_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/demod.pins $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/2_floorplan.log flow/scripts/floorplan.tcl
+
+# Global placement and repair
+$(DEMOD_BUILD)/3_place.odb: $(DEMOD_BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/3_place.log flow/scripts/place.tcl
+
+# Layout picture
+$(DEMOD_BUILD)/3_place.png: $(DEMOD_BUILD)/3_place.odb flow/scripts/image.tcl
+	rm -f $@
+	DEMOD_BUILD=$(DEMOD_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/image.tcl < /dev/null
+	test -s $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(DEMOD_BUILD)/3_place.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+early: $(DEMOD_BUILD)/3_place.odb
+	signoff run signoff/demod.toml --early $(DEMOD_BUILD)/3_place.odb --out $(DEMOD_BUILD)/early

@@ -1,0 +1,99 @@
+# Libraries, database and constraints of one stage
+
+set build $::env(DEMOD_BUILD)
+source $build/views.tcl
+
+# Corners
+define_corners slow fast
+foreach lib $SLOW_LIB_FILES {
+  read_liberty -corner slow $lib
+}
+foreach lib $FAST_LIB_FILES {
+  read_liberty -corner fast $lib
+}
+
+read_db $build/$stage_input.odb
+
+# Constraints
+# OpenSTA only warns about a name that matches nothing, so the warnings are
+# caught here and the stage stops on them.
+set sdc_files {flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc}
+sta::redirect_string_begin
+set sdc_failed [catch {
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {$sdc_failed} {
+  error $sdc_error
+}
+if {[regexp {WARNING STA-\d+\] [^\n]*(not found|no valid objects)} $sdc_messages]} {
+  error "constraints name objects that do not exist"
+}
+
+# Parasitics estimate and cells barred from repair
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+
+# Constraint completeness
+# Every finding of check_setup stops the stage. An input without an input
+# delay passes only if a set_max_delay bounds its paths, as for the resets.
+proc check_timing_setup {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  set problems {}
+  set finding ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> finding]} {
+      if {![string match "*missing set_input_delay*" $finding]} {
+        lappend problems $finding
+      }
+    } elseif {[string match "*missing set_input_delay*" $finding] && [string trim $line] ne ""} {
+      set port [string trim $line]
+      if {![llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+        lappend problems "$port has no input delay and no bound"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    error "check_setup: [join $problems {; }]"
+  }
+}
+
+# Macro legality
+proc check_macros {block} {
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      error "$name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "$name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "$name is rotated ([$inst getOrient])"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "$name overlaps [$other getName]"
+      }
+    }
+    lappend placed $inst
+  }
+}

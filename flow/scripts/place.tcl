@@ -1,0 +1,118 @@
+# demod placement: global placement, scan stitching, repair and legalization
+
+set stage_input 2_floorplan
+source flow/scripts/load.tcl
+source flow/scripts/scan.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Repair buffers join no group, so before each legalization every new cell
+# that lies inside the register-file fence is added to its group. Otherwise
+# the legalizer pushes the file's select and data buffers out of the fence.
+proc join_region {block} {
+  set region [$block findRegion u_rf]
+  set group [lindex [$region getGroups] 0]
+  set box [lindex [$region getBoundaries] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "joined $joined cells to the u_rf region"
+}
+
+proc report_stage {title} {
+  puts "\n$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  report_design_area
+}
+
+# Global placement
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+report_stage "after global placement"
+
+# Scan chains
+stitch_scan_chains $block
+estimate_parasitics -placement
+
+# Electrical repair
+buffer_ports
+repair_design
+join_region $block
+detailed_placement
+estimate_parasitics -placement
+report_stage "after repair_design"
+
+# Timing repair
+# Buffer removal is skipped: it took the buffer trees off wide select nets in
+# u_rf and left 49 loads on one gate.
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+
+# Rebuffer chains
+# repair_timing strings dozens of single-load rebuffer cells on some paths
+# (33 of them between maxlog and the tracker multiplier in one run), which
+# then fail setup themselves, so the chains are taken out again. The cells go
+# to the resizer as objects and their count is checked afterwards, because
+# remove_buffers strips every buffer in the design when its names match
+# nothing, and escaped names such as u_lane\[3\]/rebuffer1 do not match.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+    lappend chained [$inst getName] [[lindex $loads 0] getName]
+  }
+}
+set chained [lsort -unique $chained]
+if {[llength $chained]} {
+  set cells [lmap name $chained {sta::find_instance $name}]
+  if {"NULL" in $cells || "" in $cells} {
+    error "rebuffer cells not found by name"
+  }
+  set before [llength [$block getInsts]]
+  rsz::remove_buffers_cmd $cells
+  set removed [expr {$before - [llength [$block getInsts]]}]
+  if {$removed != [llength $chained]} {
+    error "removed $removed buffers for [llength $chained] chained rebuffer cells"
+  }
+}
+puts "removed [llength $chained] chained rebuffer cells"
+
+join_region $block
+detailed_placement
+estimate_parasitics -placement
+
+# Timing repair after legalization
+repair_timing -setup -skip_buffer_removal
+join_region $block
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+report_stage "after repair_timing"
+
+# Checks
+report_check_types -max_slew -max_capacitance -max_fanout
+check_placement -verbose
+check_macros $block
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_timing_setup
+
+write_db $build/3_place.odb
+write_sdc -no_timestamp $build/3_place.sdc
