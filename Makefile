@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 BUILD := build
 CONFIG := signoff/demod.toml
 
-.PHONY: all tables cases model-test unit bench early check-floorplan ci clean
+.PHONY: all tables cases cases-check model-test unit bench early check-floorplan ci clean
 
 all: place
 
@@ -16,6 +16,9 @@ tables:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -29,8 +32,12 @@ unit:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
--include flow/flow.mk
+include flow/flow.mk
 include tests/checks/checks.mk
+
+# the README's test command
+ci: model-test cases-check unit bench check-loop check-latency check-reset4
+	$(MAKE) place check-floorplan early
 
 clean:
 	rm -rf $(BUILD)/demod $(BUILD)/signoff
