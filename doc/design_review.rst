@@ -22,8 +22,10 @@ finding and where it stands; a status names the run that gave it.
        12, 20 gave latencies of 22, 29 and 36 cycles.
      - ``s_sym_tready`` is low while an accepted symbol waits for its slot,
        so a symbol waits at most for the slot in progress.
-     - bench run ``bursts`` (every word against the 35-cycle port bound)
-     - open
+     - bench run ``bursts`` (every word against the 35-cycle port bound);
+       ``make check-latency`` (acceptance to LLR buffer write, 32)
+     - passes: bench at 2450042; latency at most 25 cycles (check-latency,
+       0a9b27b)
    * - R2
      - high
      - The next slot overwrote z_k while slot n's last two cycles were still
@@ -31,16 +33,16 @@ finding and where it stands; a status names the run that gave it.
      - z_k registered in the slot's first read cycle and held with the slot.
      - bench runs ``workload``, ``qpsk``, ``psk8`` (back-to-back slots,
        bit-exact against the model)
-     - open
+     - passes, bit-exact in all three (bench at 2450042)
    * - R3
      - medium
      - The tracker loop had no error products and no source for the winning
        point; it needed 19 of 20 cycles.
      - The winner's label, replica, metric, residual and point travel with
        the compare tree; one-cycle quarter-wave table; budget 18 cycles.
-     - own simulation check of decision to last bank write at every block
-       end, all three constellations
-     - open
+     - ``make check-loop``: decision to last bank write at every block end,
+       all three constellations
+     - passes: 18 cycles at every block end (check-loop, 0a9b27b)
    * - R4
      - medium
      - In QPSK a switch 5 symbols after the block end held a slot 15
@@ -48,24 +50,25 @@ finding and where it stands; a status names the run that gave it.
      - J per constellation with (J - 1) T of at least 26 cycles: 5, 8, 14.
      - bench runs ``qpsk`` and ``psk8`` at full rate across block
        boundaries, with latency and bit-exact checks
-     - open
+     - passes, latency at most 17 (8PSK) and 14 (QPSK) cycles (check-latency,
+       0a9b27b)
    * - R5
      - low
      - One LLR multiplier took 6 cycles and a late cloud 2 more, which broke
        the latency table.
      - Four scaling multipliers; cloud of symbol n formed during slot n - 1
        from its own label alone; table recounted.
-     - latency checks of R1
-     - open
+     - latency checks of R1 (``make check-latency``)
+     - passes, 25 cycles at most (check-latency, 0a9b27b)
    * - R6
      - high
      - After a core reset the first 260 symbols met a bank never written; a
        ModCod change kept the old points for up to 260 symbols.
      - First bank written from the start estimates before the first slot;
        ModCod changes applied at a bank switch with a full rewrite.
-     - bench run ``registers`` (ModCod changes in traffic); gate-level runs
-       from random starts
-     - open
+     - bench run ``registers`` (ModCod changes in traffic) and ``core_reset``
+       (restart); gate-level runs from random starts
+     - RTL passes (bench at 2450042); gate-level runs not made yet
    * - R7
      - medium
      - A step-size write synchronized on a block's last cycle landed in block
@@ -73,7 +76,7 @@ finding and where it stands; a status names the run that gave it.
      - Shadow registers applied together at the next bank switch; EPOCH
        readable.
      - bench run ``registers`` (writes at several clock phases, bit-exact)
-     - open
+     - passes (bench at 2450042)
    * - R8
      - high
      - A core reset in mid-handshake replayed write X and answered the next
@@ -83,7 +86,8 @@ finding and where it stands; a status names the run that gave it.
        never replayed.
      - bench runs ``core_reset`` and ``cfg_reset`` (every handshake phase, an
        access in the first cycle after each reset)
-     - open
+     - passes (bench at 2450042); also the unit bench of the register port,
+       362 reset points
    * - R9
      - high
      - After a reset at an odd symbol offset every later frame started in
@@ -91,7 +95,7 @@ finding and where it stands; a status names the run that gave it.
      - A frame always starts in [31:0]; a start in the upper half closes the
        word with ``m_llr_tuser[1]``.
      - bench run ``frames`` (frame starts on odd symbols)
-     - open
+     - passes (bench at 2450042)
    * - R10
      - high
      - After an LLR stall longer than the buffers a backlog of k symbols
@@ -100,21 +104,23 @@ finding and where it stands; a status names the run that gave it.
        accepted symbol waits. LANES with spare rate preferred if the cell
        count allows.
      - bench run ``llr_stall`` (latency of the symbols accepted after it)
-     - open
+     - passes (bench at 2450042); LANES stays 8, so 16APSK has no spare rate
    * - R11
      - high
      - With a soft blockage in the LLR channel, 347 nets left through the
        east mouth at 65 to 91% of the tracks for 800 um.
      - No blockage in the channel; SRAM and output registers under the pins.
      - global route of the placed design, congestion map committed
-     - open
+     - open: a trial global route of run 4 had no overflow; no route of the
+       final placement and no congestion map yet
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
        with a 95-track gap.
      - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
      - the same global route and the layout picture
-     - open
+     - partly: macros placed as fixed (floorplan check, run 6) and picture
+       committed; route open
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at
@@ -123,7 +129,8 @@ finding and where it stands; a status names the run that gave it.
        synthesized area + 0.406 mm²) / 0.53.
      - utilization script on the first full pass, before the outline is
        frozen
-     - open
+     - open: core sized by the rule from the synthesized area; 49.3% at
+       placement (run 6); routed figure needs the first full pass
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -131,4 +138,6 @@ finding and where it stands; a status names the run that gave it.
      - The fence reserves about 12,000 um²; repair buffers join its group
        before each legalization.
      - region script after placement and after the clock tree
-     - open
+     - after placement: every u_rf cell in the fence, 99,734 um² of room
+       left, operand registers at most 63.8 um away (check-floorplan, run 6);
+       after the tree open

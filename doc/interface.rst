@@ -445,13 +445,19 @@ Meeting requests
    * - Host writes STATUS with 1 while the datapath sets the same bit
      - The bit stays set (set wins).
    * - Own-window write from the stream and a read for a replica in the same
-     cycle, on one SRAM
+       cycle, on one SRAM
      - The read goes first; the stream write waits and ``s_own_tready`` is low
        for that cycle.
    * - LLR buffer write and a read for the bus on one SRAM
      - The write goes first; the read waits a cycle.
    * - Memory window access while RUN is 1
      - Not performed; STATUS.MEM_ERR is set.
+   * - Memory window access with RUN at 0 while accepted symbols still drain
+     - Datapath accesses that cannot wait (FIFO writes, replica reads, LLR
+       buffer writes) win the SRAM and the window's result is undefined.
+       Accesses that can wait (FIFO reads, own-stream writes, reads for the LLR
+       bus) give way to the window. A window read never overwrites a FIFO
+       entry or a word on the bus.
    * - Writing RUN = 1 while it is already 1
      - No effect.
    * - Two writes into one register-file entry in one cycle

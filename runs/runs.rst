@@ -1,0 +1,79 @@
+Runs
+====
+
+One row a run that decided something. Overflow and DRC count need a routed or
+globally routed database, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Slow WNS (ns)
+     - Slow TNS (ns)
+     - Hold WNS slow, fast (ns)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - synth 1
+     - 18eb4fe
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,125,000
+     - *Trial synthesis and the lane count*
+   * - 1
+     - 18eb4fe
+     - placement
+     - -0.711
+     - -4.41
+     - -0.467, -0.226
+     - not run
+     - not run
+     -
+     - *Placement runs*
+   * - 3
+     - 8269c76
+     - placement
+     - -68.6
+     - -395,771
+     - -0.463, -0.198
+     - not run
+     - not run
+     -
+     - *Placement runs*
+   * - 4
+     - 8269c76
+     - placement
+     - -0.162
+     - -0.21
+     - -0.459, -0.196
+     - 0 (trial global route)
+     - not run
+     -
+     - *Placement runs*
+   * - 5
+     - 8269c76
+     - placement
+     - +0.025
+     - 0.00
+     - -0.459, -0.196
+     - not run
+     - not run
+     - 1,263,472
+     - *Placement runs*
+   * - 6
+     - 0a9b27b
+     - placement
+     - +0.025
+     - 0.00
+     - -0.459, -0.196
+     - not run
+     - not run
+     - 1,263,472
+     - *Placement runs*
