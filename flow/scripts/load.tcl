@@ -64,6 +64,31 @@ proc check_timing_setup {} {
   }
 }
 
+# Supply connections
+# check_power_grid only follows the shapes of a net, so a cell whose supply pin
+# is on no net, or on the wrong one, is caught here.
+proc check_supplies {block} {
+  set unconnected 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr unconnected
+        if {$unconnected <= 10} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$unconnected supply pins unconnected"
+  }
+}
+
 # Macro legality
 proc check_macros {block} {
   set core [$block getCoreArea]

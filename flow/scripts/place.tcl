@@ -110,6 +110,9 @@ report_stage "after repair_timing"
 report_check_types -max_slew -max_capacitance -max_fanout
 check_placement -verbose
 check_macros $block
+# Repair cells come without supply connections
+global_connect
+check_supplies $block
 check_power_grid -net VDD
 check_power_grid -net VSS
 check_timing_setup
