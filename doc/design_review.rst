@@ -111,16 +111,19 @@ finding and where it stands; a status names the run that gave it.
        east mouth at 65 to 91% of the tracks for 800 um.
      - No blockage in the channel; SRAM and output registers under the pins.
      - global route of the placed design, congestion map committed
-     - open: a trial global route of run 4 had no overflow; no route of the
-       final placement and no congestion map yet
+     - passes at placement: a trial global route of run 6 had no overflow on
+       any layer; congestion map committed (runs, *Placement runs*), the
+       channel's east mouth at 80 to 100% of the adjusted capacity; route
+       after the clock tree open
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
        with a 95-track gap.
      - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
      - the same global route and the layout picture
-     - partly: macros placed as fixed (floorplan check, run 6) and picture
-       committed; route open
+     - passes at placement: macros as drawn (floorplan check, run 6),
+       picture and congestion map committed, no overflow north of the
+       history SRAM in the trial global route
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at

@@ -131,5 +131,42 @@ PARTIAL), with this note::
 The resets and the scan ports have no budget in the specification's limits, so
 they are bounded by ``set_max_delay`` in the constraints.
 
+The worst ``clk_core`` endpoints of run 6 at the slow corner, with placement
+parasitics (``report_checks -group_path_count 5 -format end``)::
+
+  Endpoint                                                      Required  Actual  Slack
+  u_tracker/correction_d[7]$_SDFF_PN1_/D                           6.82    6.80    0.03
+  u_tracker/correction_d[8]$_SDFF_PN1_/D                           6.83    6.79    0.04
+  u_gen/g_cloud[0].u_multiplier/product_qq[18]$_DFF_P_/D           6.85    6.81    0.04
+  u_cfg_regs/xfer_read_data[31]$_SDFFCE_PP0P_/D                    6.83    6.79    0.04
+
+The tracker's correction term (the saturated accumulator sum), the cloud
+multiplier's product register and the register read multiplexer set the
+period; each is one adder or multiplier stage that a later pipeline split can
+relieve if the routed parasitics need it.
+
+A trial global route of run 6's placement (``flow/scripts/route_trial.tcl``,
+layer adjustments 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5) had no
+overflow on any layer::
+
+  Metal2          272260        152407           55.98%             0 /  0 /  0
+  Metal3          473394        192640           40.69%             0 /  0 /  0
+  Metal4          672986        212939           31.64%             0 /  0 /  0
+  Metal5          802690        100435           12.51%             0 /  0 /  0
+  Total          2221330        658421           29.64%             0 /  0 /  0
+  after trial global route
+    slow: setup WNS -1.688 ns, TNS -81.36 ns
+
+The congestion map (``flow/scripts/congestion_image.tcl``, usage against the
+adjusted capacity) shows the register-file fence, the lane bands around it and
+the LLR channel's east mouth at 80 to 100%, with the rest of the core below
+60%. Those areas are where detailed routing will be slowest.
+
+.. image:: images/006_congestion.png
+
+With global-route parasitics and ideal clocks the slow corner loses 1.7 ns,
+which the clock tree stage's repair has to win back; the closing notes report
+about 0.6 ns of this at IHP, recovered after extraction.
+
 Not done: no clock tree, hold repair or routing yet, and no global route of
 run 5 itself.
