@@ -22,6 +22,7 @@ Figures come from the RTL of commit 0a9b27b, unchanged up to the commit of this 
 | Register file region, operand registers within 200 um | by script | all u_rf cells in the fence, farthest operand register 63.8 um | `make check-floorplan`, run 6 |
 | Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 221 pins in place | `make check-floorplan`, run 6 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; not routed yet | `make check-floorplan` |
+| Congestion | no overflow | trial global route of run 6: 0 overflow, Metal2 56% used | runs: *Placement runs* |
 | Static IR drop | 3% per rail | not measured | open |
 | Sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants` and `--early` give SIGNOFF PARTIAL with every run check passing | `make bench`, `make early` |
 
