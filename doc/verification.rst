@@ -625,3 +625,25 @@ seen to fail on scratch copies of the RTL, each with one fault:
    * - Bit 10 of the lowest partial product of the LLR-scale update held low
      - ``psk8``
      - ``low_level`` word 131 differs
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only mutants`` caught 28 of 30 drawn mutants and 20 of 20 in
+control logic with the bench of commit 2450042, and ``--only coverage``
+measured 99.42% of lines and 98.85% of branches on the same commit. Two
+survivors remain, and no test at the ports can catch them:
+
+- ``rtl/point_multiplier.sv``: bit 5 of the negative saturation constant
+  (``12'h800``). Over every amplitude up to 2047, every sine-table phase and
+  every unit point, the largest component of a point product is 2043 in
+  magnitude, so the negative saturation arm is never reached.
+- ``u_gen.phasors_ready`` inverted in ``rtl/hyp_gen.sv``. The replica phasors
+  are ready 8 cycles after a capture and the earliest replica switch comes 9
+  cycles after it, so the interlock never acts. It guards a margin of one
+  cycle.
+
+Both are logic that the current schedule never needs. Coverage leaves out six
+sine-table entries (indices 48, 50, 61, 66, 77 and 79), which no case's phases
+reach, and the ``test_mode`` arm of ``reset_sync``, which only the scan runs
+drive.

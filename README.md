@@ -4,7 +4,7 @@
 
 <img src="runs/images/005_place.png" width="240" alt="placed demod: LLR and history SRAMs on the north edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
 
-The specification is in `doc/` (`specification.rst`, `interface.rst`, `verification.rst`, `design_review.rst`), the run records in `runs/`.
+The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification* and the *Design review* table. The run records are in `runs/`.
 
 ## Status
 
@@ -28,7 +28,7 @@ Figures come from the RTL of commit 0a9b27b, unchanged up to the commit of this 
 
 Closed in this milestone: specification and interface, bit-exact model and cases, the whole RTL, the top-level bench (12 runs, all passing), mutants (28 of 30 and 20 of 20 caught), RTL coverage (99.4% of lines, 98.9% of branches), the constraints for `func` and `shift`, and the flow through placement on the designed floorplan with setup met.
 
-Open: the clock tree, hold repair, routing, GDS and the full sign-off; utilization and IR drop on the routed database; the cell count, which is 2.8 times the plan's estimate (runs: *Trial synthesis and the lane count*); two mutant survivors that no port can show (`doc/verification.rst`, *Testbench runs*).
+Open: the clock tree, hold repair, routing, GDS and the full sign-off; utilization and IR drop on the routed database; the cell count, which is 2.8 times the plan's estimate (runs: *Trial synthesis and the lane count*); two mutant survivors that no port can show (*Verification*, *Testbench runs*).
 
 ## Running it
 
