@@ -34,10 +34,11 @@ bench:
 
 include flow/flow.mk
 include tests/checks/checks.mk
+include tests/checks/scan.mk
 
 # the README's test command
 ci: model-test cases-check unit bench check-loop check-latency check-reset4
-	$(MAKE) place check-floorplan early
+	$(MAKE) place check-floorplan check-scan early
 
 clean:
 	rm -rf $(BUILD)/demod $(BUILD)/signoff

@@ -647,3 +647,16 @@ Both are logic that the current schedule never needs. Coverage leaves out six
 sine-table entries (indices 48, 50, 61, 66, 77 and 79), which no case's phases
 reach, and the ``test_mode`` arm of ``reset_sync``, which only the scan runs
 drive.
+
+Scan shift
+~~~~~~~~~~
+
+``make check-scan`` traces every chain of a placed database from
+``scan_in[i]`` to ``scan_out[i]``, writes its netlist, and shifts five patterns
+longer than each chain through it in Verilator, with cell models from the
+Liberty functions, ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns.
+On the placed database of run 6 every chain shifted bit for bit at its traced
+length: chains 0 to 6 with 1,003 ``clk_core`` flip-flops each, chain 7 with 93
+``clk_cfg`` flip-flops. Two swapped scan inputs, a cut chain and a disconnected
+scan input each made it fail. It covers shift only: capture and the reset
+bypass of ``test_mode`` are not simulated.

@@ -23,6 +23,7 @@ Figures come from the RTL of commit 0a9b27b, unchanged up to the commit of this 
 | Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 221 pins in place | `make check-floorplan`, run 6 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; not routed yet | `make check-floorplan` |
 | Congestion | no overflow | trial global route of run 6: 0 overflow, Metal2 56% used | runs: *Placement runs* |
+| Scan | eight chains, none mixing clocks | 7 x 1,003 `clk_core` and 93 `clk_cfg` flip-flops, every chain shifts bit for bit | `make check-scan`, run 6 |
 | Static IR drop | 3% per rail | not measured | open |
 | Sign-off | SIGNOFF PASS | `--only lock,design,bench,mutants` and `--early` give SIGNOFF PARTIAL with every run check passing | `make bench`, `make early` |
 
@@ -32,7 +33,7 @@ Open: the clock tree, hold repair, routing, GDS and the full sign-off; utilizati
 
 ## Running it
 
-The test command is `make ci` (also `.ci/run`). It runs the model's property checks, checks the committed cases against the model, the unit benches, `signoff run signoff/demod.toml --only lock,design,bench,mutants`, the own simulation checks of latency, tracker loop and four-state reset, then synthesis, floorplan and placement with the floorplan check and `signoff run --early` on the placed database. It needs no network.
+The test command is `make ci` (also `.ci/run`). It runs the model's property checks, checks the committed cases against the model, the unit benches, `signoff run signoff/demod.toml --only lock,design,bench,mutants`, the own simulation checks of latency, tracker loop and four-state reset, then synthesis, floorplan and placement with the floorplan check, the scan shift simulation and `signoff run --early` on the placed database. It needs no network.
 
 | Command | Does |
 |---|---|
@@ -42,6 +43,6 @@ The test command is `make ci` (also `.ci/run`). It runs the model's property che
 | `make bench` | the sign-off groups that need only the sources |
 | `make check-loop check-latency check-reset4` | own simulation checks |
 | `make synth floorplan place` | ORFS synthesis, then the project's openroad stages; each saves a database in `build/demod/` |
-| `make check-floorplan early` | floorplan and scan targets, and `signoff run --early`, on the placed database |
+| `make check-floorplan check-scan early` | floorplan and scan targets, scan shift simulation, and `signoff run --early`, on the placed database |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog 13, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 PDK (`$PDK_ROOT`), Python 3 with its standard library. `build/` holds every result and is never committed.
