@@ -11,11 +11,14 @@ SDC_FILES := flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc
 STAGE_SCRIPTS := flow/scripts/load.tcl
 DEMOD_SOURCES ?= $(wildcard design.json rtl/*.sv rtl/lib/*.sv)
 
-.PHONY: synth floorplan place check-floorplan early
+.PHONY: synth floorplan place cts grt route check-floorplan early
 
 synth: $(DEMOD_BUILD)/1_synth.odb
 floorplan: $(DEMOD_BUILD)/2_floorplan.odb
 place: $(DEMOD_BUILD)/3_place.odb $(DEMOD_BUILD)/3_place.png
+cts: $(DEMOD_BUILD)/4_cts.odb
+grt: $(DEMOD_BUILD)/5_1_grt.odb $(DEMOD_BUILD)/5_1_grt_congestion.png
+route: $(DEMOD_BUILD)/5_2_route.odb
 
 # Synthesis
 $(DEMOD_BUILD)/1_synth.odb: flow/config.mk flow/constraints/demod_func.sdc $(DEMOD_SOURCES)
@@ -34,6 +37,24 @@ $(DEMOD_BUILD)/2_floorplan.odb: $(DEMOD_BUILD)/1_synth.odb flow/scripts/floorpla
 # Global placement and repair
 $(DEMOD_BUILD)/3_place.odb: $(DEMOD_BUILD)/2_floorplan.odb flow/scripts/place.tcl flow/scripts/scan.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/3_place.log flow/scripts/place.tcl
+
+# Clock tree, hold and timing repair
+$(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/4_cts.log flow/scripts/cts.tcl
+
+# Global route, antennas and repair on the route estimate
+$(DEMOD_BUILD)/5_1_grt.odb: $(DEMOD_BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_1_grt.log flow/scripts/route.tcl
+
+# Congestion map
+$(DEMOD_BUILD)/5_1_grt_congestion.png: $(DEMOD_BUILD)/5_1_grt.odb flow/scripts/grt_image.tcl
+	rm -f $@
+	DEMOD_BUILD=$(DEMOD_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/grt_image.tcl < /dev/null
+	test -s $@
+
+# Detailed route, after a clean global route and its congestion map
+$(DEMOD_BUILD)/5_2_route.odb: $(DEMOD_BUILD)/5_1_grt.odb $(DEMOD_BUILD)/5_1_grt_congestion.png flow/scripts/detail_route.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_2_route.log flow/scripts/detail_route.tcl
 
 # Layout picture
 $(DEMOD_BUILD)/3_place.png: $(DEMOD_BUILD)/3_place.odb flow/scripts/image.tcl

@@ -1,0 +1,41 @@
+# demod detailed route
+
+set ::clock_tree_built 1
+set stage_input 5_1_grt
+source flow/scripts/load.tcl
+read_guides $build/5_1_grt.guide
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_arguments [list -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas
+# Each repair places diodes and routes their nets again, so at most two
+# rounds are made here.
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route {*}$route_arguments
+  incr rounds
+}
+
+# Checks
+# The marker file holds one "violation type" line for each marker left.
+set problems {}
+set report [open $build/5_2_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$markers} {
+  lappend problems "$markers routing violations"
+}
+if {[check_antennas -report_file $build/5_2_route_antennas.rpt]} {
+  lappend problems "antenna violations remain"
+}
+if {[llength $problems]} {
+  write_db $build/5_2_route_failed.odb
+  error [join $problems "; "]
+}
+
+write_db $build/5_2_route.odb
+write_sdc -no_timestamp $build/5_2_route.sdc

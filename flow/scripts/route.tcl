@@ -1,0 +1,80 @@
+# demod global route: layers, congestion, antennas and timing on the route estimate
+
+set ::clock_tree_built 1
+set stage_input 4_cts
+source flow/scripts/load.tcl
+source flow/scripts/region.tcl
+
+set block [ord::get_db_block]
+
+proc report_stage {title} {
+  puts "\n$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns, TNS %.2f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  report_design_area
+}
+
+# Layers
+# Metal2 carries most pins, so it keeps the most room for detailed routing.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Global route
+# On overflow the router stops, and the database and guides are still written
+# for the congestion map.
+proc route_design {report} {
+  global build
+  if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+    write_guides $build/5_1_grt_failed.guide
+    write_db $build/5_1_grt_failed.odb
+    error $message
+  }
+}
+
+route_design $build/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_stage "after global route"
+
+# Repair on the route estimate
+# Routed wires in and around the u_rf fence are longer than the placement
+# estimate, so the register-file read and address trees are repaired again.
+# The design is routed afresh afterwards, because an incremental route of the
+# repaired nets alone ended with overflow.
+repair_design
+repair_timing -setup -skip_buffer_removal
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+puts "hold buffers inserted: [expr {[llength [$block getInsts]] - $before}]"
+join_region $block
+detailed_placement
+route_design $build/5_1_grt_congestion_repair.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5
+join_region $block
+check_placement -verbose
+check_antennas -report_file $build/5_1_grt_antennas.rpt
+
+# Timing on the route estimate
+estimate_parasitics -global_routing
+report_stage "after repair_timing"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout}
+report_clock_skew -setup
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout
+check_timing_setup
+
+write_guides $build/5_1_grt.guide
+write_db $build/5_1_grt.odb
+write_sdc -no_timestamp $build/5_1_grt.sdc
