@@ -133,7 +133,8 @@ finding and where it stands; a status names the run that gave it.
      - utilization script on the first full pass, before the outline is
        frozen
      - open: core sized by the rule from the synthesized area; 49.3% at
-       placement (run 6); routed figure needs the first full pass
+       placement and 53.0% at global route (run 6), so the outline must grow
+       before it is frozen; the routed figure needs the first full pass
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -141,6 +142,7 @@ finding and where it stands; a status names the run that gave it.
      - The fence reserves about 12,000 um²; repair buffers join its group
        before each legalization.
      - region script after placement and after the clock tree
-     - after placement: every u_rf cell in the fence, 99,734 um² of room
-       left, operand registers at most 63.8 um away (check-floorplan, run 6);
-       after the tree open
+     - passes after placement and after the tree: every u_rf cell in the
+       fence or its group, operand registers at most 63.8 um away; after the
+       tree the fence is 74% full (check-floorplan on run 6's 3_place.odb and
+       4_cts.odb)

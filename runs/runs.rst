@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row a run that decided something. Overflow and DRC count need a routed or
-globally routed database, which no run has reached yet.
+One row a run that decided something. No run has reached a routed database
+yet, so no DRC count is final.
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,23 @@ globally routed database, which no run has reached yet.
      - not run
      - 1,263,472
      - *Placement runs*
+   * - 6 tree
+     - 0a9b27b
+     - clock tree
+     - +0.020
+     - 0.00
+     - +0.075, +0.017
+     -
+     -
+     - 1,779,293 (design)
+     - *Clock tree and global route, first pass*
+   * - 6 route
+     - 0a9b27b
+     - global route
+     - -0.840
+     - -26.45
+     - +0.044, -0.092
+     - 0
+     - 26,045 after one detailed iteration (stopped)
+     - 1,789,214 (design)
+     - *Clock tree and global route, first pass*
