@@ -1,4 +1,4 @@
-# ORFS configuration of demod, used for synthesis only
+# ORFS configuration of demod, used for synthesis and the GDS merge
 
 export DESIGN_NAME = demod
 export DESIGN_NICKNAME = demod
@@ -26,6 +26,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 # Corners
 export CORNERS = slow fast

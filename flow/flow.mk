@@ -11,7 +11,7 @@ SDC_FILES := flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc
 STAGE_SCRIPTS := flow/scripts/load.tcl
 DEMOD_SOURCES ?= $(wildcard design.json rtl/*.sv rtl/lib/*.sv)
 
-.PHONY: synth floorplan place cts grt route check-floorplan early
+.PHONY: synth floorplan place cts grt route eco final gds handoff check-floorplan early
 
 synth: $(DEMOD_BUILD)/1_synth.odb
 floorplan: $(DEMOD_BUILD)/2_floorplan.odb
@@ -68,3 +68,54 @@ check-floorplan: $(DEMOD_BUILD)/3_place.odb
 
 early: $(DEMOD_BUILD)/3_place.odb
 	signoff run signoff/demod.toml --early $(DEMOD_BUILD)/3_place.odb --out $(DEMOD_BUILD)/early
+
+# ECO on the routed database
+eco: $(DEMOD_BUILD)/5_3_eco.odb
+$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
+
+# Final database and GDS
+# The GDS merge is ORFS's, run on a copy of the final DEF in its results
+# folder, because the layer file finds the LEFs relative to the DEF.
+final: $(DEMOD_BUILD)/6_final.odb
+gds: $(DEMOD_BUILD)/6_final.gds
+$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
+
+$(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk
+	mkdir -p $(ORFS_RESULTS)
+	cp $(DEMOD_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	rm -f $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Hand-off views
+# Liberty and SPEF for each corner in a session of its own, LEF and netlist,
+# the SDC of each mode, the GDS and the pin file.
+VIEWS := $(DEMOD_BUILD)/views
+HANDOFF := $(VIEWS)/demod_slow.lib $(VIEWS)/demod_fast.lib $(VIEWS)/demod_func.sdc $(VIEWS)/demod_shift.sdc \
+  $(VIEWS)/demod.gds $(VIEWS)/demod.pins
+handoff: $(HANDOFF)
+$(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(VIEWS)/views_$*.log flow/scripts/views.tcl
+	test -s $@
+
+$(VIEWS)/demod_func.sdc $(VIEWS)/demod_shift.sdc: $(VIEWS)/demod_%.sdc: $(DEMOD_BUILD)/6_final.odb flow/scripts/sdc_view.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	DEMOD_BUILD=$(DEMOD_BUILD) SIGNOFF_MODE=$* openroad -no_init -no_splash -exit \
+	  -log $(VIEWS)/sdc_$*.log flow/scripts/sdc_view.tcl
+	test -s $@
+
+$(VIEWS)/demod.gds: $(DEMOD_BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/demod.pins: flow/demod.pins
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Floorplan, utilization, pin and region targets on the final database
+check-final: $(DEMOD_BUILD)/6_final.odb
+	CHECK_ODB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl

@@ -27,6 +27,15 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [files]
 synth = "build/demod/1_synth.v"
+odb = "build/demod/6_final.odb"
+gds = "build/demod/6_final.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones after synthesis and are stitched into chains by placement"
 
 # coverage exclusions
 [[coverage.exclude]]
@@ -38,3 +47,26 @@ reason = "every label case lists all values of the label bits it decodes, so its
 module = "cfg_port"
 text = ["default: begin"]
 reason = "the state register is only ever loaded with IDLE, ISSUE or ANSWER, so state code 3 never occurs"
+
+# clock-domain crossings: the register handshake and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.xfer_request", "u_cfg_regs.xfer_ack"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.xfer_write", "u_cfg_port.xfer_address", "u_cfg_port.xfer_write_data", "u_cfg_regs.xfer_read_data"]
+reason = "direction, address and data are held by the handshake while the request or acknowledge crosses, and are taken only once the synchronized level has arrived"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "outside reset pin, asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+reason = "outside reset pin, asserted asynchronously and released through a two-stage synchronizer in each clock domain"

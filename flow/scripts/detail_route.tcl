@@ -5,6 +5,13 @@ set stage_input 5_1_grt
 source flow/scripts/load.tcl
 read_guides $build/5_1_grt.guide
 
+# Fill
+# Only plain fill cells: the kit's decap cells break rule M1.b. Placed ahead
+# of routing they need no wires and stay clean.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_arguments [list -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
@@ -15,7 +22,11 @@ detailed_route {*}$route_arguments
 # rounds are made here.
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
   detailed_route {*}$route_arguments
   incr rounds
 }

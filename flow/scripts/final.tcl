@@ -1,0 +1,16 @@
+# demod final database, DEF for the GDS, netlist and constraints
+
+set ::clock_tree_built 1
+set stage_input 5_3_eco
+source flow/scripts/load.tcl
+
+set block [ord::get_db_block]
+global_connect
+check_supplies $block
+check_placement -verbose
+check_timing_setup
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc

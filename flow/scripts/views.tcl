@@ -1,0 +1,42 @@
+# demod hand-off views of one corner: Liberty, SPEF and, at the slow corner, LEF and netlist
+#
+# Each corner is written in a session of its own. With both corners loaded the
+# fast timing model gets the slow corner's clock-to-output delays.
+
+set ::clock_tree_built 1
+set build $::env(DEMOD_BUILD)
+set corner $::env(VIEW_CORNER)
+set views $build/views
+file mkdir $views
+source $build/views.tcl
+
+# One corner
+if {$corner eq "slow"} {
+  set libraries $SLOW_LIB_FILES
+} elseif {$corner eq "fast"} {
+  set libraries $FAST_LIB_FILES
+} else {
+  error "unknown corner $corner"
+}
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $build/6_final.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Parasitics
+# The OpenRCX rules hold the kit's nominal corner, which both views use.
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $views/demod_$corner.spef
+
+# Timing model in functional mode
+set ::env(SIGNOFF_MODE) func
+read_sdc flow/constraints/demod_func.sdc
+read_sdc flow/constraints/demod_scan.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name demod_$corner $views/demod_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/demod.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/demod.v
+}
