@@ -32,7 +32,8 @@ Ports
      - in
      - async
      - Core reset, active low. Asserted asynchronously, released through a
-       two-stage synchronizer on ``clk_core``.
+       two-stage synchronizer on ``clk_core``. Held low for at least 40 ns
+       (see *Resets*).
    * - ``rst_cfg_n``
      - in
      - async
@@ -81,6 +82,11 @@ Ports
      - out
      - clk_cfg
      - Acknowledge, and read data that is stable while ``cfg_ack`` is high.
+   * - ``cfg_err``
+     - out
+     - clk_cfg
+     - Valid while ``cfg_ack`` is high: 1 when a reset cut the access, 0
+       when the access was performed. Low whenever ``cfg_ack`` is low.
    * - ``scan_en``, ``test_mode``
      - in
      -
@@ -175,10 +181,11 @@ An access is a four-phase handshake on ``clk_cfg``:
 
 #. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
    ``cfg_wdata`` stable.
-#. The block raises ``cfg_ack`` with ``cfg_rdata`` stable. A write has been
-   performed by then.
+#. The block raises ``cfg_ack`` with ``cfg_rdata`` and ``cfg_err`` stable. A
+   write has been performed by then, unless ``cfg_err`` is 1.
 #. The host lowers ``cfg_req``.
-#. The block lowers ``cfg_ack``. The next request may then be raised.
+#. The block lowers ``cfg_ack`` and ``cfg_err``. The next request may then be
+   raised.
 
 The request crosses to ``clk_core`` through a two-flop synchronizer and the
 acknowledge returns through another, while address, data and read data are
@@ -186,6 +193,13 @@ held by the protocol. An access takes about 10 ``clk_cfg`` cycles from request
 to acknowledge. ``cfg_rdata`` is zero for a write. Addresses are word
 addresses. Reads of unlisted addresses return zero and writes to them are
 ignored.
+
+``cfg_err`` is 0 for every access that the block performs, PORT_STATUS
+included. It is 1 only in the answer to an access that a reset has cut (see
+*Resets*). Such an answer carries ``cfg_rdata`` = 0 and also sets
+PORT_STATUS.CUT, and the access is not performed after the reset. A host can
+therefore tell a cut read from a read that returns zero by ``cfg_err`` alone,
+without reading PORT_STATUS.
 
 Registers
 ---------
@@ -306,9 +320,9 @@ bank switch (see *Bank switches*).
      - PORT_STATUS
      - RO, W1C
      - 0
-     - [0] CUT: a request was cut by a reset. Lives in ``clk_cfg``, is
-       answered without crossing, and is cleared only by ``rst_cfg_n`` or by
-       writing 1.
+     - [0] CUT: a request was cut by a reset (answered with ``cfg_err``).
+       Lives in ``clk_cfg``, is answered without crossing, and is cleared
+       only by ``rst_cfg_n`` or by writing 1.
 
 Starting
 --------
@@ -380,9 +394,36 @@ Resets
 
 Each reset acts on its own domain. A core reset returns the datapath, every
 register but PORT_STATUS, and the core half of the register handshake to their
-reset values; a register-port reset does the same for the ``clk_cfg`` half and
-PORT_STATUS. Each domain also learns of the other's reset through a synchronizer
-of its own clock, so that no half is left waiting for the other.
+reset values. A register-port reset does the same for the ``clk_cfg`` half and
+PORT_STATUS. Each half also learns of the other domain's reset a few cycles
+late, through synchronizers of its own clock, and then clears itself
+synchronously so that neither half is left waiting for the other. The
+specification (section *Clocks and resets*) gives the cycles. Seen from the
+register port, this means:
+
+- The port sees a core reset at the second rising ``clk_cfg`` edge after
+  ``rst_core_n`` falls (the third if a synchronizer resolves late). From the
+  next edge on it holds back new requests and withdraws one that it has passed
+  to the core.
+- It sees the core running again at the fourth rising ``clk_cfg`` edge after
+  ``rst_core_n`` rises (or the fifth). At the next edge it passes a waiting
+  request on, or raises ``cfg_ack`` for a cut one.
+- An acknowledge that had left the core before ``rst_core_n`` fell still
+  arrives. ``cfg_ack`` can then rise at the first or second ``clk_cfg`` edge
+  after ``rst_core_n`` falls, with ``cfg_err`` = 0, because the core did
+  perform that access. A register it wrote returns to its reset value with the
+  rest of the core.
+- After a core reset the core takes a request only once it has seen the
+  request low, so a request that was already high when the reset began is never
+  performed after it.
+
+``rst_core_n`` must be held low for at least 40 ns (two ``clk_cfg`` periods)
+while both clocks run. The port only sees a core reset two or three edges late.
+With a shorter pulse the core can be running again before the port has seen the
+reset, and a request passed on in that gap may be performed and still be
+answered as cut. ``rst_cfg_n`` has no such limit, because the core half clears
+itself within four ``clk_core`` cycles and no request can reach it from a port
+that is still in reset.
 
 .. list-table::
    :header-rows: 1
@@ -399,34 +440,37 @@ of its own clock, so that no half is left waiting for the other.
      - The datapath is stopped (RUN = 0), so ``s_sym_tvalid`` and
        ``s_own_tvalid`` are not accepted and ``m_llr_tvalid`` stays low.
    * - Core reset, request raised, not yet acknowledged
-     - If the request was already passed to the core, it is cut: once the
-       core is out of reset, ``cfg_ack`` rises exactly once with
-       ``cfg_rdata`` = 0 and PORT_STATUS.CUT set. The access is not performed
-       after the reset; a cut write to the memory window may or may not have
-       reached the SRAM. A request that rises while the port sees the core in
-       reset waits, and is performed normally after the reset.
+     - If the request was already passed to the core and its acknowledge had
+       not left the core, it is cut: once the port sees the core running,
+       ``cfg_ack`` rises exactly once with ``cfg_rdata`` = 0, ``cfg_err`` = 1
+       and PORT_STATUS.CUT set. The access is not performed after the reset.
+       A cut write to the memory window may or may not have reached the SRAM.
+       A request that rises while the port sees the core in reset waits, and
+       is performed normally after the reset with ``cfg_err`` = 0.
    * - Core reset while ``cfg_ack`` is high
-     - The access has been answered. ``cfg_ack`` falls once ``cfg_req`` has
-       fallen, as usual, and the access is never performed again.
+     - The access has been answered. ``cfg_ack`` and ``cfg_err`` fall once
+       ``cfg_req`` has fallen, as usual, and the access is never performed
+       again.
    * - Register access in the first cycle after a core reset
-     - Performed normally once the core is out of reset: it either waits for
-       the port to see the reset end or reaches a core that is already out of
-       reset.
+     - Performed normally with ``cfg_err`` = 0. The port has seen the reset
+       by then, so the request waits until the port sees the core running.
    * - Register-port reset in traffic
-     - The streams carry on. Registers keep their values. ``cfg_ack`` falls
-       at once and stays low during the reset.
+     - The streams carry on. Registers keep their values. ``cfg_ack`` and
+       ``cfg_err`` fall at once and stay low during the reset.
    * - Register-port reset, request pending
      - The core half of the handshake is cleared, so the request is never
-       replayed. A request that is high at the port's first active edge (the
-       third rising ``clk_cfg`` edge after ``rst_cfg_n`` rises) is answered
-       as cut (``cfg_ack`` once,
-       ``cfg_rdata`` = 0, PORT_STATUS.CUT set) and not performed. A write
-       that the core had already performed stays performed.
+       replayed. An access that the core had already started is finished
+       first, without acknowledge, so a write is either performed whole or not
+       at all. A request that is high at the port's first active edge (the
+       third rising ``clk_cfg`` edge after ``rst_cfg_n`` rises) is answered as
+       cut (``cfg_ack`` once, ``cfg_rdata`` = 0, ``cfg_err`` = 1,
+       PORT_STATUS.CUT set) and is not performed after the reset. A write that
+       the core had already performed stays performed.
    * - Register access in the first cycle after a register-port reset
      - The port's flip-flops first sample on the third rising ``clk_cfg``
        edge after ``rst_cfg_n`` rises. A request that is high at that edge is
-       answered as cut and not performed; one raised after it is performed
-       normally.
+       answered as cut and not performed. One raised after it is performed
+       normally with ``cfg_err`` = 0.
 
 Meeting requests
 ----------------

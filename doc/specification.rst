@@ -325,9 +325,63 @@ Clocks and resets
 The only crossing is the register handshake. ``cfg_req`` and the acknowledge
 each pass a two-flop synchronizer, and address, data and read data are
 qualified by them. Each reset is asserted asynchronously and released through
-a two-flop synchronizer of its own clock. A second synchronizer of each reset,
-in the other clock, clears that side's half of the handshake. In
-``test_mode`` the flip-flop resets come straight from the pins.
+a two-flop synchronizer of its own clock. In ``test_mode`` the flip-flop resets
+come straight from the pins.
+
+Each half of the handshake also watches the other domain's reset. A second
+reset synchronizer of that reset, clocked by the watching side, is followed by
+two more flip-flops of the same clock (``sync_2ff``, reset by the watching
+side's own reset to "other side in reset"). Their output is only ever used as a
+synchronous clear. The reset synchronizer's own two flip-flops are the only
+ones that the other domain's reset clears asynchronously, so a write strobe in
+``cfg_regs`` can never drop in the middle of a ``clk_core`` cycle and leave a
+register half loaded. Counting rising edges from the reset pin's change, with
+one more edge whenever a synchronizer flip-flop resolves late:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pin change
+     - Effect on the other half
+   * - ``rst_cfg_n`` falls
+     - ``cfg_regs`` sees it at ``clk_core`` edge 2 and clears at edge 3. It
+       finishes an access in DECODE or MEMORY first (at most five more
+       cycles) and then waits in RELEASE with ``xfer_ack`` low.
+   * - ``rst_cfg_n`` rises
+     - The clear in ``cfg_regs`` ends at ``clk_core`` edge 4, before the
+       port's first active edge (``clk_cfg`` edge 3).
+   * - ``rst_core_n`` falls
+     - ``cfg_port`` holds ``xfer_request`` low and launches nothing from the
+       edge given in the interface document (section *Resets*).
+   * - ``rst_core_n`` rises
+     - ``cfg_port`` launches a waiting request or answers a cut one at the
+       edge given there.
+
+The two clears release without a race against a new request. The request and
+the acknowledge are levels that are held until the other side answers, and a
+clear only holds its half idle without raising anything. A request that reaches
+``cfg_regs`` while it is cleared waits there. A request that ``cfg_port``
+holds while it sees the core in reset is launched once its view rises. The core
+is running by then, because its own reset synchronizer released it within two
+``clk_core`` cycles of ``rst_core_n`` rising, and the port's view takes four
+``clk_cfg`` edges.
+
+After its own reset ``cfg_regs`` starts in RELEASE, and its request
+synchronizer resets to 1, so it leaves RELEASE only on a real low sample of the
+request. A request that was already high when a core reset began may have been
+performed before it, so the core never takes it again, and the port withdraws
+it and answers it as cut.
+
+This relies on the minimum width of ``rst_core_n`` that the interface document
+gives (section *Resets*). The port can still launch a request up to 40 ns after
+``rst_core_n`` falls, at the last edge before it sees the reset. The core takes
+its first sample of the request no earlier than two ``clk_core`` cycles
+(14.8 ns) after ``rst_core_n`` rises. With a pulse longer than 25.2 ns the
+late launch is therefore already high at that first sample and is not
+performed. We ask for 40 ns, which leaves two ``clk_core`` cycles of margin.
+Below about 25 ns a late launch can reach a core that has already seen the
+request low, and it is then performed but answered as cut.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable
 on ``scan_en``. They sit on each register-file row, on the lane pipeline, on

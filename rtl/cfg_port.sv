@@ -1,8 +1,8 @@
 // The host's four-phase handshake is taken on clk_cfg and passed to cfg_regs as
 // a held request level, which the core answers with a held acknowledge level.
 // PORT_STATUS is answered here without crossing. A request that a reset cuts is
-// answered once with zero data and PORT_STATUS.CUT set, and is never passed on
-// again.
+// answered once with zero data, cfg_err and PORT_STATUS.CUT set, and is never
+// passed on again.
 module cfg_port (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +13,7 @@ module cfg_port (
   input  logic [11:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
+  output logic        cfg_err,
   output logic [31:0] cfg_rdata,
   output logic        xfer_request,
   output logic        xfer_write,
@@ -31,8 +32,8 @@ module cfg_port (
   } state_t;
 
   state_t state;
-  logic core_running_n;
-  logic handshake_reset_n;
+  logic core_reset_view_n;
+  logic core_running;
   logic ack_seen;
   logic host_request;
   logic host_sampled;
@@ -45,14 +46,24 @@ module cfg_port (
     .clk         (clk),
     .reset_pin_n (core_reset_pin_n),
     .test_mode   (test_mode),
-    .reset_n     (core_running_n)
+    .reset_n     (core_reset_view_n)
   );
 
-  assign handshake_reset_n = rst_n & core_running_n;
+  // The view falls asynchronously, so it passes two more flops before any
+  // logic here reads it. It then acts only as a synchronous clear, and the
+  // port takes the core to be in reset during its own reset.
+  sync_2ff u_core_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_reset_view_n),
+    .q     (core_running)
+  );
 
+  // No clear from the core reset here. An acknowledge that gets through
+  // always answers an access that the core has performed.
   sync_2ff u_ack_sync (
     .clk   (clk),
-    .rst_n (handshake_reset_n),
+    .rst_n (rst_n),
     .d     (xfer_ack),
     .q     (ack_seen)
   );
@@ -102,6 +113,7 @@ module cfg_port (
       state <= IDLE;
       launched <= 1'b0;
       cfg_ack <= 1'b0;
+      cfg_err <= 1'b0;
       cfg_rdata <= '0;
       cut <= 1'b0;
     end else begin
@@ -111,6 +123,7 @@ module cfg_port (
             if (!request_low_seen) begin
               cut <= 1'b1;
               cfg_rdata <= '0;
+              cfg_err <= 1'b1;
               cfg_ack <= 1'b1;
               state <= ANSWER;
             end else if (xfer_address == PORT_STATUS_ADDRESS) begin
@@ -134,14 +147,15 @@ module cfg_port (
             state <= ANSWER;
           end else if (launched && !xfer_request) begin
             // cleared by a core reset after launch: answer once the core runs
-            if (core_running_n) begin
+            if (core_running) begin
               cut <= 1'b1;
               cfg_rdata <= '0;
+              cfg_err <= 1'b1;
               cfg_ack <= 1'b1;
               launched <= 1'b0;
               state <= ANSWER;
             end
-          end else if (core_running_n) begin
+          end else if (core_running) begin
             launched <= 1'b1;
           end
         end
@@ -149,6 +163,7 @@ module cfg_port (
         ANSWER: begin
           if (!host_request && !ack_seen) begin
             cfg_ack <= 1'b0;
+            cfg_err <= 1'b0;
             state <= IDLE;
           end
         end
@@ -162,8 +177,10 @@ module cfg_port (
 
   // Request level to the core. It rises together with launched and is never
   // raised again for the same access once a core reset has cleared it.
-  always_ff @(posedge clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xfer_request <= 1'b0;
+    end else if (!core_running) begin
       xfer_request <= 1'b0;
     end else begin
       xfer_request <= (state == ISSUE) && !ack_seen && (xfer_request || !launched);

@@ -78,12 +78,12 @@ module cfg_regs (
     IDLE,
     DECODE,
     MEMORY,
-    ANSWER
+    RELEASE
   } state_t;
 
   state_t state;
-  logic cfg_running_n;
-  logic handshake_reset_n;
+  logic cfg_reset_view_n;
+  logic cfg_running;
   logic request_seen;
   logic [11:0] access_address;
   logic access_write;
@@ -109,14 +109,25 @@ module cfg_regs (
     .clk         (clk),
     .reset_pin_n (cfg_reset_pin_n),
     .test_mode   (test_mode),
-    .reset_n     (cfg_running_n)
+    .reset_n     (cfg_reset_view_n)
   );
 
-  assign handshake_reset_n = rst_n & cfg_running_n;
-
-  sync_2ff u_request_sync (
+  // The view falls asynchronously, so it passes two more flops and then acts
+  // only as a synchronous clear. A write strobe is never cut in mid-cycle.
+  sync_2ff u_cfg_running_sync (
     .clk   (clk),
-    .rst_n (handshake_reset_n),
+    .rst_n (rst_n),
+    .d     (cfg_reset_view_n),
+    .q     (cfg_running)
+  );
+
+  // The request reads as high until a real sample has come through, so the
+  // machine cannot mistake the reset value for a request that has fallen.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
     .d     (xfer_request),
     .q     (request_seen)
   );
@@ -130,9 +141,14 @@ module cfg_regs (
   assign memory_access = register_write && (access_address == ADDRESS_MEM_CTRL) && !run && (xfer_write_data[2:0] <= LAST_MEMORY);
   assign memory_done = (state == MEMORY) && (memory_cycle == READ_DATA_CYCLE);
 
-  always_ff @(posedge clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
-      state <= IDLE;
+  // A reset leaves the machine in RELEASE, which waits for the request to be
+  // seen low. A request still high from before a core reset may already have
+  // been performed, so it is never taken again. While the register port is
+  // seen in reset the machine also goes to RELEASE with the acknowledge low,
+  // but an access in DECODE or MEMORY finishes first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= RELEASE;
       access_address <= '0;
       access_write <= 1'b0;
       memory_cycle <= '0;
@@ -142,7 +158,9 @@ module cfg_regs (
       mem_request <= 1'b0;
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          if (!cfg_running) begin
+            state <= RELEASE;
+          end else if (request_seen) begin
             access_address <= xfer_address;
             access_write <= xfer_write;
             state <= DECODE;
@@ -155,28 +173,30 @@ module cfg_regs (
             memory_cycle <= '0;
             state <= MEMORY;
           end else begin
-            xfer_ack <= 1'b1;
-            state <= ANSWER;
+            xfer_ack <= cfg_running;
+            state <= RELEASE;
           end
         end
 
         MEMORY: begin
           memory_cycle <= memory_cycle + 3'd1;
           if (memory_done) begin
-            xfer_ack <= 1'b1;
-            state <= ANSWER;
+            xfer_ack <= cfg_running;
+            state <= RELEASE;
           end
         end
 
-        ANSWER: begin
-          if (!request_seen) begin
+        RELEASE: begin
+          if (!cfg_running) begin
+            xfer_ack <= 1'b0;
+          end else if (!request_seen) begin
             xfer_ack <= 1'b0;
             state <= IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          state <= RELEASE;
         end
       endcase
     end

@@ -25,6 +25,7 @@ module demod #(
   input  logic [11:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
+  output logic        cfg_err,
   output logic [31:0] cfg_rdata,
 
   input  logic        scan_en,
@@ -72,6 +73,7 @@ module demod #(
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack),
+    .cfg_err          (cfg_err),
     .cfg_rdata        (cfg_rdata),
     .xfer_request     (xfer_request),
     .xfer_write       (xfer_write),

@@ -1,8 +1,8 @@
 // Hypothesis register file of 32 scaled points, entry = bank * 16 + label.
 // Each row is a 24-bit register {Q, I} on its own gated clock, written from
-// one of the two generator ports. Each read port has its address register
-// here, so the read path is that register, the 32:1 multiplexer and the lane
-// operand register, with nothing else in the cycle.
+// one of the two generator ports. Each read port keeps its address here as a
+// one-hot row select, so the read path is that register, an AND-OR selector
+// and the lane operand register, with nothing else in the cycle.
 module hyp_rf #(
   parameter int PORTS = 8
 ) (
@@ -23,7 +23,7 @@ module hyp_rf #(
 );
 
   logic [31:0][23:0]      entry;
-  logic [PORTS-1:0][4:0]  address_q;
+  logic [PORTS-1:0][31:0] select_q;
 
   // Rows
   for (genvar row = 0; row < 32; row++) begin : g_row
@@ -51,17 +51,37 @@ module hyp_rf #(
   end
 
   // Read-address registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address_q <= '0;
-    end else if (read_enable) begin
-      address_q <= read_address;
-    end
-  end
-
-  // Read multiplexers
+  // The address is decoded before its register. A binary address bit fans out
+  // to 384 multiplexer inputs, and its buffer chain took 4.5 ns after global
+  // routing, while each one-hot select drives only its row's 24 AND gates.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    assign read_data[port] = entry[address_q[port]];
+    logic [31:0] select;
+    logic [23:0] selected [32];
+
+    always_comb begin
+      select = '0;
+      select[read_address[port]] = 1'b1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_q[port] <= 32'd1;
+      end else if (read_enable) begin
+        select_q[port] <= select;
+      end
+    end
+
+    // Read selector
+    for (genvar row = 0; row < 32; row++) begin : g_term
+      assign selected[row] = entry[row] & {24{select_q[port][row]}};
+    end
+
+    always_comb begin
+      read_data[port] = '0;
+      for (int row = 0; row < 32; row++) begin
+        read_data[port] = read_data[port] | selected[row];
+      end
+    end
   end
 
   // Write-port collision

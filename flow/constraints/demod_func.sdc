@@ -45,8 +45,8 @@ set_input_delay {*}$core -min 0.0 [get_ports m_llr_tready]
 set cfg [at_mean_arrival clk_cfg]
 set_input_delay {*}$cfg -max 10.0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$cfg -min 0.0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$cfg -max 10.0 [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay {*}$cfg -min 0.0 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg -max 10.0 [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set_output_delay {*}$cfg -min 0.0 [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
 
 # Register handshake crossing
 # Request and acknowledge pass two-flop synchronizers, and address, data and

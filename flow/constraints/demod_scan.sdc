@@ -33,7 +33,7 @@ if {$mode eq "shift"} {
   # shift-mode bound on functional inputs
   set_max_delay 40.0 -from [get_ports {s_sym_tdata[*] s_sym_tvalid s_own_tdata[*] s_own_tvalid m_llr_tready cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
   # shift-mode bound on functional outputs
-  set_max_delay 40.0 -to [get_ports {s_sym_tready s_own_tready m_llr_tdata[*] m_llr_tuser[*] m_llr_tvalid cfg_ack cfg_rdata[*]}]
+  set_max_delay 40.0 -to [get_ports {s_sym_tready s_own_tready m_llr_tdata[*] m_llr_tuser[*] m_llr_tvalid cfg_ack cfg_err cfg_rdata[*]}]
 }
 
 # Scan ports

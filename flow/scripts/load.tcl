@@ -17,7 +17,11 @@ read_db $build/$stage_input.odb
 # Constraints
 # OpenSTA only warns about a name that matches nothing, so the warnings are
 # caught here and the stage stops on them.
-set sdc_files {flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc}
+set sdc_folder flow/constraints
+if {[info exists ::env(DEMOD_SDC_FOLDER)]} {
+  set sdc_folder $::env(DEMOD_SDC_FOLDER)
+}
+set sdc_files [list $sdc_folder/demod_func.sdc $sdc_folder/demod_scan.sdc]
 sta::redirect_string_begin
 set sdc_failed [catch {
   foreach sdc $sdc_files {

@@ -1,5 +1,7 @@
 // Two-flop synchronizer for a level
-module sync_2ff (
+module sync_2ff #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -10,8 +12,8 @@ module sync_2ff (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= 1'b0;
-      q <= 1'b0;
+      stage1 <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       stage1 <= d;
       q <= stage1;

@@ -26,6 +26,7 @@ module scan_shift_tb;
   logic [11:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
   logic        cfg_ack;
+  logic        cfg_err;
   logic [31:0] cfg_rdata;
   logic        scan_en = 1;
   logic        test_mode = 1;

@@ -26,6 +26,7 @@ module cfg_port_tb;
   localparam logic [11:0] ADDRESS_PORT_STATUS = 12'hFFF;
 
   localparam int ACK_TIMEOUT = 200;
+  localparam real CORE_RESET_WIDTH = 40.0;
 
   // Clocks and resets
   logic clk_core = 1'b0;
@@ -58,6 +59,7 @@ module cfg_port_tb;
   logic [11:0] cfg_addr = '0;
   logic [31:0] cfg_wdata = '0;
   logic cfg_ack;
+  logic cfg_err;
   logic [31:0] cfg_rdata;
 
   // Crossing
@@ -110,6 +112,7 @@ module cfg_port_tb;
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack),
+    .cfg_err          (cfg_err),
     .cfg_rdata        (cfg_rdata),
     .xfer_request     (xfer_request),
     .xfer_write       (xfer_write),
@@ -239,6 +242,57 @@ module cfg_port_tb;
     request_previous = cfg_req;
   end
 
+  // cfg_err changes only with cfg_ack, so it is sampled between the edges
+  logic powered = 1'b0;
+  logic ack_previous = 1'b0;
+  logic err_previous = 1'b0;
+
+  always @(negedge clk_cfg) begin
+    if (cfg_err && !cfg_ack) begin
+      fail("cfg_err high while the acknowledge is low");
+    end
+    if (cfg_err && cfg_rdata !== 32'd0) begin
+      fail($sformatf("cfg_err with read data %08h", cfg_rdata));
+    end
+    if (cfg_ack && ack_previous && cfg_err !== err_previous) begin
+      fail("cfg_err changed while the acknowledge is high");
+    end
+    if (powered && $isunknown(cfg_err)) begin
+      fail("cfg_err unknown");
+    end
+    ack_previous = cfg_ack;
+    err_previous = cfg_err;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    #0.5;
+    if (cfg_ack !== 1'b0 || cfg_err !== 1'b0) begin
+      fail("acknowledge or cfg_err not low 0.5 ns into a register-port reset");
+    end
+  end
+
+  // An acknowledge that had left the core before a core reset may still
+  // reach the host up to the second clk_cfg edge into that reset.
+  logic ack_left_core = 1'b0;
+  logic ack_before_reset = 1'b0;
+  int core_reset_edges = 0;
+  int late_acks = 0;
+
+  always @(xfer_ack) begin
+    if (rst_core_n) begin
+      ack_before_reset = xfer_ack;
+    end
+  end
+
+  always @(negedge rst_core_n) begin
+    ack_left_core = ack_before_reset;
+    core_reset_edges = 0;
+  end
+
+  always @(posedge clk_cfg) begin
+    core_reset_edges++;
+  end
+
   always @(posedge cfg_ack) begin
     acks++;
     acks_this_request++;
@@ -246,7 +300,11 @@ module cfg_port_tb;
       fail("acknowledge without a request");
     end
     if (!rst_core_n && cfg_addr != ADDRESS_PORT_STATUS) begin
-      fail("acknowledge while the core is in reset");
+      if (ack_left_core && core_reset_edges <= 2) begin
+        late_acks++;
+      end else begin
+        fail("acknowledge while the core is in reset");
+      end
     end
     if (acks_this_request > 1 && !cfg_reset_during_request) begin
       fail("second acknowledge for one request");
@@ -279,6 +337,7 @@ module cfg_port_tb;
 
   // Host accesses
   logic [31:0] last_rdata;
+  logic last_err;
   logic last_answered;
 
   task automatic raise(input logic write, input logic [11:0] address, input logic [31:0] data);
@@ -296,6 +355,7 @@ module cfg_port_tb;
     int cycles;
     cycles = 0;
     last_answered = 1'b0;
+    last_err = 1'b0;
     while (!cfg_ack && cycles < ACK_TIMEOUT) begin
       @(posedge clk_cfg);
       #1;
@@ -304,6 +364,7 @@ module cfg_port_tb;
     if (cfg_ack) begin
       last_answered = 1'b1;
       last_rdata = cfg_rdata;
+      last_err = cfg_err;
     end
     repeat (host_hold) begin
       @(posedge clk_cfg);
@@ -331,6 +392,8 @@ module cfg_port_tb;
     finish_access();
     if (!last_answered) begin
       fail($sformatf("no acknowledge for address %03h", address));
+    end else if (last_err) begin
+      fail($sformatf("access to %03h answered with cfg_err", address));
     end
   endtask
 
@@ -620,6 +683,7 @@ module cfg_port_tb;
     int pulses_at_release;
     int pulses_before;
     logic [31:0] answer_data;
+    logic answer_err;
     logic cut_flag;
     int cut_answers;
     int phase_at_reset;
@@ -653,7 +717,7 @@ module cfg_port_tb;
           end
           phase_at_reset = access_phase;
           rst_core_n = 1'b0;
-          #(23.0 + ((step + 70) % 7) * 5.3);
+          #(CORE_RESET_WIDTH + ((step + 70) % 7) * 5.3);
           rst_core_n = 1'b1;
           wait_core(3);
           pulses_at_release = memory_pulses;
@@ -664,8 +728,12 @@ module cfg_port_tb;
         fail($sformatf("step %0d: request not answered", step));
       end
       answer_data = last_rdata;
+      answer_err = last_err;
       access(1'b0, ADDRESS_PORT_STATUS, 32'd0);
       cut_flag = last_rdata[0];
+      if (answer_err !== cut_flag) begin
+        fail($sformatf("step %0d: cfg_err %b but PORT_STATUS.CUT %b", step, answer_err, cut_flag));
+      end
       cut_answers += int'(cut_flag);
       phases[phase_at_reset]++;
       if (cut_flag) begin
@@ -711,6 +779,7 @@ module cfg_port_tb;
     int answers;
     logic request_at_release;
     logic [31:0] answer_data;
+    logic answer_err;
     int cut_answers;
     int phase_at_reset;
     int phases [4];
@@ -754,12 +823,13 @@ module cfg_port_tb;
         fail($sformatf("step %0d: access performed twice", step));
       end
       answer_data = last_rdata;
+      answer_err = last_err;
       answers = acks - acks_at_release;
       access(1'b0, ADDRESS_PORT_STATUS, 32'd0);
       phases[phase_at_reset]++;
       if (request_at_release) begin
         cut_answers++;
-        if (answers != 1 || answer_data !== 32'd0 || last_rdata !== 32'd1) begin
+        if (answers != 1 || answer_data !== 32'd0 || answer_err !== 1'b1 || last_rdata !== 32'd1) begin
           fail($sformatf("step %0d: request held through the reset not answered once as cut", step));
         end
       end else if (answers != 0) begin
@@ -791,7 +861,7 @@ module cfg_port_tb;
       #0.1;
       raise(1'b1, ADDRESS_INIT_PHASE, 32'h1111 * (step + 1));
       finish_access();
-      if (!last_answered || init_phase_d !== 16'(32'h1111 * (step + 1))) begin
+      if (!last_answered || last_err || init_phase_d !== 16'(32'h1111 * (step + 1))) begin
         fail($sformatf("step %0d: access right after a core reset not performed", step));
       end
       expect_read(ADDRESS_PORT_STATUS, 32'd0);
@@ -809,8 +879,8 @@ module cfg_port_tb;
       #(0.1 + step * 2.5);
       raise(1'b1, ADDRESS_MEM_CTRL, {15'd0, 1'b0, 8'd3, 5'd0, 3'd4});
       finish_access();
-      if (!last_answered || last_rdata !== 32'd0) begin
-        fail($sformatf("step %0d: request raised before the port left reset not answered with zero", step));
+      if (!last_answered || last_rdata !== 32'd0 || !last_err) begin
+        fail($sformatf("step %0d: request raised before the port left reset not answered as cut", step));
       end
       expect_read(ADDRESS_PORT_STATUS, 32'd1);
       if (memory_pulses != pulses) begin
@@ -831,7 +901,7 @@ module cfg_port_tb;
       #(0.1 + step * 3.1);
       raise(1'b0, ADDRESS_ID, 32'd0);
       finish_access();
-      if (!last_answered || last_rdata !== 32'h444D_0100) begin
+      if (!last_answered || last_rdata !== 32'h444D_0100 || last_err) begin
         fail($sformatf("step %0d: request after the port left reset not performed", step));
       end
       expect_read(ADDRESS_PORT_STATUS, 32'd0);
@@ -849,6 +919,9 @@ module cfg_port_tb;
     #0.1;
     raise(1'b0, ADDRESS_ID, 32'd0);
     finish_access();
+    if (!last_err) begin
+      fail("request held through a register-port reset answered without cfg_err");
+    end
     rst_core_n = 1'b0;
     expect_read(ADDRESS_PORT_STATUS, 32'd1);
     rst_core_n = 1'b1;
@@ -860,21 +933,189 @@ module cfg_port_tb;
 
   // A request raised while the core is in reset waits and is performed after it
   task automatic test_request_during_core_reset();
+    int edges;
     $display("request during a core reset");
     expect_write(ADDRESS_INIT_PHASE, 32'd0);
     rst_core_n = 1'b0;
     wait_cfg(3);
     raise(1'b1, ADDRESS_INIT_PHASE, 32'h0000_ABCD);
     wait_cfg(30);
-    if (cfg_ack) begin
-      fail("acknowledge while the core is in reset");
+    if (cfg_ack || xfer_request) begin
+      fail("request passed on or acknowledged while the core is in reset");
     end
     rst_core_n = 1'b1;
+    edges = 0;
+    while (!xfer_request) begin
+      @(posedge clk_cfg);
+      #0.1;
+      edges++;
+    end
+    if (edges != 5) begin
+      fail($sformatf("waiting request passed on at clk_cfg edge %0d after the core reset, expected 5", edges));
+    end
     finish_access();
-    if (!last_answered || init_phase_d !== 16'hABCD) begin
+    if (!last_answered || last_err || init_phase_d !== 16'hABCD) begin
       fail("request raised during a core reset not performed after it");
     end
     expect_read(ADDRESS_PORT_STATUS, 32'd0);
+  endtask
+
+  // A cut read of a register that reads zero differs from a performed one only
+  // in cfg_err. The core reset starts just after the request reaches the core
+  // and is short, so the core runs again before the port has cleared the
+  // request and must not take it a second time.
+  task automatic test_cut_error();
+    logic write;
+    int clear_edges;
+    int answer_edges;
+    $display("cut answer and cfg_err");
+    for (int step = 0; step < 16; step++) begin
+      write = step[0];
+      @(posedge clk_cfg);
+      #1;
+      raise(write, write ? ADDRESS_INIT_PHASE : 12'h00A, 32'h0000_5A5A);
+      @(posedge xfer_request);
+      #(0.5 + step * 0.45);
+      fork
+        begin
+          rst_core_n = 1'b0;
+          #(CORE_RESET_WIDTH + step * 0.35);
+          rst_core_n = 1'b1;
+          answer_edges = 0;
+          while (!cfg_ack) begin
+            @(posedge clk_cfg);
+            #0.1;
+            answer_edges++;
+          end
+        end
+        begin
+          clear_edges = 0;
+          while (xfer_request) begin
+            @(posedge clk_cfg);
+            #0.1;
+            clear_edges++;
+          end
+        end
+      join
+      if (clear_edges != 3 || answer_edges != 5) begin
+        fail($sformatf("step %0d: request cleared at clk_cfg edge %0d of the core reset and answered at edge %0d after it, expected 3 and 5", step, clear_edges, answer_edges));
+      end
+      finish_access();
+      if (!last_answered || last_rdata !== 32'd0 || !last_err) begin
+        fail($sformatf("step %0d: request cut by a core reset not answered as cut", step));
+      end
+      expect_read(ADDRESS_PORT_STATUS, 32'd1);
+      clear_cut();
+      if (write) begin
+        expect_read(ADDRESS_INIT_PHASE, 32'd0);
+      end else begin
+        expect_read(12'h00A, 32'd0);
+      end
+    end
+  endtask
+
+  // Register-port reset while the core performs an access. A register write
+  // or memory read that the core has started is finished, never split.
+  localparam logic [63:0] PATTERN_KEPT = 64'h0123_4567_89AB_CDEF;
+  localparam logic [63:0] PATTERN_READ = 64'hFEDC_BA98_7654_3210;
+
+  task automatic cfg_reset_during_access(input logic memory);
+    int pulses_before;
+    int finished;
+    int dropped;
+    int cleared_in_memory;
+    int edges;
+    realtime asserted;
+    logic [31:0] value;
+    finished = 0;
+    dropped = 0;
+    cleared_in_memory = 0;
+    if (memory) begin
+      expect_write(ADDRESS_MEM_WDATA_LO, PATTERN_READ[31:0]);
+      expect_write(ADDRESS_MEM_WDATA_HI, PATTERN_READ[63:32]);
+      memory_access(1'b1, 3'd2, 8'd5);
+      expect_write(ADDRESS_MEM_WDATA_LO, PATTERN_KEPT[31:0]);
+      expect_write(ADDRESS_MEM_WDATA_HI, PATTERN_KEPT[63:32]);
+      memory_access(1'b1, 3'd2, 8'd6);
+    end
+    for (int step = 0; step < 48; step++) begin
+      if (memory) begin
+        memory_access(1'b0, 3'd2, 8'd6);
+      end else begin
+        expect_write(ADDRESS_OFFSET, 32'h0FF);
+      end
+      wait_cfg(2);
+      pulses_before = memory_pulses;
+      @(posedge clk_cfg);
+      #1;
+      if (memory) begin
+        raise(1'b1, ADDRESS_MEM_CTRL, {15'd0, 1'b0, 8'd5, 5'd0, 3'd2});
+      end else begin
+        raise(1'b1, ADDRESS_OFFSET, 32'h100);
+      end
+      @(posedge xfer_request);
+      #(step * 1.3);
+      rst_cfg_n = 1'b0;
+      cfg_req = 1'b0;
+      asserted = $realtime;
+      edges = 0;
+      while (u_cfg_regs.cfg_running) begin
+        @(posedge clk_core);
+        #0.1;
+        edges++;
+      end
+      if (u_cfg_regs.state == u_cfg_regs.MEMORY) begin
+        cleared_in_memory++;
+      end
+      if (edges != 2) begin
+        fail($sformatf("step %0d: core half sees the register-port reset at clk_core edge %0d, expected 2", step, edges));
+      end
+      #(40.0 - ($realtime - asserted));
+      rst_cfg_n = 1'b1;
+      edges = 0;
+      while (!u_cfg_regs.cfg_running) begin
+        @(posedge clk_core);
+        #0.1;
+        edges++;
+      end
+      if (edges != 4) begin
+        fail($sformatf("step %0d: core half released at clk_core edge %0d after the register-port reset, expected 4", step, edges));
+      end
+      wait (cfg_reset_n);
+      wait_cfg(8);
+      if (memory) begin
+        if (memory_pulses - pulses_before == 1) begin
+          finished++;
+          expect_read(ADDRESS_MEM_RDATA_LO, PATTERN_READ[31:0]);
+          expect_read(ADDRESS_MEM_RDATA_HI, PATTERN_READ[63:32]);
+        end else if (memory_pulses == pulses_before) begin
+          dropped++;
+          expect_read(ADDRESS_MEM_RDATA_LO, PATTERN_KEPT[31:0]);
+          expect_read(ADDRESS_MEM_RDATA_HI, PATTERN_KEPT[63:32]);
+        end else begin
+          fail($sformatf("step %0d: %0d memory accesses for one request", step, memory_pulses - pulses_before));
+        end
+      end else begin
+        access(1'b0, ADDRESS_OFFSET, 32'd0);
+        value = last_rdata;
+        if (value == 32'h100) begin
+          finished++;
+        end else if (value == 32'h0FF) begin
+          dropped++;
+        end else begin
+          fail($sformatf("step %0d: OFFSET reads %03h after a register-port reset in its write", step, value));
+        end
+      end
+      expect_read(ADDRESS_PORT_STATUS, 32'd0);
+    end
+    if (memory) begin
+      $display("register-port reset in a memory read: %0d finished, %0d not started, %0d cleared in MEMORY", finished, dropped, cleared_in_memory);
+    end else begin
+      $display("register-port reset in a register write: %0d finished, %0d not started", finished, dropped);
+    end
+    if (finished == 0 || dropped == 0 || (memory && cleared_in_memory == 0)) begin
+      fail("register-port reset during an access missed a phase");
+    end
   endtask
 
   // The resets are first released and then asserted, so that every flop
@@ -888,6 +1129,7 @@ module cfg_port_tb;
     #13.0;
     rst_cfg_n = 1'b1;
     wait_cfg(4);
+    powered = 1'b1;
 
     test_registers();
     test_capture();
@@ -895,18 +1137,21 @@ module cfg_port_tb;
     test_memory();
     test_port_status();
     test_request_during_core_reset();
+    test_cut_error();
     host_hold = 3;
     core_reset_sweep(ADDRESS_ID, 1'b0, 32'd0, 32'h444D_0100);
     core_reset_sweep(ADDRESS_INIT_PHASE, 1'b1, 32'h0000_5555, 32'd0);
     core_reset_sweep(ADDRESS_MEM_CTRL, 1'b1, {15'd0, 1'b0, 8'd17, 5'd0, 3'd1}, 32'd0);
     cfg_reset_sweep(1'b1);
     cfg_reset_sweep(1'b0);
+    cfg_reset_during_access(1'b0);
+    cfg_reset_during_access(1'b1);
     host_hold = 0;
     test_first_access();
     test_port_status_reset();
 
     if (errors == 0) begin
-      $display("PASS cfg_port_tb, %0d acknowledges", acks);
+      $display("PASS cfg_port_tb, %0d acknowledges, %0d of them in the first edges of a core reset", acks, late_acks);
       $finish;
     end else begin
       $fatal(1, "FAIL cfg_port_tb, %0d errors", errors);
