@@ -3,6 +3,7 @@
 set stage_input 3_place
 source flow/scripts/load.tcl
 source flow/scripts/region.tcl
+source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -118,10 +119,20 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # Timing repair
-repair_timing -setup -skip_buffer_removal
+# Setup is repaired by sizing, pin swaps and cloning only. Rebuffering in
+# this stage strung 13 single-load buffers (1.3 ns) on a generator multiplier
+# path in one run, so the chains left from placement are taken out first.
+repair_design
+remove_rebuffer_chains $block
+join_region $block
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal -skip_buffering
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+
+buffer_sram_delay_cells $block
 join_region $block
 detailed_placement
 optimize_mirroring

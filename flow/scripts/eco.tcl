@@ -4,11 +4,12 @@ set ::clock_tree_built 1
 set stage_input 5_2_route
 source flow/scripts/load.tcl
 source flow/scripts/region.tcl
+source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -45,8 +46,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal -setup_margin 0.02
+repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+buffer_sram_delay_cells $block
 join_region $block
 detailed_placement
 set changed 0

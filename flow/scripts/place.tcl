@@ -3,6 +3,7 @@
 set stage_input 2_floorplan
 source flow/scripts/load.tcl
 source flow/scripts/scan.tcl
+source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -63,36 +64,7 @@ report_stage "after repair_design"
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 
 # Rebuffer chains
-# repair_timing strings dozens of single-load rebuffer cells on some paths
-# (33 of them between maxlog and the tracker multiplier in one run), which
-# then fail setup themselves, so the chains are taken out again. The cells go
-# to the resizer as objects and their count is checked afterwards, because
-# remove_buffers strips every buffer in the design when its names match
-# nothing, and escaped names such as u_lane\[3\]/rebuffer1 do not match.
-set chained {}
-foreach inst [$block getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} {
-    continue
-  }
-  set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
-    lappend chained [$inst getName] [[lindex $loads 0] getName]
-  }
-}
-set chained [lsort -unique $chained]
-if {[llength $chained]} {
-  set cells [lmap name $chained {sta::find_instance $name}]
-  if {"NULL" in $cells || "" in $cells} {
-    error "rebuffer cells not found by name"
-  }
-  set before [llength [$block getInsts]]
-  rsz::remove_buffers_cmd $cells
-  set removed [expr {$before - [llength [$block getInsts]]}]
-  if {$removed != [llength $chained]} {
-    error "removed $removed buffers for [llength $chained] chained rebuffer cells"
-  }
-}
-puts "removed [llength $chained] chained rebuffer cells"
+remove_rebuffer_chains $block
 
 join_region $block
 detailed_placement

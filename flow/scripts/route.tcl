@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set stage_input 4_cts
 source flow/scripts/load.tcl
 source flow/scripts/region.tcl
+source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
 
@@ -22,9 +23,11 @@ proc report_stage {title} {
 
 # Layers
 # Metal2 carries most pins, so it keeps the most room for detailed routing.
+# With 0.65 on Metal2 and 0.5 on Metal3 the one-hot selects of the register
+# file left 56 overflows inside its fence, so both were eased.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -50,16 +53,18 @@ report_stage "after global route"
 # The design is routed afresh afterwards, because an incremental route of the
 # repaired nets alone ended with overflow.
 repair_design
-repair_timing -setup -skip_buffer_removal
+remove_rebuffer_chains $block
+repair_timing -setup -skip_buffer_removal -skip_buffering
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+buffer_sram_delay_cells $block
 puts "hold buffers inserted: [expr {[llength [$block getInsts]] - $before}]"
 join_region $block
 detailed_placement
 route_design $build/5_1_grt_congestion_repair.rpt
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 join_region $block
 check_placement -verbose
 check_antennas -report_file $build/5_1_grt_antennas.rpt
