@@ -146,3 +146,65 @@ finding and where it stands; a status names the run that gave it.
        fence or its group, operand registers at most 63.8 um away; after the
        tree the fence is 74% full (check-floorplan on run 6's 3_place.odb and
        4_cts.odb)
+   * - R15
+     - high
+     - A register-port reset while the core's write strobe for OFFSET (0x0FF
+       to 0x100) was high cleared the core half of the handshake
+       asynchronously, so some offset bits could load and others hold
+       (0x1FF). A core reset did the same to the port's request and
+       acknowledge flops while its state machine ran.
+     - Each domain sees the other's reset through its reset synchronizer and
+       two more flops, and uses the result only as a synchronous clear. An
+       access that has started in the core finishes. ``rst_core_n`` must be
+       low for at least 40 ns.
+     - ``make check-reset-domains`` (no flop cleared from the other domain's
+       reset); unit bench ``cfg_port_tb`` (reset swept across the write);
+       bench run ``cfg_reset``
+     - fixed: check-reset-domains failed on d474172 (11 registers) and passes
+       at b75aeda; unit bench passes
+   * - R16
+     - medium
+     - Settings written after a core reset and before traffic were thought
+       to wait in the shadow registers until the first bank switch, so
+       symbols 0 to 259 would use the reset ModCod and offset.
+     - Already handled: after a core reset the datapath waits for CTRL.RUN,
+       which applies the shadow registers as epoch 0 and writes the first
+       bank before ``s_sym_tready`` rises (*Interface*, *Starting*).
+     - bench runs ``qpsk`` and ``psk8`` (EPOCH 0 and every word of epoch 0
+       bit-exact against the model given the settings from symbol 0)
+     - already handled; passes (bench at b75aeda)
+   * - R17
+     - high
+     - A request cut by a core reset and a request raised during the reset
+       looked alike afterwards, and no port carried the error, so a cut read
+       of zero looked valid.
+     - New output ``cfg_err``, valid with ``cfg_ack``. A request already
+       passed to the core is answered once as cut with ``cfg_err`` = 1; one
+       raised while the port sees the core in reset waits and is performed.
+       An acknowledge already given is held until ``cfg_req`` falls.
+     - unit bench ``cfg_port_tb``; bench runs ``core_reset`` and
+       ``cfg_reset`` (``cfg_err`` checked at every ``clk_cfg`` edge)
+     - fixed at b75aeda; unit bench and both runs pass
+   * - R18
+     - high
+     - With one ModCod for both carriers, own labels would be looked up in
+       the received carrier's constellation, so a QPSK far terminal against
+       a 16APSK uplink gave wrong replicas.
+     - Already handled: MODE.OWN_MOD (shadowed) selects the own carrier's
+       constellation, and only it is used for own labels.
+     - cases ``qpsk_blocks`` (received QPSK, own 8PSK), ``psk8_blocks`` (8PSK,
+       own QPSK), ``reg_traffic`` and ``low_level`` (8PSK, own 16APSK)
+       and ``own_apsk16`` (QPSK, own 16APSK) in bench runs ``qpsk``,
+       ``psk8``, ``registers`` and ``frames``
+     - already handled; bit-exact in those runs (bench at b75aeda)
+   * - R19
+     - medium
+     - A ping-pong LLR buffer that swaps only when full would keep the last
+       164 words of a 16,200-symbol frame until more input came.
+     - Already handled: the LLR buffer is one 512-word FIFO over both SRAMs,
+       and every complete word leaves in order without waiting for a page
+       to fill.
+     - case ``frame_tail`` in bench run ``frames``: 1,352 symbols (676
+       words across the buffer wrap), then no more input
+     - already handled; the last word left 28 cycles after the last symbol
+       (bench at b75aeda)

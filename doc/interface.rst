@@ -86,7 +86,9 @@ Ports
      - out
      - clk_cfg
      - Valid while ``cfg_ack`` is high: 1 when a reset cut the access, 0
-       when the access was performed. Low whenever ``cfg_ack`` is low.
+       when the access was performed. Low whenever ``cfg_ack`` is low. After
+       a register-port reset, 1 means only that the access is not performed
+       after the reset (see *Resets*).
    * - ``scan_en``, ``test_mode``
      - in
      -
@@ -199,7 +201,9 @@ included. It is 1 only in the answer to an access that a reset has cut (see
 *Resets*). Such an answer carries ``cfg_rdata`` = 0 and also sets
 PORT_STATUS.CUT, and the access is not performed after the reset. A host can
 therefore tell a cut read from a read that returns zero by ``cfg_err`` alone,
-without reading PORT_STATUS.
+without reading PORT_STATUS. Note that a write cut by a register-port reset
+may already have been performed by the core before that reset, so after such
+a reset the host writes the register again rather than assume its old value.
 
 Registers
 ---------

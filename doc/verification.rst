@@ -328,10 +328,26 @@ disagrees with the sent bit.
      - 38.69%
      - 0.08%
      - 1.08%
+   * - ``frame_tail``
+     - 676
+     - 6
+     - 5
+     - 16.77%
+     - 16.24%
+     - 0.17%
+     - 2.11%
+   * - ``own_apsk16``
+     - 300
+     - 3
+     - 2
+     - 37.58%
+     - 35.42%
+     - 0.00%
+     - 2.00%
 
 Every LLR value from -128 to 127 occurs in at least one case, and every bit
 of ``m_llr_tdata`` and ``m_llr_tuser`` toggles in ``frame_odd``. The cases
-take about 360 kB together.
+take about 400 kB together.
 
 Property checks
 ~~~~~~~~~~~~~~~
@@ -436,6 +452,11 @@ runs serve the gate-level simulations from random starts:
 - ``cfg_ack`` rises only while ``cfg_req`` is high and falls only after
   ``cfg_req`` has fallen, a register-port reset aside. ``cfg_rdata`` is stable
   while ``cfg_ack`` is high, and zero for a write.
+- ``cfg_err`` is low whenever ``cfg_ack`` is low, also 0.5 ns after
+  ``rst_cfg_n`` falls and through the register-port reset, and it is stable
+  while ``cfg_ack`` is high. It may be high only in the answer to a request
+  that a test has placed a reset under, and then ``cfg_rdata`` must be zero.
+  Every other access is answered with ``cfg_err`` = 0.
 - At the end of each case SYMBOLS, both fields of EPOCH, STATUS, EST_PHASE and
   EST_GAIN are read, and every history word is read through the memory test
   window. The testbench works out EPOCH from the writes and the J of each
@@ -490,14 +511,17 @@ ready pattern.
      - R2, R5
    * - ``qpsk``
      - ``qpsk_blocks`` with ``s_sym_tvalid`` always high, across six block
-       boundaries. Then a core reset and ``phase_wrap`` in the same way.
-     - Latency of every word. Peak rate.
-     - R2, R4
+       boundaries. Then a core reset and ``phase_wrap`` in the same way, and
+       another and ``own_apsk16``.
+     - Latency of every word. Peak rate. Settings written before RUN in use
+       from symbol 0.
+     - R2, R4, R16, R18
    * - ``psk8``
      - ``psk8_blocks`` in the same way. Then a core reset and ``low_level``
        in the same way.
-     - Latency of every word. Peak rate.
-     - R2, R4
+     - Latency of every word. Peak rate. Settings written before RUN in use
+       from symbol 0.
+     - R2, R4, R16, R18
    * - ``bursts``
      - ``apsk16_workload`` in bursts of 1 to 24 symbols with
        ``s_sym_tvalid`` high throughout, and gaps of 0 to 39 cycles.
@@ -516,32 +540,38 @@ ready pattern.
        Then a core reset with a write raised, a read raised, a write
        acknowledged, its request lowered and its acknowledge lowered, and
        with a request raised during the reset. A write and a read raised on
-       the first ``clk_cfg`` edge after the reset. Then ``restart`` runs to
+       the first ``clk_cfg`` edge after the reset. ``rst_core_n`` swept under
+       reads and writes (see *Cut requests*). Then ``restart`` runs to
        symbol 255 again and again, with a core reset each time a chosen
        number of cycles later. A binary search over that delay (0 to 96)
        finds the last reset that still cuts the history write of block 0, so
        one reset falls in the cycle just before that write. Then ``restart``
        from the beginning.
      - Registers at their reset values, and nothing accepted before RUN. A
-       cut request is answered once with ``cfg_rdata`` = 0 and PORT_STATUS.CUT
-       and is not performed. No write is replayed and no acknowledge follows
-       within 40 cycles. A request raised during the reset is performed after
-       it. History word 0, filled with a pattern before each start, keeps it,
-       and word 1 holds either its own pattern or the entry of epoch 1. The
+       cut request is answered once with ``cfg_rdata`` = 0, ``cfg_err`` = 1
+       and PORT_STATUS.CUT and is not performed. No write is replayed and no
+       acknowledge follows within 40 cycles. ``cfg_ack`` stays high with
+       ``cfg_err`` = 0 through a reset under an acknowledged access. A request
+       raised during the reset is performed after it, and an access in the
+       first cycle after the reset is performed, both with ``cfg_err`` = 0.
+       History word 0, filled with a pattern before each start, keeps it, and
+       word 1 holds either its own pattern or the entry of epoch 1. The
        restart is bit-exact with latency.
-     - R6, R8
+     - R6, R8, R17
    * - ``cfg_reset``
      - ``psk8_blocks`` at one symbol every 8 cycles. ``rst_cfg_n`` alone with
        the port idle, with a request pending (held, then dropped), with a
        write acknowledged and after its request is lowered. Requests raised
        after the second and after the third ``clk_cfg`` edge after
-       ``rst_cfg_n`` rises.
-     - Both streams bit-exact with latency throughout. ``cfg_ack`` is low
-       0.5 ns after ``rst_cfg_n`` falls. Registers keep their values. A held
-       request is answered as cut, and so is one raised after the second
-       edge, which is not performed. One raised after the third edge is
-       performed.
-     - R8
+       ``rst_cfg_n`` rises. Then ``rst_cfg_n`` swept under writes of OFFSET
+       and INIT_PHASE (see *Register-port reset under a write*).
+     - Both streams bit-exact with latency throughout. ``cfg_ack`` and
+       ``cfg_err`` are low 0.5 ns after ``rst_cfg_n`` falls. Registers keep
+       their values. A held request is answered as cut with ``cfg_err`` = 1,
+       and so is one raised after the second edge, which is not performed.
+       One raised after the third edge is performed with ``cfg_err`` = 0. A
+       register under the sweep holds the old or the new value, never a mix.
+     - R8, R15, R17
    * - ``registers``
      - ``reg_traffic`` three times with a core reset between. Each in-traffic
        write is raised 0 to 3 ``clk_cfg`` cycles after its issue point, and
@@ -553,10 +583,13 @@ ready pattern.
    * - ``frames``
      - ``frame_odd``, with frame starts on odd symbols and tags that disagree
        with the ModCod. ``m_llr_tready`` high for the first half, then high in
-       40% of the cycles.
-     - ``m_llr_tuser`` of every word. Latency in the first half.
-       STATUS.MODCOD_MISMATCH set, then cleared by writing 1.
-     - R9
+       40% of the cycles. Then ``frame_tail`` twice, each after a core reset
+       (see *The end of the last frame*).
+     - ``m_llr_tuser`` of every word. Latency in the first half of
+       ``frame_odd`` and in the first ``frame_tail``.
+       STATUS.MODCOD_MISMATCH set, then cleared by writing 1. Every word of
+       ``frame_tail`` sent without a further symbol.
+     - R9, R19
    * - ``memtest``
      - All six SRAMs at twelve addresses each, first with a pattern and then
        with its inverse, every memory written before any is read. MEM_CTRL
@@ -626,6 +659,174 @@ seen to fail on scratch copies of the RTL, each with one fault:
      - ``psk8``
      - ``low_level`` word 131 differs
 
+Register-port reset under a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cfg_reset`` run ends with a sweep of ``rst_cfg_n`` under a write. A write
+of OFFSET toggles between 0x0FF and 0x100, and one of INIT_PHASE between
+0x7FFF_FFFF and 0x8000_0000. The reset falls alone 6 to 14 ``clk_core``
+cycles after the cycle in which ``cfg_req`` rose, in steps of a quarter cycle,
+32 steps for each register. This range contains the cycle in which the write
+reaches the core. In half of the steps the request is held through the reset
+and must be answered as cut (``cfg_err`` = 1, ``cfg_rdata`` = 0,
+PORT_STATUS.CUT set). In the other half it is dropped during the reset and
+must get no answer. Either way the register must then read exactly the old or
+the new value, and the sweep must end with both outcomes seen for each
+register. OFFSET steps are made between symbols 16 and 200 of a block, and the
+case's own OFFSET is written back before the block closes, so both streams stay
+bit-exact with latency throughout. EPOCH at the end expects the epochs of
+those writes.
+
+RTL simulation settles a reset that meets a write strobe within one time step,
+so it cannot show a register loaded in part. The reset-domain check (see
+*Reset domains*) shows that hazard in the structure, and the sweep shows the
+behaviour at the ports. On the RTL of commit b75aeda each register read the
+old value 16 times and the new one 16 times, and the run also passed with
+``clk_cfg`` started 5.1, 11.7 and 17.3 ns late (``+cfg_offset_ns``).
+
+Settings written before RUN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case of the ``qpsk`` and ``psk8`` runs starts after a core reset (the
+power-on reset, then an explicit one) with set-up writes of MODE, OFFSET and
+the other shadowed registers, then RUN = 1. In ``qpsk_blocks`` these are MODE
+0x10 (QPSK, own 8PSK), OFFSET 37, STEP, SPACING, DES_AMP and NOISE_TARGET.
+Once 16 symbols have been accepted, EPOCH must read 0 in both fields and each
+shadowed register its set-up value. Then every word completed by a symbol of
+epoch 0 must equal the model's, which is 134 words in ``qpsk_blocks``, whose
+epoch 1 starts at symbol 269. The model applies set-up writes from symbol 0,
+and the testbench takes no switch point from the block, so a block that left
+its reset values in use until the first bank switch fails from word 0.
+
+Cut requests
+~~~~~~~~~~~~
+
+The ``core_reset`` and ``cfg_reset`` runs check ``cfg_err`` in every
+handshake case of the *Resets* table of the interface document. A write and a
+read passed to the core and cut by ``rst_core_n`` are answered once, after the
+reset, with ``cfg_err`` = 1 and ``cfg_rdata`` = 0. The cut write leaves
+INIT_PHASE at its reset value, and the next read of INIT_PHASE returns zero
+with ``cfg_err`` = 0, which is how a host tells a cut read from a read of
+zero. A request held through ``rst_cfg_n``, and one raised before the port's
+first active edge, are answered with ``cfg_err`` = 1 as well. A request raised
+during a core reset, an access in the first cycle after either reset, and an
+access acknowledged before a core reset are answered with ``cfg_err`` = 0, and
+in the last case ``cfg_ack`` stays high with ``cfg_err`` low until
+``cfg_req`` falls.
+
+The ``core_reset`` run also sweeps ``rst_core_n`` under a read of ID and under
+a write of INIT_PHASE. The reset falls alone 9 to 18 ``clk_core`` cycles
+after the cycle in which ``cfg_req`` rose, in half cycles, and is held for 16
+cycles. Every request must be answered exactly once. A cut answer
+(``cfg_err`` = 1) must carry zero data, come after ``rst_core_n`` has risen
+and set PORT_STATUS.CUT. An answer with ``cfg_err`` = 0 that rises during the
+reset must rise by the second ``clk_cfg`` edge after the fall, and a read
+answered so must return the ID. INIT_PHASE must then read zero, unless the
+write was held back and performed after the reset. The sweep must see both a
+cut answer and an answer during the reset. On commit b75aeda it gave 16 cut
+answers and 20 answers at the first or second edge, and the same split, give
+or take one step, with ``clk_cfg`` started 5.1, 11.7 and 17.3 ns late.
+
+Own constellation
+~~~~~~~~~~~~~~~~~
+
+OWN_MOD differs from MODCOD in both directions in runs that compare every word
+with the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received, own
+     - Case
+     - Run
+   * - QPSK, 8PSK
+     - ``qpsk_blocks``, ``reg_traffic`` epochs 5 and 6
+     - ``qpsk``, ``registers``
+   * - QPSK, 16APSK
+     - ``own_apsk16``
+     - ``qpsk``
+   * - 8PSK, 16APSK
+     - ``low_level``, ``reg_traffic`` epochs 2 to 4
+     - ``psk8``, ``registers``
+   * - 8PSK, QPSK
+     - ``psk8_blocks``
+     - ``psk8``, ``cfg_reset``
+   * - 16APSK, QPSK
+     - ``frame_tail``, ``reg_traffic`` epochs 0, 1 and 7 to 9
+     - ``frames``, ``registers``
+
+The case ``own_apsk16`` has 600 QPSK symbols against an own carrier in 16APSK
+with OFFSET 50, so the own labels use all four bits while the received ones
+use two. It runs at full rate after ``phase_wrap``.
+
+The end of the last frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``frames`` run ends with the case ``frame_tail``, one 16APSK frame of
+1352 symbols with an own carrier in QPSK and OFFSET 24. Its 676 words fill the
+512-word LLR buffer once and end 164 words into it, and no symbol follows the
+last one. It is run twice, each time after a core reset. With
+``m_llr_tready`` high the last word must be taken within 35 cycles of the last
+symbol, and it was taken after 28. In the second pass ``m_llr_tready`` is low
+from symbol 400 until the input has ended, so at least 476 words wait in the
+buffer, across its wrap, when it rises. They must all be taken within 3
+cycles a word plus 35, with no further symbol offered. The 478 words that
+waited were taken in 955 cycles. A full frame of 16,200 symbols would wrap the
+buffer 15 times more and cost about 130,000 cycles in every run of the bench,
+so the shorter frame stands in for it.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The checks of the sections above, from *Register-port reset under a write*
+on, were each seen to fail on a scratch copy. The RTL faults went into a copy
+of commit d474172 with a ``cfg_err`` output added, because that work was done
+before b75aeda landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Fault
+     - Run
+     - Report
+   * - ``cfg_err`` never set
+     - ``core_reset``, ``cfg_reset``
+     - ``cfg_err`` 0 with ``cfg_ack``, expected 1
+   * - ``cfg_err`` set a cycle after ``cfg_ack``
+     - ``cfg_reset``
+     - the same, and ``cfg_err`` changed while ``cfg_ack`` was high
+   * - ``cfg_err`` also high in the answer to a read of INIT_PHASE
+     - ``core_reset``
+     - ``cfg_err`` high for an access that no reset could cut
+   * - ``cfg_err`` high for a cycle after a cut answer ends
+     - ``cfg_reset``
+     - ``cfg_err`` high while ``cfg_ack`` is low
+   * - Cut answer with ``cfg_rdata`` = 0xDEAD0000
+     - ``core_reset``
+     - ``cfg_err`` high with ``cfg_rdata`` dead0000
+   * - OFFSET bit 8 loaded a cycle after the other bits, by a flop that the
+       register-port reset clears
+     - ``cfg_reset``
+     - reset 11.125 cycles into the write from 0x0FF to 0x100, OFFSET reads 0
+   * - The start captures the reset values instead of the shadow registers
+     - ``qpsk``
+     - all 134 words of epoch 0 differ from the model's
+   * - The last word of ``frame_tail`` is held until another word is complete
+     - ``frames``
+     - 675 of 676 words sent, in both passes
+   * - The acknowledge synchronizer cleared by the core reset (the RTL before
+       b75aeda)
+     - ``core_reset``
+     - core reset sweep with 36 cut answers and none during the reset
+
+In the testbench itself, a register-port reset sweep that started at cycle 0
+saw only old values and failed, a core reset sweep that started there saw
+only requests performed after the reset and failed, an OFFSET window that reached symbol 250 made the write-back
+too late for its block, a stall from symbol 1300 left 28 words instead of 476
+in the buffer, and EPOCH read after 300 symbols was reported as too late for
+epoch 0.
+
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -660,3 +861,17 @@ length: chains 0 to 6 with 1,003 ``clk_core`` flip-flops each, chain 7 with 93
 ``clk_cfg`` flip-flops. Two swapped scan inputs, a cut chain and a disconnected
 scan input each made it fail. It covers shift only: capture and the reset
 bypass of ``test_mode`` are not simulated.
+
+Reset domains
+~~~~~~~~~~~~~
+
+``make check-reset-domains`` elaborates the RTL in Yosys and traces the
+asynchronous reset and set of every flip-flop back to input ports and
+flip-flops, following the reset of each flip-flop that it passes on the way. A
+``clk_core`` flip-flop may be reset only from ``rst_core_n``, ``test_mode`` and
+``clk_core`` flip-flops, and a ``clk_cfg`` flip-flop only from ``rst_cfg_n``,
+``test_mode`` and ``clk_cfg`` flip-flops, except that the stages of a reset
+synchronizer (D tied to 1 or fed by another stage) may take the other domain's
+reset pin. ``make check-reset-domains-bad`` runs the same check on
+``tests/cases/reset_domains_bad``, where a ``clk_core`` register is cleared
+from a synchronizer of ``rst_cfg_n``, and must fail.

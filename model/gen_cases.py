@@ -163,6 +163,21 @@ CASE_LIST = [
          [(dm.MODE, mode(PSK8, APSK16)), (dm.OFFSET, 100), (dm.STEP, step(255, 255, 64, 160)),
           (dm.SPACING, 0x100), (dm.DES_AMP, 200), (dm.NOISE_TARGET, 115),
           (dm.INIT_PHASE, init_phase(1500, -2500)), (dm.INIT_GAIN, init_gain(104, 2000))]),
+
+    # One 16APSK frame of 676 words, which wraps the 512-word LLR buffer and
+    # ends 164 words into it. The own carrier is QPSK.
+    Case("frame_tail", 22, 1352, Channel(noise=140, own_amplitude=520),
+         [(dm.MODE, mode(APSK16, QPSK)), (dm.OFFSET, 24), (dm.STEP, step(160, 160, 16, 16)),
+          (dm.SPACING, 0x100), (dm.DES_AMP, 1024), (dm.NOISE_TARGET, 115),
+          (dm.INIT_PHASE, init_phase(1400, -2400)), (dm.INIT_GAIN, init_gain(540, 64))],
+         frames=[0]),
+
+    # A QPSK far terminal against a 16APSK uplink, so own labels use all four
+    # bits while the received ones use two.
+    Case("own_apsk16", 23, 600, Channel(noise=380, desired_drift=-0.5, own_amplitude=650),
+         [(dm.MODE, mode(QPSK, APSK16)), (dm.OFFSET, 50), (dm.STEP, step(64, 160, 24, 24)),
+          (dm.SPACING, 0x0C0), (dm.DES_AMP, 1100), (dm.NOISE_TARGET, 600),
+          (dm.INIT_PHASE, init_phase(1600, -2600)), (dm.INIT_GAIN, init_gain(650, 40))]),
 ]
 
 

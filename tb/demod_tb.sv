@@ -75,6 +75,7 @@ module demod_tb;
   logic [11:0] cfg_addr;
   logic [31:0] cfg_wdata;
   logic cfg_ack;
+  logic cfg_err;
   logic [31:0] cfg_rdata;
   logic [7:0] scan_out;
 
@@ -98,6 +99,7 @@ module demod_tb;
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .cfg_ack(cfg_ack),
+    .cfg_err(cfg_err),
     .cfg_rdata(cfg_rdata),
     .scan_en(1'b0),
     .test_mode(1'b0),
@@ -400,6 +402,7 @@ module demod_tb;
   int symbols_accepted;
   int own_accepted;
   int words_received;
+  int word_errors;
   longint accept_cycle [SYMBOL_LIMIT];
   bit latency_armed [SYMBOL_LIMIT];
   bit latency_window;
@@ -554,10 +557,12 @@ module demod_tb;
         end else begin
           int completing;
           completing = complete_symbol[words_received];
-          if (word !== word_file[words_received][65:0])
+          if (word !== word_file[words_received][65:0]) begin
+            word_errors++;
             fail($sformatf("%s word %0d (completed by symbol %0d): expected tuser %b tdata %h, got tuser %b tdata %h",
                            case_name, words_received, completing, word_file[words_received][65:64],
                            word_file[words_received][63:0], m_llr_tuser, m_llr_tdata));
+          end
           if (completing >= symbols_accepted) begin
             fail($sformatf("word %0d appeared before symbol %0d that completes it was accepted", words_received, completing));
           end else if (latency_armed[completing] && last_ready_low_cycle < accept_cycle[completing]) begin
@@ -583,27 +588,48 @@ module demod_tb;
   end
 
   // register port monitor
+  // cut_possible is set by the tests that place a reset under a request, the
+  // only accesses that may be answered with cfg_err.
   bit cfg_monitor_on;
+  bit cut_possible;
   int ack_rises;
   bit cfg_previous_ack;
+  logic cfg_previous_error;
+  // The monitor samples before the edge, so it sees an acknowledge one edge
+  // after the edge that raised it. ack_edge and ack_time name that earlier edge.
+  int cfg_edges;
+  realtime cfg_edge_time;
+  int ack_edge;
+  realtime ack_time;
   logic [31:0] cfg_previous_rdata;
   int symbols_at_ack;
 
   always @(posedge clk_cfg) begin
     if (cfg_monitor_on && rst_cfg_n) begin
-      if ($isunknown(cfg_ack)) fail("cfg_ack is unknown");
+      if ($isunknown({cfg_ack, cfg_err})) fail($sformatf("cfg_ack %b or cfg_err %b is unknown", cfg_ack, cfg_err));
       if (cfg_ack && !cfg_previous_ack) begin
         ack_rises++;
+        ack_edge = cfg_edges;
+        ack_time = cfg_edge_time;
         symbols_at_ack = symbols_accepted;
         if (!cfg_req) fail("cfg_ack rose with cfg_req low");
+        if (cfg_err && !cut_possible) fail("cfg_err high for an access that no reset could cut");
+        if (cfg_err && cfg_rdata !== 32'h0) fail($sformatf("cfg_err high with cfg_rdata %h, expected 0", cfg_rdata));
       end
+      if (!cfg_ack && cfg_err === 1'b1) fail("cfg_err high while cfg_ack is low");
       if (!cfg_ack && cfg_previous_ack && cfg_req) fail("cfg_ack fell while cfg_req was still high");
       if (cfg_ack && cfg_previous_ack && cfg_rdata !== cfg_previous_rdata)
         fail($sformatf("cfg_rdata changed from %h to %h while cfg_ack was high", cfg_previous_rdata, cfg_rdata));
+      if (cfg_ack && cfg_previous_ack && cfg_err !== cfg_previous_error)
+        fail($sformatf("cfg_err changed from %b to %b while cfg_ack was high", cfg_previous_error, cfg_err));
     end
-    if (cfg_monitor_on && !rst_cfg_n && cfg_ack !== 1'b0) fail("cfg_ack not low during the register-port reset");
+    if (cfg_monitor_on && !rst_cfg_n && (cfg_ack !== 1'b0 || cfg_err !== 1'b0))
+      fail($sformatf("register-port reset: cfg_ack %b cfg_err %b, both expected low", cfg_ack, cfg_err));
     cfg_previous_ack = rst_cfg_n ? cfg_ack : 1'b0;
+    cfg_previous_error = cfg_err;
     cfg_previous_rdata = cfg_rdata;
+    cfg_edges++;
+    cfg_edge_time = $realtime;
   end
 
   function automatic string port_state();
@@ -685,17 +711,26 @@ module demod_tb;
     cfg_req = 1'b0;
   endtask
 
+  // ack_error holds cfg_err as sampled with the last acknowledge
+  logic ack_error;
+
   task automatic cfg_wait_ack(input int limit, output logic [31:0] read_data, output bit answered);
     answered = 0;
     read_data = 32'h0;
+    ack_error = 1'bx;
     for (int waited = 0; waited < limit; waited++) begin
       @(posedge clk_cfg);
       if (cfg_ack === 1'b1 && rst_cfg_n) begin
         read_data = cfg_rdata;
+        ack_error = cfg_err;
         answered = 1;
         return;
       end
     end
+  endtask
+
+  task automatic expect_ack_error(input logic expected, input string what);
+    if (ack_error !== expected) fail($sformatf("%s: cfg_err %b with cfg_ack, expected %b", what, ack_error, expected));
   endtask
 
   task automatic cfg_wait_release(input int limit, output bit released);
@@ -726,6 +761,7 @@ module demod_tb;
       fail($sformatf("no cfg_ack within %0d cycles for the %s of 0x%03h", ACK_LIMIT, write ? "write" : "read", address));
       return;
     end
+    expect_ack_error(1'b0, $sformatf("%s of 0x%03h", write ? "write" : "read", address));
     cfg_wait_release(ACK_LIMIT, released);
     if (!released) fail($sformatf("cfg_ack did not fall after the access to 0x%03h", address));
   endtask
@@ -785,7 +821,8 @@ module demod_tb;
     #6.0;
     rst_cfg_n = 1'b0;
     #0.5;
-    if (cfg_ack !== 1'b0) fail("rst_cfg_n asserted: cfg_ack did not fall at once");
+    if (cfg_ack !== 1'b0 || cfg_err !== 1'b0)
+      fail($sformatf("rst_cfg_n asserted: cfg_ack %b cfg_err %b did not fall at once", cfg_ack, cfg_err));
   endtask
 
   task automatic cfg_reset_release();
@@ -805,6 +842,7 @@ module demod_tb;
     symbols_accepted = 0;
     own_accepted = 0;
     words_received = 0;
+    word_errors = 0;
     own_hold_at = -1;
     latency_longest = 0;
     latency_checked = 0;
@@ -943,11 +981,35 @@ module demod_tb;
     endcase
   endfunction
 
+  // Set-up writes made before RUN belong to epoch 0. llr.hex comes from the
+  // model, which applies them from symbol 0, so the words of epoch 0 show
+  // whether the block did too. Nothing here takes the switch from EPOCH.
+  task automatic expect_start_settings();
+    int first_switch;
+    int epoch_words;
+    first_switch = epoch_total > 1 ? epoch_start[1] : symbol_count;
+    wait_symbols(16);
+    reg_expect(REG_EPOCH, 32'h0, 32'hFFFF_FFFF, "EPOCH in epoch 0 after RUN");
+    if (symbols_at_ack >= first_switch) fail($sformatf("EPOCH read after symbol %0d, too late for epoch 0", symbols_at_ack));
+    for (int i = 0; i < config_count; i++)
+      if (issue_point(i) == SETUP_POINT && shadowed(config_address(i)))
+        reg_expect(config_address(i), stored_value(config_address(i), config_data(i)), field_mask(config_address(i)),
+                   "set-up value in epoch 0");
+    epoch_words = words_done_by(first_switch);
+    wait_words(epoch_words);
+    if (words_received < epoch_words || word_errors != 0)
+      fail($sformatf("%s: %0d of the %0d words of epoch 0 received, %0d differ from the model's", case_name,
+                     words_received, epoch_words, word_errors));
+    else
+      $display("%s: the %0d words of epoch 0 match the model with the set-up values from symbol 0", case_name, epoch_words);
+  endtask
+
   task automatic run_full_rate(input string name);
     real cycles_per_symbol;
     int peak;
     load_case(name);
     start_case(SOURCE_FULL, 1);
+    expect_start_settings();
     finish_case();
     expect_run_checked(word_count);
     for (int e = 1; e < epoch_total; e++)
@@ -993,6 +1055,7 @@ module demod_tb;
     int acks_before;
     @(posedge clk_cfg);
     acks_before = ack_rises;
+    cut_possible = 1;
     cfg_raise(write, write ? REG_INIT_PHASE : REG_ID, 32'h1111_2222);
     wait_cfg(3);
     #10.0;
@@ -1010,11 +1073,16 @@ module demod_tb;
     cfg_lower();
     if (!answered) begin
       fail("core reset, request raised: the cut request was never answered");
+      cut_possible = 0;
       return;
     end
     if (data !== 32'h0) fail($sformatf("core reset, request raised: cut answered with cfg_rdata %h, expected 0", data));
+    expect_ack_error(1'b1, $sformatf("core reset, %s raised", write ? "write" : "read"));
     expect_no_ack(40, "core reset, request raised");
+    cut_possible = 0;
     reg_expect(REG_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS.CUT after a cut request");
+
+    // INIT_PHASE reads zero with cfg_err low, unlike the cut access
     reg_expect(REG_INIT_PHASE, 32'h0, 32'hFFFF_FFFF, "cut write must not be performed");
     reg_write(REG_PORT_STATUS, 32'h1);
     reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "PORT_STATUS.CUT cleared by writing 1");
@@ -1032,10 +1100,12 @@ module demod_tb;
       cfg_lower();
       return;
     end
+    expect_ack_error(1'b0, "core reset, acknowledged");
     wait_cfg(2);
     core_reset(16);
     wait_cfg(12);
     if (cfg_ack !== 1'b1) fail("core reset, acknowledged: cfg_ack fell before cfg_req");
+    if (cfg_err !== 1'b0) fail("core reset, acknowledged: cfg_err rose under an answered access");
     @(posedge clk_cfg);
     cfg_lower();
     cfg_wait_release(ACK_LIMIT, released);
@@ -1095,6 +1165,7 @@ module demod_tb;
       fail("request during a core reset was never answered");
       return;
     end
+    expect_ack_error(1'b0, "request during a core reset");
     expect_no_ack(40, "request during a core reset");
     reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "request during a core reset must not count as cut");
     reg_expect(REG_INIT_PHASE, 32'h5555_6666, 32'hFFFF_FFFF, "request during a core reset is performed after it");
@@ -1114,10 +1185,100 @@ module demod_tb;
       fail("access in the first cycle after a core reset was never answered");
       return;
     end
+    expect_ack_error(1'b0, "access in the first cycle after a core reset");
     if (!write && data !== ID_VALUE) fail($sformatf("read of ID in the first cycle after a core reset gave %h", data));
     expect_no_ack(40, "access in the first cycle after a core reset");
     reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "access in the first cycle after a core reset");
     reg_expect(REG_INIT_PHASE, write ? 32'h6666_7777 : 32'h0, 32'hFFFF_FFFF, "access in the first cycle after a core reset");
+  endtask
+
+  // Core reset under a request
+  // rst_core_n falls alone 9 to 18 clk_core cycles after the cycle in which
+  // cfg_req rose, in half cycles, so it meets the request passed to the core,
+  // the access in the core, and its acknowledge on the way to the port. Each
+  // request is answered once. An answer with cfg_err = 0 that rises while the
+  // core is in reset must come by the second clk_cfg edge after the fall.
+  localparam int CORE_SWEEP_FIRST_CYCLE = 9;
+  localparam int CORE_SWEEP_STEPS = 18;
+
+  task automatic core_reset_under_request(input logic write, input int step, output int outcome);
+    logic [31:0] data;
+    logic [31:0] written;
+    logic error;
+    bit answered;
+    int acks_before;
+    int fall_edge;
+    int rise_edge;
+    realtime rise_time;
+    realtime release_time;
+    real delay;
+    string what;
+    delay = real'(CORE_SWEEP_FIRST_CYCLE) + real'(step) / 2.0 + 0.25;
+    written = 32'h3C3C_0000 + step;
+    what = $sformatf("rst_core_n %0.2f cycles into a %s", delay, write ? "write of INIT_PHASE" : "read of ID");
+    outcome = -1;
+
+    @(posedge clk_cfg);
+    acks_before = ack_rises;
+    cut_possible = 1;
+    cfg_raise(write, write ? REG_INIT_PHASE : REG_ID, written);
+    @(posedge clk_core);
+    repeat (CORE_SWEEP_FIRST_CYCLE + step / 2) @(posedge clk_core);
+    #(core_period * (0.25 + 0.5 * (step % 2)));
+    rst_core_n = 1'b0;
+    fall_edge = cfg_edges;
+    expect_stopped = 1;
+    expect_llr_quiet = 1;
+    if (ack_rises != acks_before) fail($sformatf("%s: answered before the reset, so the sweep ends too late", what));
+    wait_core(16);
+    core_reset_release();
+    release_time = $realtime;
+
+    cfg_wait_ack(ACK_LIMIT, data, answered);
+    cfg_lower();
+    error = ack_error;
+    rise_edge = ack_edge;
+    rise_time = ack_time;
+    if (!answered) begin
+      fail($sformatf("%s: never answered", what));
+      cut_possible = 0;
+      return;
+    end
+    expect_no_ack(40, what);
+    cut_possible = 0;
+
+    // cut, acknowledged from before the reset, or held back and performed after it
+    if (error === 1'b1) begin
+      outcome = 0;
+      if (data !== 32'h0) fail($sformatf("%s: cut answer with cfg_rdata %h", what, data));
+      if (rise_time < release_time) fail($sformatf("%s: cut answered while the core was in reset", what));
+      reg_expect(REG_PORT_STATUS, 32'h1, 32'h1, what);
+      reg_write(REG_PORT_STATUS, 32'h1);
+    end else if (rise_time < release_time) begin
+      outcome = 1;
+      if (rise_edge - fall_edge > 2)
+        fail($sformatf("%s: acknowledge with cfg_err = 0 at clk_cfg edge %0d after the fall", what, rise_edge - fall_edge));
+      reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, what);
+    end else begin
+      outcome = 2;
+      reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, what);
+    end
+    if (!write && error === 1'b0 && data !== ID_VALUE) fail($sformatf("%s: read of ID gave %h", what, data));
+    reg_expect(REG_INIT_PHASE, (write && outcome == 2) ? written : 32'h0, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic core_reset_sweep();
+    int outcome;
+    int seen [3];
+    seen = '{0, 0, 0};
+    for (int i = 0; i < 2 * CORE_SWEEP_STEPS; i++) begin
+      core_reset_under_request(i % 2 == 1, i / 2, outcome);
+      if (outcome >= 0) seen[outcome]++;
+    end
+    $display("core reset under a request: %0d cut, %0d acknowledged during the reset, %0d performed after it",
+             seen[0], seen[1], seen[2]);
+    if (seen[0] == 0 || seen[1] == 0)
+      fail("the core reset sweep did not cross the cycle in which the acknowledge leaves the core");
   endtask
 
   task automatic expect_reset_values(input string what);
@@ -1201,6 +1362,7 @@ module demod_tb;
     cfg_wait_ack(ACK_LIMIT, data, answered);
     cfg_lower();
     if (!answered) fail("write in the first cycle after a core reset in traffic was never answered");
+    else expect_ack_error(1'b0, "write in the first cycle after a core reset in traffic");
     $display("core reset in traffic after %0d symbols and %0d words", symbols_accepted, words_received);
     if (words_received == 0) fail("no word was checked before the core reset in traffic");
     llr_check_on = 0;
@@ -1220,6 +1382,7 @@ module demod_tb;
     core_reset_request_waits();
     core_reset_first_cycle(1'b1);
     core_reset_first_cycle(1'b0);
+    core_reset_sweep();
     history_cut_search();
 
     // restart, bit-exact
@@ -1238,6 +1401,7 @@ module demod_tb;
     reg_read(REG_INIT_PHASE, before_value);
     @(posedge clk_cfg);
     acks_before = ack_rises;
+    cut_possible = 1;
     cfg_raise(1'b1, REG_INIT_PHASE, 32'hA1A1_0001);
     wait_cfg(3);
     cfg_reset_assert();
@@ -1245,6 +1409,7 @@ module demod_tb;
       fail("register-port reset, request pending: the acknowledge came before the reset");
       cfg_lower();
       cfg_reset_release();
+      cut_possible = 0;
       return;
     end
     wait_cfg(2);
@@ -1256,9 +1421,11 @@ module demod_tb;
       cfg_lower();
       if (!answered) begin
         fail("register-port reset, request held: no cut answer");
+        cut_possible = 0;
         return;
       end
       if (data !== 32'h0) fail($sformatf("register-port reset, request held: cut answered with %h", data));
+      expect_ack_error(1'b1, "register-port reset, request held");
       expect_no_ack(40, "register-port reset, request held");
       reg_expect(REG_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS.CUT after a held request");
       reg_write(REG_PORT_STATUS, 32'h1);
@@ -1266,6 +1433,7 @@ module demod_tb;
       expect_no_ack(40, "register-port reset, request dropped");
       reg_expect(REG_PORT_STATUS, 32'h0, 32'h1, "PORT_STATUS after a dropped request");
     end
+    cut_possible = 0;
     reg_read(REG_INIT_PHASE, data);
     if (data !== before_value && data !== 32'hA1A1_0001)
       fail($sformatf("register-port reset, request pending: INIT_PHASE reads %h", data));
@@ -1327,21 +1495,171 @@ module demod_tb;
     wait_cfg(3);
     cfg_reset_release();
     wait_cfg(edge_count);
+    cut = edge_count < 3;
+    cut_possible = cut;
     cfg_raise(write, write ? REG_INIT_PHASE : REG_ID, 32'hA5A5_0000 + edge_count);
     cfg_wait_ack(ACK_LIMIT, data, answered);
     cfg_lower();
     if (!answered) begin
       fail($sformatf("request raised at clk_cfg edge %0d after a register-port reset was never answered", edge_count));
+      cut_possible = 0;
       return;
     end
+    expect_ack_error(cut, $sformatf("request raised at clk_cfg edge %0d after a register-port reset", edge_count));
     expect_no_ack(40, "request right after a register-port reset");
-    cut = edge_count < 3;
+    cut_possible = 0;
     if (cut && data !== 32'h0) fail($sformatf("request high at the port's first active edge: answered with %h, expected a cut", data));
     if (!cut && !write && data !== ID_VALUE) fail($sformatf("read of ID raised after the port's first active edge gave %h", data));
     reg_expect(REG_PORT_STATUS, {31'h0, cut}, 32'h1, $sformatf("PORT_STATUS.CUT for a request raised at edge %0d", edge_count));
     if (cut) reg_write(REG_PORT_STATUS, 32'h1);
     reg_expect(REG_INIT_PHASE, (write && !cut) ? 32'hA5A5_0000 + edge_count : before_value, 32'hFFFF_FFFF,
                $sformatf("write raised at clk_cfg edge %0d after a register-port reset", edge_count));
+  endtask
+
+  // Register-port reset under a write that reaches the core
+  // RTL simulation settles a reset that meets the write strobe within one time
+  // step, so it can never show a register loaded in part. The reset-domain
+  // check on the elaborated RTL shows that hazard; this sweep checks the
+  // outcome at the port: the register holds the old or the new value, the
+  // streams carry on, and the port answers as specified.
+  localparam int SWEEP_FIRST_CYCLE = 6;
+  localparam int SWEEP_CYCLES = 8;
+  localparam int SWEEP_FRACTIONS = 4;
+  localparam int SWEEP_STEPS = SWEEP_CYCLES * SWEEP_FRACTIONS;
+  localparam int SWEEP_WINDOW_FIRST = 16;
+  localparam int SWEEP_WINDOW_LAST = 200;
+  localparam logic [31:0] OFFSET_PAIR [2] = '{32'h0FF, 32'h100};
+  localparam logic [31:0] INIT_PHASE_PAIR [2] = '{32'h7FFF_FFFF, 32'h8000_0000};
+
+  // Reset asserted `step` quarter cycles of clk_core after the cycle in which
+  // the request rose, plus SWEEP_FIRST_CYCLE whole cycles. The request is
+  // held through the reset in a checkerboard of the steps and dropped in the
+  // others. Returns 0 or 1 for the value of the pair that the register holds.
+  task automatic cfg_reset_under_write(input logic [11:0] address, input logic [31:0] old_value,
+                                       input logic [31:0] new_value, input int step, output int held_value);
+    logic [31:0] data;
+    bit answered;
+    bit hold_request;
+    int acks_before;
+    real fraction;
+    string what;
+    hold_request = (step + step / SWEEP_FRACTIONS) % 2 == 1;
+    fraction = (real'(step % SWEEP_FRACTIONS) + 0.5) / real'(SWEEP_FRACTIONS);
+    what = $sformatf("rst_cfg_n %0.3f cycles into a write of 0x%03h from %h to %h, request %s",
+                     real'(SWEEP_FIRST_CYCLE + step / SWEEP_FRACTIONS) + fraction, address, old_value, new_value,
+                     hold_request ? "held" : "dropped");
+    held_value = -1;
+
+    @(posedge clk_cfg);
+    acks_before = ack_rises;
+    cut_possible = hold_request;
+    cfg_raise(1'b1, address, new_value);
+    @(posedge clk_core);
+    repeat (SWEEP_FIRST_CYCLE + step / SWEEP_FRACTIONS) @(posedge clk_core);
+    #(core_period * fraction);
+    rst_cfg_n = 1'b0;
+    #0.5;
+    if (cfg_ack !== 1'b0 || cfg_err !== 1'b0)
+      fail($sformatf("%s: cfg_ack %b cfg_err %b did not fall at once", what, cfg_ack, cfg_err));
+    if (ack_rises != acks_before) fail($sformatf("%s: acknowledged before the reset, so the sweep starts too late", what));
+    wait_cfg(2);
+    if (!hold_request) cfg_lower();
+    cfg_reset_release();
+
+    // A held request is answered as cut, whether or not the write was done
+    if (hold_request) begin
+      cfg_wait_ack(ACK_LIMIT, data, answered);
+      cfg_lower();
+      if (!answered) begin
+        fail($sformatf("%s: never answered", what));
+      end else begin
+        if (data !== 32'h0) fail($sformatf("%s: answered with cfg_rdata %h, expected 0", what, data));
+        expect_ack_error(1'b1, what);
+      end
+      expect_no_ack(16, what);
+      reg_expect(REG_PORT_STATUS, 32'h1, 32'h1, what);
+      reg_write(REG_PORT_STATUS, 32'h1);
+    end else begin
+      expect_no_ack(6, what);
+    end
+    cut_possible = 0;
+
+    reg_read(address, data);
+    if (data === stored_value(address, old_value)) held_value = 0;
+    else if (data === stored_value(address, new_value)) held_value = 1;
+    else fail($sformatf("%s: reads %h, neither the old nor the new value", what, data));
+  endtask
+
+  function automatic bit in_write_window();
+    return symbols_accepted % BLOCK >= SWEEP_WINDOW_FIRST && symbols_accepted % BLOCK <= SWEEP_WINDOW_LAST;
+  endfunction
+
+  // OFFSET steps run while the block has room for a write and the case's own
+  // value back before the block closes, INIT_PHASE steps in between. INIT_PHASE
+  // is only loaded at a start, so it may be left at either value.
+  task automatic cfg_reset_sweep();
+    int offset_step;
+    int phase_step;
+    int offset_value;
+    int phase_value;
+    int outcome;
+    int offset_seen [2];
+    int phase_seen [2];
+    bit offset_dirty;
+    int dirty_block;
+    logic [31:0] case_value;
+    case_value = stored_value(REG_OFFSET, case_offset);
+    offset_step = 0;
+    phase_step = 0;
+    offset_value = -1;
+    offset_dirty = 0;
+    dirty_block = 0;
+    offset_seen = '{0, 0};
+    phase_seen = '{0, 0};
+    reg_write(REG_INIT_PHASE, INIT_PHASE_PAIR[0]);
+    phase_value = 0;
+
+    while (offset_step < SWEEP_STEPS || phase_step < SWEEP_STEPS || offset_dirty) begin
+      if (offset_dirty && !(in_write_window() && symbols_accepted / BLOCK == dirty_block && offset_step < SWEEP_STEPS)) begin
+        // case value back in the shadow before the capture
+        reg_write(REG_OFFSET, case_value);
+        if (symbols_at_ack / BLOCK != dirty_block)
+          fail($sformatf("OFFSET restored after symbol %0d, too late for block %0d", symbols_at_ack, dirty_block));
+        if (dirty_block + 1 <= final_epoch && dirty_block + 1 > applied_epoch) applied_epoch = dirty_block + 1;
+        offset_dirty = 0;
+        offset_value = -1;
+      end else if (offset_step < SWEEP_STEPS && in_write_window()) begin
+        if (!offset_dirty) begin
+          offset_dirty = 1;
+          dirty_block = symbols_accepted / BLOCK;
+        end
+        if (offset_value < 0) begin
+          reg_write(REG_OFFSET, OFFSET_PAIR[0]);
+          offset_value = 0;
+        end
+        cfg_reset_under_write(REG_OFFSET, OFFSET_PAIR[offset_value], OFFSET_PAIR[1 - offset_value], offset_step, outcome);
+        if (outcome >= 0) begin
+          offset_seen[outcome]++;
+          if (outcome == 1) offset_value = 1 - offset_value;
+        end
+        offset_step++;
+      end else if (phase_step < SWEEP_STEPS) begin
+        cfg_reset_under_write(REG_INIT_PHASE, INIT_PHASE_PAIR[phase_value], INIT_PHASE_PAIR[1 - phase_value], phase_step,
+                              outcome);
+        if (outcome >= 0) begin
+          phase_seen[outcome]++;
+          if (outcome == 1) phase_value = 1 - phase_value;
+        end
+        phase_step++;
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+
+    $display("register-port reset under a write: OFFSET kept %0d times and written %0d, INIT_PHASE kept %0d and written %0d",
+             offset_seen[0], offset_seen[1], phase_seen[0], phase_seen[1]);
+    if (offset_seen[0] == 0 || offset_seen[1] == 0 || phase_seen[0] == 0 || phase_seen[1] == 0)
+      fail("the reset sweep did not cross the cycle in which the write reaches the core");
   endtask
 
   task automatic run_cfg_reset();
@@ -1368,6 +1686,7 @@ module demod_tb;
     cfg_reset_first_edges(2, 1'b0);
     cfg_reset_first_edges(3, 1'b1);
     cfg_reset_first_edges(3, 1'b0);
+    cfg_reset_sweep();
     $display("register-port resets done after %0d symbols", symbols_accepted);
     if (symbols_accepted >= symbol_count) fail("psk8_blocks ended before the register-port resets did");
     finish_case();
@@ -1394,6 +1713,54 @@ module demod_tb;
     end
   endtask
 
+  // The case's 676 words wrap the 512-word LLR buffer and end 164 words into
+  // it, and no symbol follows the last one. With stall set, m_llr_tready is
+  // low from symbol TAIL_STALL_FROM on, so the tail of the frame waits in the
+  // buffer when the input ends.
+  localparam int TAIL_STALL_FROM = 400;
+
+  task automatic frame_tail(input bit stall);
+    longint input_end;
+    int waiting;
+    int waited;
+    int limit;
+    load_case("frame_tail");
+    start_case(SOURCE_FULL, !stall);
+    if (stall) begin
+      wait_symbols(TAIL_STALL_FROM);
+      sink_mode = SINK_STALL;
+    end
+    wait_symbols(symbol_count);
+    input_end = cycle;
+    waiting = word_count - words_done_by(TAIL_STALL_FROM);
+    limit = WORD_LATENCY_LIMIT;
+    if (stall) begin
+      wait_core(4 * WORD_LATENCY_LIMIT);
+      if (word_count - words_received < waiting)
+        fail($sformatf("frame_tail: %0d words wait in the LLR buffer, at least %0d expected", word_count - words_received, waiting));
+      waiting = word_count - words_received;
+      sink_mode = SINK_READY;
+      input_end = cycle;
+      limit = 3 * waiting + WORD_LATENCY_LIMIT;
+    end
+
+    // every word without another symbol
+    waited = 0;
+    while (words_received < word_count && waited <= limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (words_received < word_count)
+      fail($sformatf("frame_tail: %0d of %0d words sent %0d cycles after the %s, with no further symbol", words_received,
+                     word_count, limit, stall ? "stall ended" : "last symbol"));
+    else
+      $display("frame_tail: last of %0d words taken %0d cycles after the %s", stall ? waiting : word_count,
+               int'(cycle - input_end), stall ? "stall ended" : "last symbol");
+    if (symbols_accepted != symbol_count || s_sym_tvalid) fail("frame_tail: the bench offered a symbol after the case");
+    finish_case();
+    if (!stall) expect_run_checked(word_count);
+  endtask
+
   task automatic run_frames();
     load_case("frame_odd");
     start_case(SOURCE_FULL, 1);
@@ -1409,6 +1776,11 @@ module demod_tb;
       reg_write(REG_STATUS, 32'h1);
       reg_expect(REG_STATUS, 32'h0, 32'h3, "STATUS.MODCOD_MISMATCH cleared by writing 1");
     end
+
+    core_reset(12);
+    frame_tail(0);
+    core_reset(12);
+    frame_tail(1);
   endtask
 
   // memory test window
@@ -1615,12 +1987,20 @@ module demod_tb;
     cfg_wdata = 32'h0;
     cfg_monitor_on = 0;
     ack_rises = 0;
+    cfg_edges = 0;
+    cfg_edge_time = 0;
+    ack_edge = 0;
+    ack_time = 0;
+    cut_possible = 0;
+    ack_error = 1'b0;
+    cfg_previous_error = 1'b0;
     symbols_at_ack = 0;
     expect_stopped = 1;
     expect_llr_quiet = 1;
     symbols_accepted = 0;
     own_accepted = 0;
     words_received = 0;
+    word_errors = 0;
     latency_window = 0;
     latency_longest = 0;
     latency_checked = 0;
@@ -1680,6 +2060,8 @@ module demod_tb;
         run_full_rate("qpsk_blocks");
         core_reset(12);
         run_full_rate("phase_wrap");
+        core_reset(12);
+        run_full_rate("own_apsk16");
       end
       "psk8": begin
         run_full_rate("psk8_blocks");
