@@ -830,10 +830,11 @@ epoch 0.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --only mutants`` caught 28 of 30 drawn mutants and 20 of 20 in
-control logic with the bench of commit 2450042, and ``--only coverage``
-measured 99.42% of lines and 98.85% of branches on the same commit. Two
-survivors remain, and no test at the ports can catch them:
+``signoff run --only mutants`` caught 27 of 30 drawn mutants (one more proved
+equivalent) and 20 of 20 in control logic with the bench and RTL of commit
+0a0eb44, and ``--only coverage`` measured 99.43% of lines and 98.85% of
+branches on the same commit. Three survivors remain, and no test at the ports
+can catch them:
 
 - ``rtl/point_multiplier.sv``: bit 5 of the negative saturation constant
   (``12'h800``). Over every amplitude up to 2047, every sine-table phase and
@@ -843,11 +844,14 @@ survivors remain, and no test at the ports can catch them:
   are ready 8 cycles after a capture and the earliest replica switch comes 9
   cycles after it, so the interlock never acts. It guards a margin of one
   cycle.
+- ``rtl/cfg_port.sv`` line 150: bit 1 of the state value under
+  ``if (core_running)`` stuck at 1. That value is ``ANSWER`` (2'b10), whose
+  bit 1 is already 1, so the mutant is equivalent. The tool did not prove it.
 
-Both are logic that the current schedule never needs. Coverage leaves out six
-sine-table entries (indices 48, 50, 61, 66, 77 and 79), which no case's phases
-reach, and the ``test_mode`` arm of ``reset_sync``, which only the scan runs
-drive.
+The first two are logic that the current schedule never needs. Coverage leaves
+out six sine-table entries (indices 48, 50, 61, 66, 77 and 79), which no case's
+phases reach, and the ``test_mode`` arm of ``reset_sync``, which only the scan
+runs drive.
 
 Scan shift
 ~~~~~~~~~~
@@ -856,9 +860,9 @@ Scan shift
 ``scan_in[i]`` to ``scan_out[i]``, writes its netlist, and shifts five patterns
 longer than each chain through it in Verilator, with cell models from the
 Liberty functions, ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns.
-On the placed database of run 6 every chain shifted bit for bit at its traced
-length: chains 0 to 6 with 1,003 ``clk_core`` flip-flops each, chain 7 with 93
-``clk_cfg`` flip-flops. Two swapped scan inputs, a cut chain and a disconnected
+On the placed database of run 8 (RTL of b75aeda) every chain shifted bit for
+bit at its traced length: chains 0 to 5 with 1,035 ``clk_core`` flip-flops,
+chain 6 with 1,029 and chain 7 with 96 ``clk_cfg`` flip-flops. Two swapped scan inputs, a cut chain and a disconnected
 scan input each made it fail. It covers shift only: capture and the reset
 bypass of ``test_mode`` are not simulated.
 

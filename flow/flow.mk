@@ -43,11 +43,11 @@ $(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/s
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/4_cts.log flow/scripts/cts.tcl
 
 # Global route, antennas and repair on the route estimate
-$(DEMOD_BUILD)/5_1_grt.odb: $(DEMOD_BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/5_1_grt.odb: $(DEMOD_BUILD)/4_cts.odb flow/scripts/route.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_1_grt.log flow/scripts/route.tcl
 
 # Congestion map
-$(DEMOD_BUILD)/5_1_grt_congestion.png: $(DEMOD_BUILD)/5_1_grt.odb flow/scripts/grt_image.tcl
+$(DEMOD_BUILD)/5_1_grt_congestion.png: $(DEMOD_BUILD)/5_1_grt.odb flow/scripts/grt_image.tcl flow/scripts/route_layers.tcl
 	rm -f $@
 	DEMOD_BUILD=$(DEMOD_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/grt_image.tcl < /dev/null
 	test -s $@
@@ -71,7 +71,7 @@ early: $(DEMOD_BUILD)/3_place.odb
 
 # ECO on the routed database
 eco: $(DEMOD_BUILD)/5_3_eco.odb
-$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
 
 # Final database and GDS
@@ -83,7 +83,7 @@ $(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/final.tcl $(
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
 
 $(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk
-	mkdir -p $(ORFS_RESULTS)
+	mkdir -p $(ORFS_RESULTS) $(DEMOD_BUILD)/orfs/logs/ihp-sg13g2/demod/base
 	cp $(DEMOD_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	rm -f $(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds

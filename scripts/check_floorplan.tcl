@@ -77,6 +77,15 @@ close $report
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 result [expr {$utilization <= 53.0}] utilization [format "%.1f%% of the core (53%% at most, on the final design)" $utilization]
 
+# Core for 53% at 1.6:1, on whole sites and rows
+set site_width 0.48
+set row_height 3.78
+set wanted_area [expr {($cell_area + $macro_area) / 0.53}]
+set wanted_width [expr {ceil(sqrt($wanted_area / 1.6) / $site_width) * $site_width}]
+set wanted_height [expr {ceil(1.6 * $wanted_width / $row_height) * $row_height}]
+puts [format "info outline      cells %.0f um2, macros %.0f um2; a core of %.2f x %.2f um gives %.1f%%" \
+  $cell_area $macro_area $wanted_width $wanted_height [expr {100 * ($cell_area + $macro_area) / ($wanted_width * $wanted_height)}]]
+
 # SRAM positions
 # wrapper  orientation  pins face
 set plan {

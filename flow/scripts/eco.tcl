@@ -7,11 +7,8 @@ source flow/scripts/region.tcl
 source flow/scripts/repair.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Layers
+source flow/scripts/route_layers.tcl
 
 proc report_stage {title} {
   puts "\n$title"
@@ -37,11 +34,23 @@ read_spef -corner fast $build/5_3_eco_before.spef
 report_stage "routed, extracted"
 
 # Repair
-# Only cells that the repair adds or resizes move. Their nets and every net
-# whose pins moved are routed again by the incremental router.
+# A net is routed again when any of its pins changed: a new, resized or moved
+# cell, or a pin swap. Its old wires are destroyed so that the router does not
+# join them to pins that have gone.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  lsort $pins
+}
+
 set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
 global_route -start_incremental
@@ -52,19 +61,42 @@ buffer_sram_delay_cells $block
 join_region $block
 detailed_placement
 set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-puts "ECO: $changed cells added, resized or moved"
+puts "ECO: $changed nets to route again"
+
+# Nets on SRAM and block pins
+# The router stops with DRT-1010 (non-orthogonal wire) when it reads back its
+# own wires to the off-grid SRAM and block pins, so those nets are routed
+# afresh too.
+set pin_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set on_pin [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_pin 1
+      break
+    }
+  }
+  if {$on_pin} {
+    odb::dbWire_destroy [$net getWire]
+    incr pin_nets
+  }
+}
+puts "ECO: $pin_nets nets on SRAM and block pins routed afresh"
 global_route -end_incremental
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -5,11 +5,7 @@ read_db $build/5_1_grt.odb
 
 # The heat map takes its data from the router, not from guides, so the
 # design is routed again here with the settings of the route stage.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/scripts/route_layers.tcl
 global_route -allow_congestion
 
 gui::set_display_controls "Layers/*" visible false
