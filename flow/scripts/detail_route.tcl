@@ -16,15 +16,19 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_arguments [list -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_arguments
+write_db $build/5_2_route_main.odb
 
 # Antennas
 # Each repair places diodes and routes their nets again, so at most two
-# rounds are made here.
+# rounds are made here. No legalization follows the repair, because it can
+# move routed cells away from their wires. Run 6 ended with 11 opens at
+# diodes and two shorts after rounds that legalized, and in run 8 the router
+# stopped on such a round with DRT-0206 (a broken net in u_rf). The database
+# of the main route is saved first, so that such a stop loses no routing.
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route {*}$route_arguments

@@ -1,7 +1,12 @@
 # demod final database, DEF for the GDS, netlist and constraints
 
 set ::clock_tree_built 1
+# DEMOD_FINAL_FROM names another stage to finish from, such as 5_2_route when
+# the ECO stage is left out.
 set stage_input 5_3_eco
+if {[info exists ::env(DEMOD_FINAL_FROM)]} {
+  set stage_input $::env(DEMOD_FINAL_FROM)
+}
 source flow/scripts/load.tcl
 
 set block [ord::get_db_block]
