@@ -113,17 +113,19 @@ finding and where it stands; a status names the run that gave it.
      - global route of the placed design, congestion map committed
      - passes at placement: a trial global route of run 6 had no overflow on
        any layer; congestion map committed (runs, *Placement runs*), the
-       channel's east mouth at 80 to 100% of the adjusted capacity; route
-       after the clock tree open
+       channel's east mouth at 80 to 100% of the adjusted capacity; after
+       the tree, global route of run 8 had no overflow with the eased
+       adjustments, map committed (runs, *Register-file select and the first
+       full pass*), and detailed routing of run 6 ended with no marker
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
        with a 95-track gap.
      - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
      - the same global route and the layout picture
-     - passes at placement: macros as drawn (floorplan check, run 6),
-       picture and congestion map committed, no overflow north of the
-       history SRAM in the trial global route
+     - passes: macros as drawn (floorplan check, runs 6 and 8), picture and
+       congestion map committed, no overflow north of the history SRAM in
+       run 8's global route after the tree
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at
@@ -132,9 +134,10 @@ finding and where it stands; a status names the run that gave it.
        synthesized area + 0.406 mm²) / 0.53.
      - utilization script on the first full pass, before the outline is
        frozen
-     - open: core sized by the rule from the synthesized area; 49.3% at
-       placement and 53.0% at global route (run 6), so the outline must grow
-       before it is frozen; the routed figure needs the first full pass
+     - open: 53.3% at global route of run 8 (b75aeda); the outline frozen
+       for 53% (core 1455.36 x 2332.26 um, specification, *RTL freeze*); the
+       routed figure is still to be measured, because run 8's detailed route
+       was lost
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -142,10 +145,10 @@ finding and where it stands; a status names the run that gave it.
      - The fence reserves about 12,000 um²; repair buffers join its group
        before each legalization.
      - region script after placement and after the clock tree
-     - passes after placement and after the tree: every u_rf cell in the
-       fence or its group, operand registers at most 63.8 um away; after the
-       tree the fence is 74% full (check-floorplan on run 6's 3_place.odb and
-       4_cts.odb)
+     - passes after placement: every one of 16,133 u_rf cells in the fence
+       or its group, operand registers at most 61.0 um away, fence 70% full
+       (check-floorplan on run 8's 3_place.odb, RTL of b75aeda); after the tree
+       it passed on run 6
    * - R15
      - high
      - A register-port reset while the core's write strobe for OFFSET (0x0FF

@@ -426,8 +426,9 @@ final routed database. Scan, the clock tree, repair and hold buffers add about
 where 0.406 mm² is the six SRAMs (3 · 416.64 · 118.78 + 596.48 · 118.78 +
 2 · 784.48 · 118.78 um²). The plan assumed 0.49 mm² of synthesized cells, which
 gives about 2.0 mm². The trial synthesis gave 1.125 mm² (runs, *Trial synthesis
-and the lane count*), so the core is about 3.4 mm², 1458 x 2336 um, and the
-floorplan script computes it from the synthesis report of each run.
+and the lane count*), so the core is about 3.4 mm², 1458 x 2336 um. Until
+the RTL freeze the floorplan script computed it from the synthesis report of
+each run, and since then the outline is fixed (see *RTL freeze*).
 
 Data enter at the south-west and leave at the north-west. The receive and own
 SRAMs sit on the south edge, the LLR pair and the history SRAM on the north
@@ -445,6 +446,23 @@ pins use the south edge east of the own-window pair. Signals route on Metal1
 to Metal5; the grid uses Metal1 rails, Metal5 straps over the SRAMs' Metal4
 supply pins and TopMetal1 straps that carry the supply pins. TopMetal2 is left
 to the chip.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b75aeda. A later change to it needs a reason
+from a report, a review or a failing test, and is recorded in the runs.
+
+The outline is fixed from run 8, the frozen RTL after global route (runs,
+*Register-file select and the first full pass*). Its standard cells (scan,
+clock tree, repair and hold buffers included) cover 1,390,121 um² and its six
+SRAMs 405,676 um², which is 53.3% of the rule-sized core of 1450.56 x
+2320.92 um. For 53% at 1.6:1 the core is 1455.36 x 2332.26 um (52.9%) and
+the die 1475.52 x 2354.94 um, with the core 10.08 um inside the die on the
+long edges and 11.34 um on the short ones. The floorplan script uses this
+outline from now on. Run 8's detailed route was lost (runs), so the
+utilization on a routed database is still to be measured. Detailed routing
+adds only fill, which does not count, and an ECO adds a few buffers.
 
 Unit interfaces
 ---------------

@@ -109,23 +109,87 @@ What still fails at global route
   hang on the leaf nearest to each SRAM and arrive up to 0.67 ns after the
   registers that feed them, and hold repair stopped with RSZ-0064.
 
-Detailed routing, the ECO and sign-off of this run follow in the next
-record.
+Detailed route of run 8
+-----------------------
+
+The detailed route of run 8 (``flow/scripts/detail_route.tcl`` as of e1ac63f,
+eight threads, beside other jobs) went from 33,279 markers after the first
+iteration to 11,214, 10,800, 440, 58, 48, 9, 3 and none after the fourteenth,
+in 1 h 50 min. ``check_antennas`` then found 36 nets (42 pins), although the
+global route had repaired antennas with a 30% margin. The antenna round
+removed the fill, placed diodes, legalized and routed again, and the router
+stopped with::
+
+    Error: checkConnectivity break, net u_rf/select_q\[153\]
+    [ERROR DRT-0206] checkConnectivity error.
+
+No database had been written, so the routing was lost and run 8 has no
+routed database. The legalization inside the round moves routed cells away
+from their wires, which fits this stop and the opens and shorts that LVS found
+on run 6 after the same kind of round. The round now places diodes without
+legalizing, and the main route is saved as ``5_2_route_main.odb`` before any
+round (29cff6c). Neither change has been run yet.
+
+Sign-off of the parts that need no layout
+-----------------------------------------
+
+``signoff run`` with ``files.odb`` at run 8's ``5_1_grt.odb`` and
+``files.synth`` at its ``1_synth.v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size
+     - pass
+   * - structure
+     - pass, 6 of 6
+   * - equiv
+     - pass, 6 of 6 (scan held off)
+   * - crossings
+     - pass, 6 of 6 (register handshake and both resets listed)
 
 Trial on run 6's routed database
 --------------------------------
 
-Run 6's global-route database was routed in detail as a trial of the stages
-after global route: 26,052 markers after the first iteration, none after 51
-minutes at eight threads, then two rounds of antenna repair. Sign-off's
-timing and parasitics groups on it (with the constraints of d474172):
+Run 6's global-route database (RTL of 0a9b27b) was routed in detail as a
+trial of the stages after global route: 26,052 markers after the first
+iteration, none after 51 minutes at eight threads, then two rounds of antenna
+repair that ended with no antenna violation. ``flow/scripts/final.tcl`` and
+the GDS merge then ran on it. Sign-off's layout, decks and timing groups on
+that database and GDS, with the constraints of d474172 (DRC was stopped
+unfinished to free the machine):
 
-- setup -3.164 ns in ``func`` at the slow corner, from
-  ``u_rf/address_q[1]`` to ``u_lane[0]/operand_point[20]``, 263 endpoints;
-  hold -0.023 ns at the fast corner;
-- 11 nets with partial parasitics, all of them nets that received antenna
-  diodes after detailed routing. Antenna repair at global route now keeps a
-  ratio margin of 30%.
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, antenna, grid, macros, corners, sdc, constrained, exceptions
+     - pass
+   * - slack
+     - setup -3.164 ns in ``func`` at the slow corner, from
+       ``u_rf/address_q[1]`` to ``u_lane[0]/operand_point[20]``, 263
+       endpoints; LLR outputs -0.631 ns; hold -0.023 ns at the fast corner
+   * - electrical
+     - 173 slew and 82 capacitance misses at the slow corner, most on the
+       register-file address chains; LLR SRAM data pins at 0.632 ns against
+       the fast corner's 0.38 ns limit
+   * - clocks
+     - slew 362 ps at the typical corner (150 ps at most) on three
+       ``u_llr/word_data`` clock pins, which share a leaf buffer with an SRAM
+       clock pin
+   * - parasitics
+     - 11 nets with partial parasitics, all with an antenna diode added after
+       detailed routing
+   * - lvs
+     - 11 opens at those diodes, a VDD-VSS short at one cell and a short
+       between three lane clock nets
+   * - drc
+     - not finished
+
+Antenna repair at global route now keeps a ratio margin of 30%.
 
 The ECO stage stopped twice on this database with DRT-1010 (non-orthogonal
 wire) on nets to SRAM and block pins that it had not changed. It now routes

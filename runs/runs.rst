@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row a run that decided something. No run has reached a routed database
-yet, so no DRC count is final.
+One row a run that decided something. Slack figures come from the flow's own
+estimate of each stage unless the row says sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,43 @@ yet, so no DRC count is final.
      - 26,045 after one detailed iteration (stopped)
      - 1,789,214 (design)
      - *Clock tree and global route, first pass*
+   * - 6 detailed
+     - 0a9b27b
+     - detailed route, sign-off of timing and layout
+     - -3.164 (sign-off)
+     - -190.1 (sign-off)
+     - hold -0.023 fast (sign-off)
+     - 0
+     - 0 (router); LVS 11 opens, 2 shorts
+     - 1,789,394 (design)
+     - *Register-file select and the first full pass*
+   * - 7
+     - 0a9b27b
+     - placement (gain buffering)
+     - -0.004
+     - 0.00
+     - -0.510, -0.217
+     - not run
+     - not run
+     - 1,821,518 (design)
+     - *Register-file select and the first full pass*
+   * - 8 tree
+     - b75aeda
+     - clock tree
+     - -0.119
+     - -0.22
+     - +0.003, +0.001
+     -
+     -
+     - 1,785,582 (design)
+     - *Register-file select and the first full pass*
+   * - 8 route
+     - b75aeda
+     - global route
+     - -1.176
+     - -58.77
+     - -0.076, -0.193
+     - 0 (56 at the first adjustments)
+     - not run
+     - 1,795,797 (design)
+     - *Register-file select and the first full pass*
