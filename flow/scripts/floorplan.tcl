@@ -54,13 +54,17 @@ remove_buffers
 set cell_area [expr {$synth_area - ($before - [std_cell_area $block])}]
 
 # Outline
-# The core is sized at RTL freeze for 53% on the routed design, with 35% of
-# growth over the synthesized cells for scan, clock tree, repair and hold.
-set core_area [expr {(1.35 * $cell_area + $macro_area) / 0.53}]
+# The outline is fixed at RTL freeze: 53% at 1.6:1 for the cell area of run 8
+# after global route (1,390,121 um2 of cells, 405,676 um2 of SRAMs). The
+# sizing rule used before the freeze, 35% of growth over the synthesized
+# cells, is printed beside it.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {ceil(sqrt($core_area / 1.6) / $site_width) * $site_width}]
-set core_height [expr {ceil(1.6 * $core_width / $row_height) * $row_height}]
+set rule_area [expr {(1.35 * $cell_area + $macro_area) / 0.53}]
+set core_width 1455.36
+set core_height 2332.26
+set core_area [expr {$core_width * $core_height}]
+puts [format "sizing rule %.0f um2, frozen core %.0f um2" $rule_area $core_area]
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
