@@ -107,7 +107,6 @@ detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
 if {[check_antennas]} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
-  detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
