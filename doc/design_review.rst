@@ -131,7 +131,8 @@ finding and where it stands; a status names the run that gave it.
      - Sized from the synthesized area, the frozen outline would read 63% at
        sign-off.
      - Utilization defined on the routed database; core sized as (1.35 x
-       synthesized area + 0.406 mm²) / 0.53.
+       synthesized area + 0.406 mm²) / 0.53 until the RTL freeze, then fixed
+       from the measured cell area.
      - utilization script on the first full pass, before the outline is
        frozen
      - open: 53.3% at global route of run 8 (b75aeda); the outline frozen
