@@ -194,3 +194,11 @@ Antenna repair at global route now keeps a ratio margin of 30%.
 The ECO stage stopped twice on this database with DRT-1010 (non-orthogonal
 wire) on nets to SRAM and block pins that it had not changed. It now routes
 those nets afresh as well.
+
+Placement with the frozen outline
+---------------------------------
+
+The frozen RTL was placed once more with the outline fixed at the freeze
+(core 1455.36 x 2332.26 um, b9334d8) to prove the floorplan stage and its
+check: ``make check-floorplan`` passed, at 49.3% utilization after placement.
+Nothing later than placement was run on it.
