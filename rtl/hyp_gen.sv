@@ -383,8 +383,21 @@ module hyp_gen (
     end
   end
 
-  assign cloud_phasor = cloud_high ? {replica_current[3], replica_current[2]}
-                      : {replica_current[1], replica_current[0]};
+  // Phasor selection, registered, no reset
+  // The selection is made one cycle ahead from the next state of cloud_high
+  // (cloud_launch) and of replica_current (replica_next on a switch), so
+  // cloud_phasor holds in each cycle what a select on cloud_high and
+  // replica_current would give, and the 12 x 10 products start from a
+  // register. Changed after the RTL freeze: run 8's global-route report had
+  // the select and the products in one cycle, at -1.176 ns.
+  logic [3:0][23:0] replica_following;
+
+  assign replica_following = replica_switch ? replica_next : replica_current;
+
+  always_ff @(posedge clk) begin
+    cloud_phasor <= cloud_launch ? {replica_following[3], replica_following[2]}
+                                 : {replica_following[1], replica_following[0]};
+  end
 
   for (genvar port = 0; port < 2; port++) begin : g_cloud
     point_multiplier u_multiplier (
