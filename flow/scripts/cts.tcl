@@ -47,10 +47,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
 
 # SRAM clocks on the register tree
-# Each SRAM takes the nearest leaf buffer of the clk_core register tree that
-# has a free load, so it is clocked with its neighbouring registers. Buffers
-# feeding the clock gates are left out, because that tree is balanced for the
-# gates' own delay and runs early. Dummy loads have no output net.
+# Leaf buffers are those of the clk_core register tree that drive a register
+# clock pin. Buffers feeding the clock gates are left out, because that tree
+# is balanced for the gates' own delay and runs early. Dummy loads have no
+# output net.
 set leaf_buffers {}
 set nets [list [$block findNet clk_core]]
 while {[llength $nets]} {
@@ -77,14 +77,30 @@ while {[llength $nets]} {
 }
 puts "clk_core register tree: [llength $leaf_buffers] leaf buffers"
 
+# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf
+# buffer whose input net has a free load, placed beside it and fed from the
+# same net. The SRAM is then clocked like that leaf's registers, and its pin's
+# wire does not load a leaf net: on run 6 an SRAM pin on a leaf net gave that
+# leaf's registers a clock slew of 362 ps.
+proc free_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {8 - $loads}]
+}
+
+set count 0
 foreach pin $sram_clocks {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach buffer $leaf_buffers {
-    set net [[$buffer findITerm X] getNet]
-    if {[llength [$net getITerms]] > 8} {
+    set parent [[$buffer findITerm A] getNet]
+    if {[free_loads $parent] < 1} {
       continue
     }
     lassign [$buffer getLocation] bx by
@@ -95,12 +111,65 @@ foreach pin $sram_clocks {
     }
   }
   if {$best eq ""} {
-    error "no clk_core buffer with a free load for [[$pin getInst] getName]"
+    error "no clk_core leaf buffer with a free load on its input net for [[$pin getInst] getName]"
   }
-  $pin connect [[$best findITerm X] getNet]
-  puts [format "  %s/A_CLK on %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr count
+  set master [$best getMaster]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+  lassign [$best getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block sram_clock_net_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  puts [format "  %s/A_CLK on sram_clock_buffer_%d (%s), beside %s, %.1f um away" [[$pin getInst] getName] \
+    $count [$master getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# Clock fanout
+# The tree builder can hang more than 8 branches on a small clock's root
+# (16 on clkbuf_0_clk_cfg in run 9). Such a net's loads are split by x into
+# groups of 8 at most, each behind a copy of its driver at the group's
+# centre, so that every branch gains the same stage.
+proc split_clock_fanout {block} {
+  set count 0
+  set units [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= 8 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set placed [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]]
+    set groups [expr {([llength $placed] + 7) / 8}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $units}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $units}]
+      incr count
+      insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
+        -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location [list $cx $cy] \
+        -buffer_name clock_split_buffer_$count -net_name clock_split_net_$count
+    }
+    puts "[$net getName]: [llength $loads] loads split into $groups groups"
+  }
+  puts "clock fanout: $count buffers inserted"
+}
+split_clock_fanout $block
+global_connect
 
 join_region $block
 detailed_placement

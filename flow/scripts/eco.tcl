@@ -53,13 +53,33 @@ foreach net [$block getNets] {
   }
 }
 remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 buffer_sram_delay_cells $block
 join_region $block
+
+# Legalization moves only new and resized cells: every other placed cell is
+# locked around it, so that routed neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] cells held in place, [expr {[llength [$block getInsts]] - [llength $locked]}] others"
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
