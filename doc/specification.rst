@@ -464,6 +464,22 @@ outline from now on. Run 8's detailed route was lost (runs), so the
 utilization on a routed database is still to be measured. Detailed routing
 adds only fill, which does not count, and an ECO adds a few buffers.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 6ddfda6
+     - ``hyp_gen`` registers the cloud phasor selection one cycle ahead, from
+       the next states of ``cloud_high`` and ``replica_current``; every cycle
+       sees the same phasors as before, and 48 flip-flops are added
+     - run 8's global-route report: the select and the 12 x 10 cloud products
+       in one cycle, setup -1.176 ns (runs, *Register-file select and the
+       first full pass*)
+
 Unit interfaces
 ---------------
 

@@ -860,9 +860,11 @@ Scan shift
 ``scan_in[i]`` to ``scan_out[i]``, writes its netlist, and shifts five patterns
 longer than each chain through it in Verilator, with cell models from the
 Liberty functions, ``test_mode`` and ``scan_en`` at 1 and both clocks at 40 ns.
-On the placed database of run 8 (RTL of b75aeda) every chain shifted bit for
-bit at its traced length: chains 0 to 5 with 1,035 ``clk_core`` flip-flops,
-chain 6 with 1,029 and chain 7 with 96 ``clk_cfg`` flip-flops. Two swapped scan inputs, a cut chain and a disconnected
+On the placed database of run 9 (RTL of 6ddfda6) every chain shifted bit for
+bit at its traced length: chains 0 to 6 with 1,041 ``clk_core`` flip-flops
+each and chain 7 with 96 ``clk_cfg`` flip-flops. Run 8 (RTL of b75aeda) had
+chains 0 to 5 with 1,035, chain 6 with 1,029 and chain 7 with 96. Two swapped
+scan inputs, a cut chain and a disconnected
 scan input each made it fail. It covers shift only: capture and the reset
 bypass of ``test_mode`` are not simulated.
 

@@ -48,6 +48,11 @@ report_stage "after global route"
 repair_design
 remove_rebuffer_chains $block
 repair_timing -setup -skip_buffer_removal -skip_buffering
+# Hold buffers make the resizer route their nets incrementally on a global
+# route, and in run 9 that stopped with GRT-0232 at the register-file fence.
+# Hold is repaired on placement parasitics, as after the tree, and the ECO
+# stage repairs what extraction shows after detailed routing.
+estimate_parasitics -placement
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
 buffer_sram_delay_cells $block
