@@ -27,6 +27,7 @@ proc report_stage {title} {
 # OpenRCX writes one set of parasitics, which both corners read here. The
 # sign-off extraction uses maximum RC at the slow corner and minimum at the
 # fast one, so its figures differ by a few picoseconds.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build/5_3_eco_before.spef
 read_spef -corner slow $build/5_3_eco_before.spef
@@ -117,7 +118,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $pin_nets nets on SRAM and block pins routed afresh"
-global_route -end_incremental
+# Overflow left by the incremental route is reported and left to the
+# detailed router, whose markers this stage checks.
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -26,6 +26,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Parasitics
 # The OpenRCX rules hold the kit's nominal corner, which both views use.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $views/demod_$corner.spef
 
