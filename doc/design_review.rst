@@ -116,16 +116,19 @@ finding and where it stands; a status names the run that gave it.
        channel's east mouth at 80 to 100% of the adjusted capacity; after
        the tree, global route of run 8 had no overflow with the eased
        adjustments, map committed (runs, *Register-file select and the first
-       full pass*), and detailed routing of run 6 ended with no marker
+       full pass*), and detailed routing of run 6 ended with no marker; run
+       9's global route had no overflow after 32 overflow iterations, its map
+       committed (runs, *Cloud phasor register and run 9, the full pass*),
+       with the LLR channel and the register-file fence at 80 to 100%
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
        with a 95-track gap.
      - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
      - the same global route and the layout picture
-     - passes: macros as drawn (floorplan check, runs 6 and 8), picture and
-       congestion map committed, no overflow north of the history SRAM in
-       run 8's global route after the tree
+     - passes: macros as drawn (floorplan check, runs 6, 8 and 9), picture
+       and congestion map committed, no overflow north of the history SRAM in
+       the global routes of runs 8 and 9 after the tree
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at
@@ -148,8 +151,9 @@ finding and where it stands; a status names the run that gave it.
      - region script after placement and after the clock tree
      - passes after placement: every one of 16,133 u_rf cells in the fence
        or its group, operand registers at most 61.0 um away, fence 70% full
-       (check-floorplan on run 8's 3_place.odb, RTL of b75aeda); after the tree
-       it passed on run 6
+       (check-floorplan on run 8's 3_place.odb, RTL of b75aeda); on run 9's
+       3_place.odb (RTL of 6ddfda6) the same, farthest operand register 63.4
+       um, fence 71% full; after the tree it passed on run 6
    * - R15
      - high
      - A register-port reset while the core's write strobe for OFFSET (0x0FF

@@ -137,3 +137,33 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,795,797 (design)
      - *Register-file select and the first full pass*
+   * - 9 place
+     - 6ddfda6
+     - placement
+     - +0.062
+     - 0.00
+     - -0.466, -0.199
+     - not run
+     - not run
+     - 1,663,056 (design)
+     - *Cloud phasor register and run 9, the full pass*
+   * - 9 tree
+     - 6ddfda6
+     - clock tree
+     - +0.011
+     - 0.00
+     - +0.108, +0.018
+     -
+     -
+     - 1,780,866 (design)
+     - *Cloud phasor register and run 9, the full pass*
+   * - 9 route
+     - 6ddfda6
+     - global route
+     - -3.425
+     - -23.42
+     - -0.152, -0.265
+     - 0 (after 32 overflow iterations)
+     -
+     - 1,787,614 (design)
+     - *Cloud phasor register and run 9, the full pass*

@@ -195,7 +195,11 @@ foreach inst [$block getInsts] {
 if {![llength $rf_insts]} {
   error "no u_rf cells found"
 }
+# DEMOD_FENCE_DENSITY sets another fill of the fence for a trial run.
 set fence_density 0.7
+if {[info exists ::env(DEMOD_FENCE_DENSITY)]} {
+  set fence_density $::env(DEMOD_FENCE_DENSITY)
+}
 set fence_area [expr {($rf_area + 12000.0) / $fence_density}]
 set fence_side [expr {sqrt($fence_area)}]
 set free_bottom [expr {$core_bottom + 2 * $sram_height + $pin_channel + $halo}]

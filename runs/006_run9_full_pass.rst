@@ -1,0 +1,107 @@
+Cloud phasor register and run 9, the full pass
+==============================================
+
+Run 8's global route left setup at -1.176 ns in the cloud multipliers of
+``u_gen`` and had no routed database. This record covers the RTL change that
+its report called for, the clock and routing changes made on the way, and
+run 9, which carried the RTL of 6ddfda6 through the whole flow.
+
+Cause and fix in the RTL
+------------------------
+
+In run 8 the phasor pair for both cloud multipliers was selected by
+``cloud_high`` (48 select loads) and multiplied (12 x 10) in the same cycle.
+``hyp_gen`` now makes the selection one cycle ahead from the next states of
+``cloud_high`` (that is, ``cloud_launch``) and of ``replica_current``
+(``replica_next`` on a switch), and registers it (6ddfda6). Every cycle sees
+the same phasors as before, so no port changes; 48 flip-flops are added. The
+unit benches, all 12 bench runs, mutants (27 of 30 and 20 of 20, the same
+survivors), coverage, and the loop (18 cycles), latency (25 cycles at most),
+four-state and reset-domain checks pass on it. Synthesis: 88,162 cells,
+1,496,354 um² (run 8: 88,041 cells, 1,493,751 um²).
+
+Run 9
+-----
+
+RTL of 6ddfda6, flow of 7ae52d0 to the tree and of b6e6858 from global route.
+Eight threads up to global route, 14 for detailed routing, nothing else
+running beside it but short probes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup WNS, TNS (ns)
+     - Hold WNS slow, fast (ns)
+     - Overflow
+     - Design area (um²)
+   * - placement, repaired
+     - +0.062, 0.00
+     - -0.466, -0.199 (ideal clocks)
+     -
+     - 1,663,056 (49%)
+   * - clock tree, repaired
+     - +0.011, 0.00
+     - +0.108, +0.018
+     -
+     - 1,780,866 (52%)
+   * - global route, first try (0.55 and 0.4)
+     - -2.653, -129.95 (before repair)
+     - -0.317, -0.392
+     - 0 after 50 overflow iterations; hold repair then stopped (GRT-0232)
+     -
+   * - global route (0.5 and 0.35)
+     - -1.528, -90.15 (before repair)
+     - -0.278, -0.337
+     - 0 after 32 overflow iterations
+     - 1,780,866
+   * - global route, repaired, routed again, antennas
+     - -3.425, -23.42
+     - -0.152, -0.265
+     - 0
+     - 1,787,614 (53%)
+
+Changes made on the way, each found in a stage of this run:
+
+- **SRAM clocks.** Each SRAM clock pin now hangs on a buffer of its own, a
+  copy of the nearest leaf buffer (``sg13g2_buf_16``) fed from that leaf's
+  input net, 50 to 79 um from the pin (7ae52d0). The SRAM pin's wire no longer
+  loads a leaf net of registers, which gave run 6 a 362 ps clock slew.
+- **Clock fanout.** The tree builder gave the ``clk_cfg`` root 16 loads and
+  the stage's fanout check stopped on it. Clock nets over 8 loads are now
+  split into groups of at most 8 behind copies of their driver (two buffers on
+  ``clknet_0_clk_cfg``).
+- **Global-route adjustments.** At 0.55 and 0.4 on Metal2 and Metal3 the first
+  route needed all 50 overflow iterations (31 min, 7.96 m of wire) to clear
+  the register-file fence, and the hold repair then stopped with GRT-0232 when
+  the resizer routed its new buffers. At 0.5 and 0.35 the first route cleared
+  after 32 iterations (11 min, 7.37 m), and hold is now repaired on placement
+  parasitics; the ECO stage repairs on extracted parasitics.
+
+What fails at global route
+--------------------------
+
+After repair the design is routed afresh, and that route is not repaired
+again. Its worst paths, from ``5_1_grt.log``:
+
+- Setup -3.43 ns into ``u_rf/g_row[22].value[22]``: the write-address decode
+  of one row drives a chain of four ``sg13g2_buf_1`` placement buffers of
+  fanout 6 to 8 (0.7 to 1.5 ns each), and then a ``sg13g2_nand2_1`` at
+  (674.9, 975.2) drives 0.31 pF to one ``o21ai_1`` at (478.6, 1016.8), with a
+  3.02 ns slew: a wire of several times the 238 um between the two cells,
+  inside the congested fence. Ten endpoints miss by 0.86 to 3.43 ns, all
+  register-file row writes.
+- One slew miss (``u_rf/g_row[29].value[7]`` SCE, 3.70 ns against 2.51), one
+  capacitance miss (``u_rf/fanout27704``, 0.49 pF against 0.30) and one
+  fanout miss (``u_lane[2]/operand_point[8]``, 16 loads).
+- Fast hold -0.265 ns at the LLR SRAM data and address pins. The SRAM's hold
+  time is 0.29 to 0.33 ns at the fast corner, and on the route estimate its
+  clock buffer reads 0.45 ns where the placement estimate read 0.14.
+
+These are left to the ECO stage, which repairs on the routed and extracted
+database.
+
+The congestion map of the route (``runs/images/009_grt_congestion.png``)
+shows 80 to 100% use over the register-file fence and around it, and in the
+channel between the LLR SRAMs; the placement picture is
+``runs/images/009_place.png``.
