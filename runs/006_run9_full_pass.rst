@@ -105,3 +105,44 @@ The congestion map of the route (``runs/images/009_grt_congestion.png``)
 shows 80 to 100% use over the register-file fence and around it, and in the
 channel between the LLR SRAMs; the placement picture is
 ``runs/images/009_place.png``.
+
+Run 10: a larger register-file fence
+------------------------------------
+
+The congestion map and the detoured row-write wires point at the fence's
+fill, 71% of its area in run 9. Run 10 is run 9's synthesis with the fence
+filled to 0.55 (``DEMOD_FENCE_DENSITY=0.55``, flow of 8fb2275), four threads,
+beside run 9's detailed route. The fence grew from 272,922 to 348,147 um²
+and is 56% full; the farthest lane operand register is 73.9 um from it
+(200 at most), and ``scripts/check_floorplan.tcl`` passes on its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 9 (fence 0.7)
+     - Run 10 (fence 0.55)
+   * - placement, slow setup WNS
+     - +0.062 ns
+     - +0.036 ns
+   * - clock tree, slow setup WNS; hold slow, fast; hold buffers
+     - +0.011 ns; +0.108, +0.018 ns; 680
+     - -0.051 ns; +0.032, +0.005 ns; 477
+   * - first global route: overflow iterations, time, wire
+     - 32, 11 min, 7.37 m
+     - 13, 4 min, 6.55 m
+   * - first global route, slow setup WNS, TNS before repair
+     - -1.528, -90.15 ns
+     - -0.598, -76.53 ns
+   * - global route after repair, final route and antennas: slow setup
+       WNS, TNS; hold slow, fast
+     - -3.425, -23.42 ns; -0.152, -0.265 ns
+     - -0.475, -18.42 ns; -0.106, -0.216 ns
+   * - electrical misses at the end of the stage
+     - 1 slew, 1 capacitance, 1 fanout
+     - 1 slew, 1 capacitance, 1 fanout (``fanout27064``, 24 loads)
+
+Run 10's worst paths at global route are spread over ``u_tracker``
+(``correction_o``) and ``u_gen`` (``write_data_b``), no longer in the
+register file. The fence fill of 0.55 is the flow's default from 0dd… on;
+run 10 was not routed in detail in this session.

@@ -195,8 +195,11 @@ foreach inst [$block getInsts] {
 if {![llength $rf_insts]} {
   error "no u_rf cells found"
 }
+# At 0.7 (run 9) the fence ran 80 to 100% full in global routing, and its
+# detours cost 3 ns on register-file writes; at 0.55 (run 10) the first route
+# needed 13 overflow iterations instead of 32, with 11% less wire.
 # DEMOD_FENCE_DENSITY sets another fill of the fence for a trial run.
-set fence_density 0.7
+set fence_density 0.55
 if {[info exists ::env(DEMOD_FENCE_DENSITY)]} {
   set fence_density $::env(DEMOD_FENCE_DENSITY)
 }
