@@ -146,3 +146,15 @@ Run 10's worst paths at global route are spread over ``u_tracker``
 (``correction_o``) and ``u_gen`` (``write_data_b``), no longer in the
 register file. The fence fill of 0.55 is the flow's default from 35e8746 on;
 run 10 was not routed in detail in this session.
+
+Detailed route of run 9
+-----------------------
+
+``flow/scripts/detail_route.tcl`` on run 9's global-route database, 14
+threads. Markers after each iteration: 38,667 (12 min), 16,376 (15 min),
+15,796 (17 min), 422, 247, 176, 117, 116, 106, 84 (16 min), 66, 66, 66, 19, 19,
+19, 13, 9, 9, 9; nearly all on Metal2 inside the register-file fence (spacing
+and shorts, some against lane clock nets). The later iterations used two to
+three threads on the fence's tiles. The route had not finished when this
+record was written, so run 9 has no routed database, and nothing after it
+was run. Run 10's fence is meant to take this load off Metal2.

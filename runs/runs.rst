@@ -167,3 +167,23 @@ estimate of each stage unless the row says sign-off.
      -
      - 1,787,614 (design)
      - *Cloud phasor register and run 9, the full pass*
+   * - 9 detailed
+     - 6ddfda6
+     - detailed route, not finished
+     -
+     -
+     -
+     - 0
+     - 9 after 20 iterations (running)
+     -
+     - *Cloud phasor register and run 9, the full pass*
+   * - 10 route
+     - 6ddfda6
+     - global route (fence 0.55)
+     - -0.475
+     - -18.42
+     - -0.106, -0.216
+     - 0 (after 13 overflow iterations)
+     - not run
+     - 1,780,549 (design)
+     - *Cloud phasor register and run 9, the full pass*
