@@ -138,10 +138,12 @@ finding and where it stands; a status names the run that gave it.
        from the measured cell area.
      - utilization script on the first full pass, before the outline is
        frozen
-     - open: 53.3% at global route of run 8 (b75aeda); the outline frozen
-       for 53% (core 1455.36 x 2332.26 um, specification, *RTL freeze*); the
-       routed figure is still to be measured, because run 8's detailed route
-       was lost
+     - passes on run 9's routed final database (RTL of 6ddfda6, main route
+       before antenna rounds and ECO): 52.7% of the frozen core, 53% at most
+       (``make check-final``); run 8 read 53.3% of its rule-sized core at
+       global route, and the outline was frozen for 53% (core 1455.36 x
+       2332.26 um, specification, *RTL freeze*); the figure after the ECO is
+       still to be measured
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its

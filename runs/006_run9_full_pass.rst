@@ -153,8 +153,58 @@ Detailed route of run 9
 ``flow/scripts/detail_route.tcl`` on run 9's global-route database, 14
 threads. Markers after each iteration: 38,667 (12 min), 16,376 (15 min),
 15,796 (17 min), 422, 247, 176, 117, 116, 106, 84 (16 min), 66, 66, 66, 19, 19,
-19, 13, 9, 9, 9; nearly all on Metal2 inside the register-file fence (spacing
-and shorts, some against lane clock nets). The later iterations used two to
-three threads on the fence's tiles. The route had not finished when this
-record was written, so run 9 has no routed database, and nothing after it
-was run. Run 10's fence is meant to take this load off Metal2.
+19, 13, 9, 9, 9, 8, 8, 8, 8, 19, 7 and none after the 28th, in 2 h 57 min.
+Nearly all of them were on Metal2 inside the register-file fence, and the
+later iterations used two to three threads on the fence's tiles. The main
+route was saved as ``5_2_route_main.odb``; the stage's antenna rounds were
+still running when this record was written.
+
+Sign-off of the main route
+--------------------------
+
+``final.tcl`` (``DEMOD_FINAL_FROM=5_2_route_main``) and the GDS merge were run
+on the main route in ``build/run9_main``, before any antenna round or ECO.
+``signoff run signoff/demod.toml -D build=build/run9_main --only
+logic,layout,timing``; the decks group was started beside it and had not
+finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, crossings, equiv, placement, grid, macros, power,
+       corners, sdc, constrained, exceptions, parasitics
+     - pass
+   * - ir
+     - pass: worst drop 1.9 mV on VDD (0.16%), with the supply fed at every
+       top strap, which shows little
+   * - antenna
+     - 53 nets over the ratio of 200 (worst 269 on ``head_data[31]``), before
+       the antenna rounds
+   * - slack
+     - setup -6.282 ns in ``func`` at the slow corner, from
+       ``u_gen/write_address_a[3]`` to ``u_rf/g_row[22].value[22]``, 159 of
+       15,313 endpoints (-101.3 ns in all); -0.501 ns at the typical corner;
+       LLR outputs -0.302 ns; hold -0.200 ns at the fast corner (53 endpoints,
+       worst ``u_align/own_address[1][2]`` to the scan input of
+       ``u_cfg_regs/mem_wdata_low[0]``)
+   * - electrical
+     - 616 slew and 271 capacitance misses at the slow corner, worst on the
+       detoured row-write net (4.78 ns against 2.51) and on ``u_rf`` fanout
+       buffers (615 fF against 300); LLR SRAM data pins 0.445 ns against the
+       fast corner's 0.38
+   * - clocks
+     - slew 319 ps at the typical corner (150 at most) on four
+       ``u_llr/word_data`` clock pins that the tree hung straight on a
+       350 um upper-level net; the SRAM clock pins pass
+   * - routing, drc, lvs
+     - not finished when this record was written
+
+``make check-final`` passes on this final database: 52.7% of the core (53%
+at most), region, lanes (63.4 um), pins and outline. ``make check-scan`` on
+it shifts all eight chains bit for bit.
+
+The setup and slew misses are the row-write nets that the fence detours; run
+10's fence takes the worst of them out at global route. Hold and the rest are
+for the ECO stage, which has not run on a routed database of the frozen RTL.

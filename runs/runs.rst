@@ -169,13 +169,13 @@ estimate of each stage unless the row says sign-off.
      - *Cloud phasor register and run 9, the full pass*
    * - 9 detailed
      - 6ddfda6
-     - detailed route, not finished
-     -
-     -
-     -
+     - detailed route (main), sign-off of logic, layout and timing
+     - -6.282 (sign-off)
+     - -101.3 (sign-off)
+     - -0.172, -0.200 (sign-off)
      - 0
-     - 9 after 20 iterations (running)
-     -
+     - 0 (router, 28 iterations); decks not finished
+     - 1,787,614 (design)
      - *Cloud phasor register and run 9, the full pass*
    * - 10 route
      - 6ddfda6

@@ -10,31 +10,31 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; one has been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss), and the specification lists it.
 
-The design is **not signed off**. Figures come from run 9 (RTL of 6ddfda6, flow of b6e6858 from global route) unless the table names another run or commit.
+The design is **not signed off**. Figures come from run 9 (RTL of 6ddfda6, flow of b6e6858 from global route, main detailed route without antenna rounds or ECO) unless the table names another run or commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | run 9: +0.062 ns after placement, +0.011 ns after the tree; at global route -0.103 ns after repair, then -3.425 ns (TNS -23.42 ns) after the final route, in ten register-file row writes through a detoured wire in the fence. Run 10 (fence at 0.55, now the default): -0.475 ns (TNS -18.42 ns) at the end of global route, in `u_tracker` and `u_gen` | runs: *Cloud phasor register and run 9, the full pass* |
-| Hold, slow and fast | met | run 9: +0.108 / +0.018 ns after the tree; -0.152 / -0.265 ns after global route (LLR SRAM address and data pins, whose fast hold time is 0.29 to 0.33 ns); run 10: -0.106 / -0.216 ns | the same run record |
+| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | run 9: +0.062 ns after placement, +0.011 ns after the tree; at global route -0.103 ns after repair, then -3.425 ns (TNS -23.42 ns) after the final route, in ten register-file row writes through a detoured wire in the fence; by sign-off on the main route -6.282 ns (159 endpoints, the same row writes), LLR outputs -0.302 ns. Run 10 (fence at 0.55, now the default): -0.475 ns (TNS -18.42 ns) at the end of global route, in `u_tracker` and `u_gen` | runs: *Cloud phasor register and run 9, the full pass* |
+| Hold, slow and fast | met | run 9: +0.108 / +0.018 ns after the tree; -0.152 / -0.265 ns after global route (LLR SRAM address and data pins, whose fast hold time is 0.29 to 0.33 ns); run 10: -0.106 / -0.216 ns at global route; by sign-off on run 9's main route -0.172 / -0.200 ns (scan inputs) | the same run record |
 | 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | bench run `workload`, 6ddfda6 |
 | Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, 6ddfda6 |
 | Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, 6ddfda6 |
 | Cells | about 32,000 planned | 88,162 synthesized (run 9) | `1_synth_stat.txt` |
-| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; run 9 design area after global route 1,787,614 um² with the SRAMs (52.7% of the core); routed figure open | specification, *RTL freeze* |
+| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; run 9's routed final database: 52.7% of the core (`make check-final` passes) | specification, *RTL freeze*; runs: run 9 |
 | Register file region, operand registers within 200 um | by script | all 16,133 `u_rf` cells in the fence, farthest operand register 63.4 um | `make check-floorplan`, run 9 placement |
 | Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-floorplan`, run 9 placement |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5 | `make check-floorplan` |
 | Congestion | no overflow | run 9 global route: 0 overflow after 32 overflow iterations, map committed; the register-file fence and the LLR channel at 80 to 100% | runs: *Cloud phasor register and run 9, the full pass* |
 | Scan | eight chains, none mixing clocks | 7 x 1,041 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit | `make check-scan`, run 9 placement |
 | Resets | no clear across domains | every flip-flop cleared only from its own domain's reset (failed on d474172) | `make check-reset-domains`, 6ddfda6 |
-| Logic | equal to the RTL, no bad structure, crossings listed | run 8's global-route netlist passed size, structure, equivalence and crossings; not yet run on run 9 | runs: *Register-file select and the first full pass* |
-| DRC and LVS | clean | no routed database of the frozen RTL has been judged yet; run 9's detailed route had not finished at this commit (38,667 markers after the first iteration, 9 after the seventeenth). Run 6 (old RTL) routed: LVS 11 opens at antenna diodes and 2 shorts | runs: *Cloud phasor register and run 9, the full pass* |
-| Static IR drop | 3% per rail | not measured | open |
-| Sign-off | SIGNOFF PASS | no full `signoff run` yet; `runs/signoff.csv` not recorded; the misses seen are in `signoff/pending` | |
+| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence and crossings pass on run 9's routed netlist | runs: run 9 |
+| DRC and LVS | clean | run 9: router 0 markers after 28 iterations; sign-off's decks on its GDS had not finished at this commit; antenna 53 nets before the antenna rounds | runs: *Cloud phasor register and run 9, the full pass* |
+| Static IR drop | 3% per rail | 0.16% on VDD (1.9 mV), with the supply fed at every top strap, not at the chip's real feed points | sign-off `ir`, run 9 main route |
+| Sign-off | SIGNOFF PASS | no full `signoff run` yet, `runs/signoff.csv` not recorded. On run 9's main route, logic, layout and timing groups: size, structure, equiv, crossings, placement, grid, macros, power, ir, corners, parasitics, sdc, constrained and exceptions pass; slack, electrical, clocks and antenna fail (in `signoff/pending`) | runs: run 9 |
 
-Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains, floorplan, region and pins; the flow's stages from synthesis to global route on the frozen RTL, with SRAM clock pins on buffers of their own and clock fanout held to 8; the register-file fence at 0.55, which took run 10's global-route setup from -3.425 to -0.475 ns.
+Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains, floorplan, region and pins; the flow's stages from synthesis to detailed route on the frozen RTL (run 9: 0 router markers), with SRAM clock pins on buffers of their own and clock fanout held to 8; utilization on the routed database (52.7%, R13); logic checks and IR drop on run 9's routed netlist; the register-file fence at 0.55, which took run 10's global-route setup from -3.425 to -0.475 ns.
 
-Open: a routed database, GDS, hand-off views and a full `signoff run` of the frozen RTL, and with them `runs/signoff.csv` (run 9's detailed route, with the old fence, had not finished; run 10 with the new fence has not been routed in detail); setup at global route (-0.475 ns in `u_tracker` and `u_gen`, run 10) and fast hold at the LLR SRAM pins (-0.216 ns, run 10), both for the ECO stage, which has run to its detailed route only as a trial on run 9's global-route database; utilization and IR drop on a routed database; equivalence, structure and crossings on the new netlist; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
+Open: the antenna rounds, ECO, hand-off views and a full `signoff run` of the frozen RTL, and with them `runs/signoff.csv`; run 9's main route (old fence) is routed with 0 router markers and judged in part, run 10 (new fence) is not routed in detail; sign-off's slack (-6.282 ns), electrical, clock-slew and antenna misses on run 9's main route; setup at global route (-0.475 ns in `u_tracker` and `u_gen`, run 10) and fast hold at the LLR SRAM pins (-0.216 ns, run 10), both for the ECO stage, which has run to its detailed route only as a trial on run 9's global-route database; DRC and LVS of the frozen RTL; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
 
 ## Running it
