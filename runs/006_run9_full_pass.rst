@@ -177,8 +177,8 @@ finished.
        corners, sdc, constrained, exceptions, parasitics
      - pass
    * - ir
-     - pass: worst drop 1.9 mV on VDD (0.16%), with the supply fed at every
-       top strap, which shows little
+     - pass: worst static drop 1.9 mV on VDD (0.16%), fed at all 57 VDD and
+       60 VSS pin shapes on TopMetal1, which shows little of a real feed
    * - antenna
      - 53 nets over the ratio of 200 (worst 269 on ``head_data[31]``), before
        the antenna rounds
