@@ -32,7 +32,7 @@ The design is **not signed off**. Figures come from run 9 (RTL of 6ddfda6, flow 
 | Static IR drop | 3% per rail | 0.16% on VDD (1.9 mV), static, fed at all 57 VDD and 60 VSS pin shapes on TopMetal1, not at the chip's real feed points | sign-off `ir`, run 9 main route |
 | Sign-off | SIGNOFF PASS | no full `signoff run` yet, `runs/signoff.csv` not recorded. On run 9's main route, logic, layout and timing groups: size, structure, equiv, crossings, placement, grid, macros, power, ir, corners, parasitics, sdc, constrained and exceptions pass; slack, electrical, clocks and antenna fail (in `signoff/pending`) | runs: run 9 |
 
-Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains, floorplan, region and pins; the flow's stages from synthesis to detailed route on the frozen RTL (run 9: 0 router markers), with SRAM clock pins on buffers of their own and clock fanout held to 8; utilization on the routed database (52.7%, R13); logic checks and IR drop on run 9's routed netlist; the register-file fence at 0.55, which took run 10's global-route setup from -3.425 to -0.475 ns.
+Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains, floorplan, region and pins; the flow's stages from synthesis to detailed route on the frozen RTL (run 9: 0 router markers), with SRAM clock pins on buffers of their own and clock fanout held to 8; utilization on the routed database (52.7%, R13); size, structure, equivalence and crossings on run 9's routed netlist; the register-file fence at 0.55, which took run 10's global-route setup from -3.425 to -0.475 ns.
 
 Open: the antenna rounds, ECO, hand-off views and a full `signoff run` of the frozen RTL, and with them `runs/signoff.csv`; run 9's main route (old fence) is routed with 0 router markers and judged in part, run 10 (new fence) is not routed in detail; sign-off's slack (-6.282 ns), electrical, clock-slew and antenna misses on run 9's main route; setup at global route (-0.475 ns in `u_tracker` and `u_gen`, run 10) and fast hold at the LLR SRAM pins (-0.216 ns, run 10), both for the ECO stage, which has run to its detailed route only as a trial on run 9's global-route database; DRC and LVS of the frozen RTL; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
