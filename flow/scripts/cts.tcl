@@ -151,7 +151,7 @@ proc split_clock_fanout {block} {
     }
     set placed [lsort -integer -index 0 [lmap iterm $loads {
       lassign [[$iterm getInst] getLocation] x y
-      list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      list $x $y [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
     }]]
     set groups [expr {([llength $placed] + 7) / 8}]
     set size [expr {([llength $placed] + $groups - 1) / $groups}]

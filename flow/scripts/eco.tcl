@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+buffer_far_clock_sinks $block 200
 repair_design
 repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03 -skip_buffer_removal

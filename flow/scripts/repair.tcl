@@ -60,3 +60,74 @@ proc buffer_sram_delay_cells {block} {
   }
   puts "buffered $count SRAM input nets behind delay cells"
 }
+
+# Register clock pins far from their clock driver
+# The tree builder hangs some registers straight on upper tree nets. In the
+# channel between the two LLR SRAMs such a net reaches its registers only
+# around the SRAMs' east end, and on run 9 four u_llr registers on a 350 um
+# net read 319 ps of clock slew at the typical corner, against 150. Each group
+# of registers more than `distance` um from their net's driver gets a copy of
+# that driver beside it, at most 8 registers to a copy.
+proc buffer_far_clock_sinks {block distance} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$distance * $units}]
+  set count 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [$master getType] ne "CORE"
+          || [string match sg13g2_slgcp_* [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $x $y [string map {\\ {}} [$inst getName]]/CLK $iterm]
+      }
+    }
+    # Groups: registers within 60 um of the group's first one, by x
+    set far [lsort -integer -index 0 $far]
+    while {[llength $far]} {
+      lassign [lindex $far 0] x0 y0
+      set group {}
+      set rest {}
+      foreach sink $far {
+        lassign $sink x y
+        if {[llength $group] < 8 && abs($x - $x0) + abs($y - $y0) <= 60 * $units} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set far $rest
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]) / $units}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $units}]
+      incr count
+      incr moved [llength $group]
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets -of_objects [get_pins [lindex $group 0 2]]] \
+        -load_pins [get_pins [lmap sink $group {lindex $sink 2}]] -location [list $cx $cy] \
+        -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count
+      set new [[lindex $group 0 3] getNet]
+      if {$new eq "NULL" || $new eq $net} {
+        error "clock buffer not inserted for [lindex $group 0 2]"
+      }
+      $new setSigType CLOCK
+    }
+  }
+  puts "far clock sinks: $moved registers behind $count new buffers"
+}
