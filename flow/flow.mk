@@ -69,9 +69,15 @@ check-floorplan: $(DEMOD_BUILD)/3_place.odb
 early: $(DEMOD_BUILD)/3_place.odb
 	signoff run signoff/demod.toml --early $(DEMOD_BUILD)/3_place.odb --out $(DEMOD_BUILD)/early
 
+# Parasitics of the routed database, from a session of its own
+$(DEMOD_BUILD)/5_2_route.spef: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/load.tcl $(SDC_FILES)
+	DEMOD_BUILD=$(DEMOD_BUILD) EXTRACT_STAGE=5_2_route openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(DEMOD_BUILD)/5_2_route_extract.log flow/scripts/extract.tcl
+	test -s $@
+
 # ECO on the routed database
 eco: $(DEMOD_BUILD)/5_3_eco.odb
-$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
 
 # Final database and GDS

@@ -24,14 +24,10 @@ proc report_stage {title} {
 }
 
 # Parasitics from the routed wires
-# OpenRCX writes one set of parasitics, which both corners read here. The
-# sign-off extraction uses maximum RC at the slow corner and minimum at the
-# fast one, so its figures differ by a few picoseconds.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/5_3_eco_before.spef
-read_spef -corner slow $build/5_3_eco_before.spef
-read_spef -corner fast $build/5_3_eco_before.spef
+# They come from a session of their own (extract.tcl), because
+# extract_parasitics drops the router's patches from the database in memory.
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
 report_stage "routed, extracted"
 
 # Repair
@@ -136,17 +132,6 @@ if {[check_antennas]} {
   detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
 }
 
-# Timing after the ECO
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
-report_stage "after the ECO, extracted"
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
-report_check_types -max_slew -max_capacitance -max_fanout
-
 # Checks
 set problems {}
 set report [open $build/5_3_eco_drc.rpt]
@@ -159,10 +144,28 @@ if {[check_antennas -report_file $build/5_3_eco_antennas.rpt]} {
   lappend problems "antenna violations remain"
 }
 check_supplies $block
+
+# The database is written before the extraction below, which drops the
+# router's patches.
 if {[llength $problems]} {
   write_db $build/5_3_eco_failed.odb
-  error [join $problems "; "]
+} else {
+  write_db $build/5_3_eco.odb
+  write_sdc -no_timestamp $build/5_3_eco.sdc
 }
 
-write_db $build/5_3_eco.odb
-write_sdc -no_timestamp $build/5_3_eco.sdc
+# Timing after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+read_spef -corner slow $build/5_3_eco.spef
+read_spef -corner fast $build/5_3_eco.spef
+report_stage "after the ECO, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+if {[llength $problems]} {
+  error [join $problems "; "]
+}
