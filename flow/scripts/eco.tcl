@@ -123,13 +123,17 @@ global_connect
 check_placement -verbose
 
 # Detailed route of the changed nets
+# Antennas, from the ECO's nets and any left by the route stage, in at most
+# two rounds, as in that stage.
 detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+  incr rounds
 }
 
 # Checks
