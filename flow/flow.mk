@@ -76,16 +76,20 @@ $(DEMOD_BUILD)/5_2_route.spef: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/extract
 	test -s $@
 
 # ECO on the routed database
-eco: $(DEMOD_BUILD)/5_3_eco.odb
+eco: $(DEMOD_BUILD)/5_4_eco.odb
 $(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
+
+# Second ECO round, on the first round's database and parasitics
+$(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
 
 # Final database and GDS
 # The GDS merge is ORFS's, run on a copy of the final DEF in its results
 # folder, because the layer file finds the LEFs relative to the DEF.
 final: $(DEMOD_BUILD)/6_final.odb
 gds: $(DEMOD_BUILD)/6_final.gds
-$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
 
 $(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk

@@ -1,7 +1,14 @@
 # demod ECO on the routed database: last setup and hold misses on extracted parasitics
 
 set ::clock_tree_built 1
+# A round reads ECO_FROM and writes ECO_TO: the first round 5_2_route to
+# 5_3_eco, the second 5_3_eco to 5_4_eco.
 set stage_input 5_2_route
+set stage_output 5_3_eco
+if {[info exists ::env(ECO_FROM)]} {
+  set stage_input $::env(ECO_FROM)
+  set stage_output $::env(ECO_TO)
+}
 source flow/scripts/load.tcl
 source flow/scripts/region.tcl
 source flow/scripts/repair.tcl
@@ -26,8 +33,8 @@ proc report_stage {title} {
 # Parasitics from the routed wires
 # They come from a session of their own (extract.tcl), because
 # extract_parasitics drops the router's patches from the database in memory.
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
+read_spef -corner slow $build/$stage_input.spef
+read_spef -corner fast $build/$stage_input.spef
 report_stage "routed, extracted"
 
 # Repair
@@ -57,8 +64,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 buffer_far_clock_sinks $block 200
 repair_design
-repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+# The resizer has no parasitics for the nets it changes (EST-0027) and
+# times them without wires, so the margins are wider than the misses it
+# leaves: on run 10's main route, a round at 0.02 and 0.03 ns ended at
+# -0.133 ns setup and -0.028 ns fast hold once extracted.
+repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.15
+repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 buffer_sram_delay_cells $block
 join_region $block
 
@@ -117,7 +128,7 @@ foreach net [$block getNets] {
 puts "ECO: $pin_nets nets on SRAM and block pins routed afresh"
 # Overflow left by the incremental route is reported and left to the
 # detailed router, whose markers this stage checks.
-global_route -end_incremental -allow_congestion -congestion_report_file $build/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/${stage_output}_congestion.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -125,26 +136,26 @@ check_placement -verbose
 # Detailed route of the changed nets
 # Antennas, from the ECO's nets and any left by the route stage, in at most
 # two rounds, as in that stage.
-detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/${stage_output}_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/${stage_output}_drc.rpt -verbose 1
   incr rounds
 }
 
 # Checks
 set problems {}
-set report [open $build/5_3_eco_drc.rpt]
+set report [open $build/${stage_output}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 if {$markers} {
   lappend problems "$markers routing violations"
 }
-if {[check_antennas -report_file $build/5_3_eco_antennas.rpt]} {
+if {[check_antennas -report_file $build/${stage_output}_antennas.rpt]} {
   lappend problems "antenna violations remain"
 }
 check_supplies $block
@@ -152,18 +163,18 @@ check_supplies $block
 # The database is written before the extraction below, which drops the
 # router's patches.
 if {[llength $problems]} {
-  write_db $build/5_3_eco_failed.odb
+  write_db $build/${stage_output}_failed.odb
 } else {
-  write_db $build/5_3_eco.odb
-  write_sdc -no_timestamp $build/5_3_eco.sdc
+  write_db $build/${stage_output}.odb
+  write_sdc -no_timestamp $build/${stage_output}.sdc
 }
 
 # Timing after the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+write_spef $build/${stage_output}.spef
+read_spef -corner slow $build/${stage_output}.spef
+read_spef -corner fast $build/${stage_output}.spef
 report_stage "after the ECO, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
