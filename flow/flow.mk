@@ -11,7 +11,7 @@ SDC_FILES := flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/repair.tcl
 DEMOD_SOURCES ?= $(wildcard design.json rtl/*.sv rtl/lib/*.sv)
 
-.PHONY: synth floorplan place cts grt route eco final gds handoff check-floorplan early
+.PHONY: synth floorplan place cts grt route eco final final-image gds handoff check-floorplan early
 
 synth: $(DEMOD_BUILD)/1_synth.odb
 floorplan: $(DEMOD_BUILD)/2_floorplan.odb
@@ -60,6 +60,13 @@ $(DEMOD_BUILD)/5_2_route.odb: $(DEMOD_BUILD)/5_1_grt.odb $(DEMOD_BUILD)/5_1_grt_
 $(DEMOD_BUILD)/3_place.png: $(DEMOD_BUILD)/3_place.odb flow/scripts/image.tcl
 	rm -f $@
 	DEMOD_BUILD=$(DEMOD_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/image.tcl < /dev/null
+	test -s $@
+
+# Layout picture of the final routed design
+final-image: $(DEMOD_BUILD)/6_final.png
+$(DEMOD_BUILD)/6_final.png: $(DEMOD_BUILD)/6_final.odb flow/scripts/final_image.tcl
+	rm -f $@
+	DEMOD_BUILD=$(DEMOD_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/final_image.tcl < /dev/null
 	test -s $@
 
 # Floorplan and scan targets on the placed design
