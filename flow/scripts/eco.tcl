@@ -63,6 +63,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 buffer_far_clock_sinks $block 200
+buffer_sram_pins $block 150
 repair_design
 # The resizer has no parasitics for the nets it changes (EST-0027) and
 # times them without wires, so the margins are wider than the misses it

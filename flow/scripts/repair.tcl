@@ -131,3 +131,87 @@ proc buffer_far_clock_sinks {block distance} {
   }
   puts "far clock sinks: $moved registers behind $count new buffers"
 }
+
+# SRAM pins far from the rest of their net
+# The flow's SRAM Liberty lacks the kit's pin limits (A_DOUT at most 64 fF,
+# A_DIN slew at most 0.595 ns at the slow corner and 0.38 ns at the fast
+# one), so repair_design leaves such nets alone. On run 10's first ECO round
+# sign-off found LLR SRAM outputs driving 98 fF to a gate 330 um along the
+# channel, and data inputs at 0.95 ns behind a hold buffer placed south of
+# the history SRAM. Each SRAM pin with another pin of its net more than
+# `distance` um away gets a buffer beside it: an output's buffer drives all
+# its loads, an input's drives that pin alone. Tied inputs are left alone.
+proc sram_pin_xy {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
+proc sta_pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc buffer_sram_pins {block distance} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$distance * $units}]
+  set count 0
+  set outputs 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lassign [sram_pin_xy $iterm] px py
+      set far 0
+      set driver ""
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+          continue
+        }
+        if {[$other isOutputSignal]} {
+          set driver $other
+        } elseif {[$other isInputSignal]} {
+          lappend loads $other
+        }
+        lassign [sram_pin_xy $other] x y
+        if {abs($x - $px) + abs($y - $py) > $reach} {
+          set far 1
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      set location [list [expr {double($px) / $units}] [expr {double($py) / $units}]]
+      set pin [sta_pin_name $iterm]
+      if {[$iterm isOutputSignal]} {
+        if {![llength $loads]} {
+          continue
+        }
+        incr count
+        incr outputs
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] \
+          -load_pins [get_pins [lmap load $loads {sta_pin_name $load}]] -location $location \
+          -buffer_name sram_pin_buffer_$count -net_name sram_pin_net_$count
+      } elseif {[$iterm isInputSignal]} {
+        if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin]] \
+          -load_pins [get_pins $pin] -location $location \
+          -buffer_name sram_pin_buffer_$count -net_name sram_pin_net_$count
+      }
+    }
+  }
+  puts "SRAM pins far from their nets: $count buffers, $outputs of them on outputs"
+}
