@@ -169,6 +169,12 @@ proc split_clock_fanout {block} {
   puts "clock fanout: $count buffers inserted"
 }
 split_clock_fanout $block
+
+# Registers far from their tree driver, and SRAM pins far from their nets
+# (flow/scripts/repair.tcl). The ECO stage mended both on run 10's routed
+# database; made here, the tree's timing and hold repair see them.
+buffer_far_clock_sinks $block 200
+buffer_sram_pins $block 150
 global_connect
 
 join_region $block
