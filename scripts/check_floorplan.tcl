@@ -118,11 +118,12 @@ if {[dict size $sram] == 6} {
   result [expr {abs([edge u_llr_ram0 north] - $core_y1) < $tolerance}] macros "u_llr_ram0 on the north edge"
   set channel [expr {[edge u_llr_ram0 south] - [edge u_llr_ram1 north]}]
   result [expr {abs($channel - 80.0) < $tolerance}] macros [format "LLR channel %.2f um (80)" $channel]
-  # Abutted, the two SRAMs' Metal4 supply strips touch (VDD to VSS in run 10),
-  # so the gap must be at least the Metal4 spacing and at most 2 um.
+  # Abutted, the two SRAMs' Metal4 supply strips touch (VDD to VSS in run 10)
+  # and their n-wells, which reach their edges, break NW.b1 (1.8 um), so the
+  # gap must be at least 1.8 um and at most 4 um.
   set gap [expr {[edge u_llr_ram1 south] - [edge u_hist_ram north]}]
-  result [expr {$gap >= 0.5 && $gap <= 2.0 && abs([edge u_hist_ram west] - $core_x0) < $tolerance}] macros \
-    [format "u_hist_ram under the west end of u_llr_ram1, %.2f um apart (0.5 to 2)" $gap]
+  result [expr {$gap >= 1.8 && $gap <= 4.0 && abs([edge u_hist_ram west] - $core_x0) < $tolerance}] macros \
+    [format "u_hist_ram under the west end of u_llr_ram1, %.2f um apart (1.8 to 4)" $gap]
   result [expr {abs([edge u_rx_ram west] - $core_x0) < $tolerance && abs([edge u_rx_ram south] - $core_y0) < $tolerance}] macros \
     "u_rx_ram in the south-west corner"
   result [expr {abs([edge u_own_ram0 south] - $core_y0) < $tolerance && [edge u_own_ram0 west] > [edge u_rx_ram east]}] macros \

@@ -123,11 +123,12 @@ place_sram $macros u_llr_ram0 $core_left $llr0_y R0
 place_sram $macros u_llr_ram1 $core_left $llr1_y MX
 
 # History SRAM back to back under the west end of u_llr_ram1, pins to the tracker
-# The two stand 0.84 um apart. Abutted, the history SRAM's VDD! strip on
+# The two stand 2.4 um apart. Abutted, the history SRAM's VDD! strip on
 # Metal4 (x 299.41 to 302.22 um in its LEF) touched u_llr_ram1's VSS! strip
 # (302.12 to 304.93) along their shared edge: sign-off's routing check found
-# that VDD to VSS short in run 10.
-set macro_gap 0.84
+# that VDD to VSS short in run 10, and its DRC found the two SRAMs' n-wells,
+# which reach their edges, closer than NW.b1's 1.8 um.
+set macro_gap 2.4
 set hist_y [expr {$llr1_y - $sram_height - $macro_gap}]
 place_sram $macros u_hist_ram $core_left $hist_y R0
 
