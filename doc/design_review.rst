@@ -119,16 +119,25 @@ finding and where it stands; a status names the run that gave it.
        full pass*), and detailed routing of run 6 ended with no marker; run
        9's global route had no overflow after 32 overflow iterations, its map
        committed (runs, *Cloud phasor register and run 9, the full pass*),
-       with the LLR channel and the register-file fence at 80 to 100%
+       with the LLR channel and the register-file fence at 80 to 100%; with
+       the fence at 0.55, run 10's global route had no overflow after 13
+       overflow iterations and its detailed route ended with no marker after
+       14 iterations, and run 11's global route had no overflow, map
+       committed (runs, *Run 10 routed*)
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
        with a 95-track gap.
      - ``u_hist_ram`` under the west end of ``u_llr_ram1``.
      - the same global route and the layout picture
-     - passes: macros as drawn (floorplan check, runs 6, 8 and 9), picture
-       and congestion map committed, no overflow north of the history SRAM in
-       the global routes of runs 8 and 9 after the tree
+     - passes on run 11's placement: macros as drawn, the two SRAMs 0.84 um
+       apart (floorplan check), no overflow north of the history SRAM in the
+       global routes of runs 8 to 11; picture and congestion map committed.
+       Run 10's layout, with the two SRAMs abutted, has a VDD to VSS short
+       on Metal4 where the history SRAM's VDD! strip touches
+       ``u_llr_ram1``'s VSS! strip (sign-off ``routing`` and ``lvs``); the
+       floorplan leaves the gap from f721ff6 on and the floorplan check
+       fails run 10's final database (runs, *Run 10 routed*)
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at
@@ -142,8 +151,9 @@ finding and where it stands; a status names the run that gave it.
        before antenna rounds and ECO): 52.7% of the frozen core, 53% at most
        (``make check-final``); run 8 read 53.3% of its rule-sized core at
        global route, and the outline was frozen for 53% (core 1455.36 x
-       2332.26 um, specification, *RTL freeze*); the figure after the ECO is
-       still to be measured
+       2332.26 um, specification, *RTL freeze*); on run 10's final database
+       after one ECO round 52.6% (the same check then fails only on the
+       SRAM abutment of R12)
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -155,7 +165,10 @@ finding and where it stands; a status names the run that gave it.
        or its group, operand registers at most 61.0 um away, fence 70% full
        (check-floorplan on run 8's 3_place.odb, RTL of b75aeda); on run 9's
        3_place.odb (RTL of 6ddfda6) the same, farthest operand register 63.4
-       um, fence 71% full; after the tree it passed on run 6
+       um, fence 71% full; after the tree it passed on run 6; on run 10's
+       final database after one ECO round, with the fence at 0.55, every
+       ``u_rf`` cell in the fence, farthest operand register 73.9 um, cells
+       filling 61% of the fence
    * - R15
      - high
      - A register-port reset while the core's write strobe for OFFSET (0x0FF
