@@ -435,7 +435,9 @@ SRAMs sit on the south edge, the LLR pair and the history SRAM on the north
 edge, none of them rotated, pins facing the logic. The LLR pair sits flush
 west, facing each other across an 80 um channel that carries the LLR pins and
 the buffer registers. The history SRAM sits under the west end of
-``u_llr_ram1``, back to back with it, so the column east of it stays open. The
+``u_llr_ram1``, back to back with it but 2.4 um apart (abutted, their Metal4
+supply strips short VDD to VSS and their n-wells break NW.b1), so the column
+east of it stays open. The
 register file is fenced at the centre of the free core with about 12,000 um²
 of room for repair buffers, and every lane's operand register lies within
 200 um of the fence.

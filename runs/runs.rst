@@ -187,3 +187,43 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,780,549 (design)
      - *Cloud phasor register and run 9, the full pass*
+   * - 10 detailed
+     - 6ddfda6
+     - detailed route (main) and two antenna rounds
+     -
+     -
+     -
+     - 0
+     - 0 (router, 14 iterations, 1 h); 1 antenna net left for the ECO
+     - 1,781,257 (design)
+     - *Run 10 routed*
+   * - 10 ECO 1
+     - 6ddfda6
+     - ECO round 1, final database, GDS, views; full sign-off
+     - -1.257 (sign-off)
+     - -30.98 (sign-off)
+     - pass, -0.022 (sign-off)
+     - 0
+     - 0 (router); DRC see record; routing and LVS: one VDD to VSS short
+     - 1,786,767 (design)
+     - *Run 10 routed*
+   * - 10 ECO 2
+     - 6ddfda6
+     - ECO round 2 (flow of 715224a), final database, GDS, views
+     - -0.780 (flow, extracted)
+     - -13.52 (flow, extracted)
+     - +0.158, +0.053 (flow, extracted)
+     - 0
+     - 0 (router)
+     - 1,792,306 (design)
+     - *Run 10 routed*
+   * - 11 route
+     - 723ef08
+     - global route (SRAMs 0.84 um apart)
+     - -0.757
+     - -8.70
+     - +0.056, -0.051
+     - 0 (after 14 overflow iterations)
+     - not run
+     - 1,788,042 (design)
+     - *Run 10 routed*
