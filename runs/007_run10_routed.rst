@@ -157,3 +157,54 @@ and the SRAM pin buffers), ten threads.
   fanout repairs in each round; the resizer then sized the new buffers
   without wires. Not yet changed in the flow: keeping ``repair_design`` off
   diode-only fanout, and timing its new nets with wires.
+
+Final database, GDS and views after the second round, then ``make
+final-image``; ``signoff run signoff/demod.toml -D build=build/run10 --only
+logic,layout,timing -j 8`` (SIGNOFF PARTIAL: 16 passed; open rtl, routing,
+slack, electrical, each under its pending row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, structure, equiv, crossings, antenna, placement, grid, macros,
+       power, ir, parasitics, corners, clocks, sdc, constrained, exceptions
+     - pass. ir: 0.145% (1.74 mV), static, fed at all TopMetal1 pin shapes;
+       power 111.1 mW on the bench workload (clock 50.4 mW); clock slew
+       67 ps at most; register clock spread 0.553 ns
+   * - slack
+     - setup -1.466 ns in ``func`` at the slow corner, from
+       ``u_cfg_regs/state[3]`` to ``u_cfg_regs/xfer_read_data[29]`` through
+       four ``sg13g2_buf_1`` fanout buffers, 117 endpoints (-55.19 ns); LLR
+       outputs -0.086 ns; typical +1.509 ns; hold met everywhere, +0.042 ns
+       at the fast corner at worst
+   * - electrical
+     - the SRAM pins pass; 4 slew misses (2.724 ns against 2.507) and 4
+       capacitance misses (367.7 fF against 300) at the slow corner on
+       ``u_llr`` nets
+   * - routing
+     - the same VDD to VSS short at the SRAM abutment; 0 router markers,
+       5.15 m of wire, 652,504 vias
+   * - rtl
+     - as after the first round
+   * - drc, lvs and the function groups
+     - not run on this database
+
+Utilization on this final database: 52.8% (``make check-final``, which
+fails only on the SRAM abutment); ``make check-scan`` passes on it.
+
+What is left for the next layout
+--------------------------------
+
+- The SRAM gap (b0846e5) needs a layout from the floorplan on: run 12 is
+  on its way, with the tree stage's far-sink and SRAM-pin buffers (723ef08).
+  Its placement read +0.050 ns.
+- The ECO's repairs are timed without wires on the nets that they change.
+  Both rounds ended worse by sign-off than by the resizer's own estimate,
+  through ``sg13g2_buf_1`` fanout buffers that ``repair_design`` put on
+  nets that likely carry antenna diodes. The ECO needs wire parasitics on
+  its new nets, or its structural edits and its timing repair in separate
+  rounds, before it is run again.
+- The proof against the RTL needs the registers that synthesis merges kept
+  apart, or their merges shown equal.
