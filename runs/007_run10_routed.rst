@@ -199,7 +199,11 @@ What is left for the next layout
 
 - The SRAM gap (b0846e5) needs a layout from the floorplan on: run 12 is
   on its way, with the tree stage's far-sink and SRAM-pin buffers (723ef08).
-  Its placement read +0.050 ns.
+  Its placement read +0.050 ns, and after the tree setup +0.006 ns and hold
+  +0.071 / +0.015 ns with 536 hold buffers (run 10: -0.051 ns, +0.032 /
+  +0.005 ns); ``scripts/check_floorplan.tcl`` passes on its placement with
+  the SRAMs 2.40 um apart, and so does ``signoff run --early``. Its global
+  route was running when this record was written.
 - The ECO's repairs are timed without wires on the nets that they change.
   Both rounds ended worse by sign-off than by the resizer's own estimate,
   through ``sg13g2_buf_1`` fanout buffers that ``repair_design`` put on

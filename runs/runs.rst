@@ -227,3 +227,13 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,788,042 (design)
      - *Run 10 routed*
+   * - 12 tree
+     - b0846e5
+     - clock tree (SRAMs 2.4 um apart; far-sink and SRAM-pin buffers)
+     - +0.006
+     - 0.00
+     - +0.071, +0.015
+     -
+     - not run
+     - 1,789,365 (design)
+     - *Run 10 routed*
