@@ -202,8 +202,14 @@ What is left for the next layout
   Its placement read +0.050 ns, and after the tree setup +0.006 ns and hold
   +0.071 / +0.015 ns with 536 hold buffers (run 10: -0.051 ns, +0.032 /
   +0.005 ns); ``scripts/check_floorplan.tcl`` passes on its placement with
-  the SRAMs 2.40 um apart, and so does ``signoff run --early``. Its global
-  route was running when this record was written.
+  the SRAMs 2.40 um apart, and so does ``signoff run --early``. Global
+  route: 0 overflow after 14 overflow iterations (6.62 m), and at the end of
+  the stage setup -0.489 ns (TNS -11.56) and hold -0.242 / -0.318 ns, the
+  fast miss at ``u_llr_ram1`` data pins whose clock buffer reads 0.53 ns on
+  the route estimate; one fanout miss (``fanout27218``, 24 loads). Pictures:
+  ``runs/images/012_place.png`` and ``012_grt_congestion.png``, with the
+  fence and the LLR channel the busiest, as in run 10. Its detailed route
+  was started at 12 threads.
 - The ECO's repairs are timed without wires on the nets that they change.
   Both rounds ended worse by sign-off than by the resizer's own estimate,
   through ``sg13g2_buf_1`` fanout buffers that ``repair_design`` put on

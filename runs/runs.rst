@@ -237,3 +237,13 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,789,365 (design)
      - *Run 10 routed*
+   * - 12 route
+     - b0846e5
+     - global route
+     - -0.489
+     - -11.56
+     - -0.242, -0.318
+     - 0 (after 14 overflow iterations)
+     - not run
+     - 1,793,293 (design)
+     - *Run 10 routed*
