@@ -118,7 +118,11 @@ SRAM gap (below) it fails this database with the two SRAMs 0.00 um apart.
        ``u_maxlog.replica_delay`` registers as differing. The gate-level
        bench passes on the synthesized and final netlists (``gatesim``).
        That the differences come from the merged registers is likely, not
-       shown
+       shown. One pair, read from the RTL: ``slot_seq`` loads bits 0 and 2
+       of ``read_replica`` with ``issue_cycle[0]`` in both branches, so
+       synthesis keeps one flop for the two, and ``u_maxlog.replica_delay``,
+       reported as differing, is fed from ``read_replica`` through
+       ``operand_replica``, whose bits 0 and 2 are equal too
 
 The SRAM abutment
 -----------------
