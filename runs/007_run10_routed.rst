@@ -106,9 +106,11 @@ SRAM gap (below) it fails this database with the two SRAMs 0.00 um apart.
    * - lvs
      - one VDD to VSS short, named at ``_193_`` (757.44, 1990.17) um
    * - drc
-     - 1,795 back-end markers (M2.b 1,793, M4.a 1, M4.b 1) between y 2025.86
-       and 2026.23 um, and 339 NW.b1 markers on n-wells that meet at y
-       2026.04 um (read from the deck's reports while the run went on)
+     - error: one of the kit's extra-rule decks had not finished after 180
+       minutes (patience 3) and was stopped. The reports written by then
+       hold 1,795 back-end markers (M2.b 1,793, M4.a 1, M4.b 1) between y
+       2025.86 and 2026.23 um, and 339 NW.b1 markers on n-wells that meet at
+       y 2026.04 um
    * - rtl
      - fails: 30 RTL registers have no partner in the final netlist (such as
        ``u_gen.write_address_b[3]``, ``read_replica[0]`` and the eight
@@ -123,6 +125,12 @@ SRAM gap (below) it fails this database with the two SRAMs 0.00 um apart.
        synthesis keeps one flop for the two, and ``u_maxlog.replica_delay``,
        reported as differing, is fed from ``read_replica`` through
        ``operand_replica``, whose bits 0 and 2 are equal too
+
+The run ended SIGNOFF FAIL (21 passed) after 3 h 22 min at eight cores
+and wrote ``runs/signoff.csv``. Its verdict counts antenna and clocks as
+failed (the pending rows for run 9's misses, removed during the run) and
+drc, routing and rtl as failed (rows added during the run); it read
+``signoff/pending`` as it stood at its start.
 
 The SRAM abutment
 -----------------

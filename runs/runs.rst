@@ -204,7 +204,8 @@ estimate of each stage unless the row says sign-off.
      - -30.98 (sign-off)
      - pass, -0.022 (sign-off)
      - 0
-     - 0 (router); DRC see record; routing and LVS: one VDD to VSS short
+     - 0 (router); DRC 1,795 + 339 at the SRAM abutment, deck stopped at
+       180 min; routing and LVS: one VDD to VSS short
      - 1,786,767 (design)
      - *Run 10 routed*
    * - 10 ECO 2

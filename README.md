@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; one has been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss), and the specification lists it.
 
-The design is **not signed off**. Figures come from run 10 (RTL of 6ddfda6, register-file fence at 0.55) carried through detailed route, antenna rounds and two ECO rounds to the final database, GDS and hand-off views, as recorded in runs: *Run 10 routed*. "ECO 1" is the final database after the first round (flow of 41bfdfe), judged by the first full `signoff run`; "ECO 2" is the one after the second round (flow of 715224a), judged by the logic, layout and timing groups. The full run's DRC was still running at this commit, so `runs/signoff.csv` is not yet recorded; its figures below were read from the run's own lines.
+The design is **not signed off**. Figures come from run 10 (RTL of 6ddfda6, register-file fence at 0.55) carried through detailed route, antenna rounds and two ECO rounds to the final database, GDS and hand-off views, as recorded in runs: *Run 10 routed*. "ECO 1" is the final database after the first round (flow of 41bfdfe), judged by the first full `signoff run`; "ECO 2" is the one after the second round (flow of 715224a), judged by the logic, layout and timing groups. The full run ended SIGNOFF FAIL and wrote `runs/signoff.csv`: its DRC stopped as not finished after 180 minutes in one of the kit's extra-rule decks, and the antenna, clocks, drc, routing and rtl rows of `signoff/pending` were changed while it ran, so it judged them against the rows of its start.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -31,14 +31,14 @@ The design is **not signed off**. Figures come from run 10 (RTL of 6ddfda6, regi
 | Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence (final against synthesized netlist), crossings and the gate-level bench pass; the proof against the RTL (`rtl`) does not: 30 RTL registers that synthesis merged or made constant leave 1,071 registers unmatched, 176 undecided and 24 reported as differing | sign-off, run 10 |
 | Electrical | Liberty and SDC limits | ECO 1: 31 LLR SRAM outputs over 64 fF and 15 data inputs over the SRAM's slew limit; ECO 2: SRAM pins pass, 4 slew and 4 capacitance misses on `u_llr` nets | sign-off `electrical`, run 10 |
 | Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 67 ps slew at most | sign-off `clocks`, ECO 1 and 2 |
-| DRC and LVS | clean | router 0 markers, antenna passes; DRC on ECO 1 (main and extra rules, read from the deck's reports while the run went on): 1,795 back-end and 339 NW.b1 markers, all along the SRAM abutment; LVS: one VDD to VSS short | sign-off, ECO 1 |
+| DRC and LVS | clean | router 0 markers, antenna passes; DRC on ECO 1 (read from the deck's reports, since one extra-rule deck did not finish within 180 minutes): 1,795 back-end and 339 NW.b1 markers, all along the SRAM abutment; LVS: one VDD to VSS short | sign-off, ECO 1 |
 | Static IR drop | 3% per rail | 0.145% (1.74 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, ECO 2 |
 | Power | no target | 111.1 mW on the bench workload, 50.4 mW of it in the clock | sign-off `power`, ECO 2 |
-| Sign-off | SIGNOFF PASS | not signed off: every miss is in `signoff/pending` with its figure | runs: *Run 10 routed* |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on ECO 1 (21 passed; drc stopped after 180 minutes); every miss is in `signoff/pending` with its figure | runs: *Run 10 routed* |
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; every flow stage from synthesis to the hand-off views on the frozen RTL (run 10), with the ECO stage run twice on the routed database; utilization on the routed database (52.8%, R13); clock slew, hold and antennas by sign-off.
 
-Open: sign-off's slack, electrical, routing, LVS, DRC and `rtl` misses and `make check-final` on run 10, each in `signoff/pending` with its figure; the SRAM gap, committed but not yet routed (run 12 was started from the floorplan); an ECO that times its new nets with wires; `runs/signoff.csv` from a finished full run; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
+Open: sign-off's slack, electrical, routing, LVS, DRC and `rtl` misses and `make check-final` on run 10, each in `signoff/pending` with its figure; the SRAM gap, committed but not yet routed (run 12 was started from the floorplan); an ECO that times its new nets with wires; a DRC that finishes within the run's time-out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
 
 ## Running it
