@@ -230,3 +230,5 @@ What is left for the next layout
   rounds, before it is run again.
 - The proof against the RTL needs the registers that synthesis merges kept
   apart, or their merges shown equal.
+- DRC within the run's time-out: the configuration leaves the kit's extra
+  rules out from 6cd61d5 on, as a release does over 10,000 cells.

@@ -38,7 +38,7 @@ The design is **not signed off**. Figures come from run 10 (RTL of 6ddfda6, regi
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; every flow stage from synthesis to the hand-off views on the frozen RTL (run 10), with the ECO stage run twice on the routed database; utilization on the routed database (52.8%, R13); clock slew, hold and antennas by sign-off.
 
-Open: sign-off's slack, electrical, routing, LVS, DRC and `rtl` misses and `make check-final` on run 10, each in `signoff/pending` with its figure; the SRAM gap, committed but not yet routed (run 12 was started from the floorplan); an ECO that times its new nets with wires; a DRC that finishes within the run's time-out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
+Open: sign-off's slack, electrical, routing, LVS, DRC and `rtl` misses and `make check-final` on run 10, each in `signoff/pending` with its figure; the SRAM gap, committed but not yet routed (run 12 was started from the floorplan); an ECO that times its new nets with wires; a DRC that finishes within the run's time-out (the extra rules are left out from 6cd61d5 on, as at a release); IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
 
 ## Running it
