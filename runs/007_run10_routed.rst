@@ -220,8 +220,10 @@ What is left for the next layout
   fast miss at ``u_llr_ram1`` data pins whose clock buffer reads 0.53 ns on
   the route estimate; one fanout miss (``fanout27218``, 24 loads). Pictures:
   ``runs/images/012_place.png`` and ``012_grt_congestion.png``, with the
-  fence and the LLR channel the busiest, as in run 10. Its detailed route
-  was started at 12 threads.
+  fence and the LLR channel the busiest, as in run 10. Its detailed route,
+  at 12 threads beside the full sign-off run, went from 33,544 markers
+  after the first iteration to 2 after the 25th (2 h 10 min) and had not
+  ended when this record was last written.
 - The ECO's repairs are timed without wires on the nets that they change.
   Both rounds ended worse by sign-off than by the resizer's own estimate,
   through ``sg13g2_buf_1`` fanout buffers that ``repair_design`` put on
