@@ -15,8 +15,53 @@ check_placement -verbose
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set route_arguments [list -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_route_maze.log \
   -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_arguments
+# The router stops at iteration 40. Run 12's route held two Metal2 spacing
+# markers between a u_rf net and a row clock net from iteration 20 to 25,
+# about a minute an iteration, so later iterations were spent on them alone.
+detailed_route {*}$route_arguments -droute_end_iter 40
 write_db $build/5_2_route_main.odb
+
+# Markers left by the main route
+# The nets named in each marker lose their wires and are routed again from a
+# fresh incremental global route, in at most two rounds.
+proc marker_nets {report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach token [lrange [split [string trim $line]] 1 end] {
+      if {[string match net:* $token]} {
+        set net [$block findNet [string range $token 4 end]]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+set marker_rounds 0
+while {$marker_rounds < 2} {
+  set nets [marker_nets $build/5_2_route_drc.rpt]
+  if {![llength $nets]} {
+    break
+  }
+  puts "route: [llength $nets] nets in markers routed again: [lmap net $nets {$net getName}]"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_arguments
+  incr marker_rounds
+}
 
 # Antennas
 # Each repair places diodes and routes their nets again, so at most two
