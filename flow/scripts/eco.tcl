@@ -33,6 +33,12 @@ proc report_stage {title} {
 # Parasitics from the routed wires
 # They come from a session of their own (extract.tcl), because
 # extract_parasitics drops the router's patches from the database in memory.
+# Placement estimates are set first and the SPEF is read over them. Nets
+# that the repairs below change then get estimates again, where they used to
+# get none (EST-0027): run 10's second round timed its new buffers without
+# wires and left -1.466 ns at sign-off. Unchanged nets keep their extracted
+# values, which a trial on run 10's main route showed.
+estimate_parasitics -placement
 read_spef -corner slow $build/$stage_input.spef
 read_spef -corner fast $build/$stage_input.spef
 report_stage "routed, extracted"
@@ -64,11 +70,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 buffer_far_clock_sinks $block 200
 buffer_sram_pins $block 150
+set diode_nets [diode_fanout_nets $block 8]
+puts "ECO: [llength $diode_nets] nets over the fanout limit only through antenna diodes, kept from repair_design"
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
 repair_design
-# The resizer has no parasitics for the nets it changes (EST-0027) and
-# times them without wires, so the margins are wider than the misses it
-# leaves: on run 10's main route, a round at 0.02 and 0.03 ns ended at
-# -0.133 ns setup and -0.028 ns fast hold once extracted.
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
+# Changed nets are timed on placement estimates, so the margins cover the
+# difference to their routed wires.
 repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.15
 repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 buffer_sram_delay_cells $block

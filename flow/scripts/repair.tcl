@@ -215,3 +215,33 @@ proc buffer_sram_pins {block distance} {
   }
   puts "SRAM pins far from their nets: $count buffers, $outputs of them on outputs"
 }
+
+# Nets over the fanout limit only through antenna diodes
+# Sign-off leaves antenna diodes out of the fanout limit of 8, while
+# repair_design counts them. On run 10's second ECO round it split such nets
+# with sg13g2_buf_1 cells that it timed without wires, and sign-off found
+# -1.466 ns through them. These nets are kept from repair_design.
+proc diode_fanout_nets {block limit} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes && $loads <= $limit && $loads + $diodes > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
