@@ -30,19 +30,6 @@ proc report_stage {title} {
   report_design_area
 }
 
-# Parasitics from the routed wires
-# They come from a session of their own (extract.tcl), because
-# extract_parasitics drops the router's patches from the database in memory.
-# Placement estimates are set first and the SPEF is read over them. Nets
-# that the repairs below change then get estimates again, where they used to
-# get none (EST-0027): run 10's second round timed its new buffers without
-# wires and left -1.466 ns at sign-off. Unchanged nets keep their extracted
-# values, which a trial on run 10's main route showed.
-estimate_parasitics -placement
-read_spef -corner slow $build/$stage_input.spef
-read_spef -corner fast $build/$stage_input.spef
-report_stage "routed, extracted"
-
 # Repair
 # A net is routed again when any of its pins changed: a new, resized or moved
 # cell, or a pin swap. Its old wires are destroyed so that the router does not
@@ -70,7 +57,44 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 buffer_far_clock_sinks $block 200
 buffer_sram_pins $block 150
-set diode_nets [diode_fanout_nets $block 8]
+
+# Parasitics from the routed wires
+# They come from a session of their own (extract.tcl), because
+# extract_parasitics drops the router's patches from the database in memory.
+# Placement estimates are set first and the SPEF is read over them. Nets
+# that the repairs below change then get estimates again, where they used to
+# get none (EST-0027): run 10's second round timed its new buffers without
+# wires and left -1.466 ns at sign-off. Unchanged nets keep their extracted
+# values, which a trial on run 10's main route showed. A repair command stops
+# with EST-0104 when the database changed after the estimates (here the
+# fillers' removal), so the far clock sinks and SRAM pins get their buffers
+# first, and the nets that those split keep the extracted values of the whole
+# net. The tree stage has already buffered most of them.
+estimate_parasitics -placement
+read_spef -corner slow $build/$stage_input.spef
+read_spef -corner fast $build/$stage_input.spef
+report_stage "routed, extracted"
+
+# A net with a slew or capacitance miss is left to repair_design all the
+# same.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [sta::redirect_string_end]
+set violators {}
+foreach line [split $electrical "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      lappend violators [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+set diode_nets {}
+foreach net [diode_fanout_nets $block 8] {
+  if {[string map {\\ {}} [$net getName]] ni $violators} {
+    lappend diode_nets $net
+  }
+}
 puts "ECO: [llength $diode_nets] nets over the fanout limit only through antenna diodes, kept from repair_design"
 foreach net $diode_nets {
   $net setDoNotTouch 1
