@@ -123,7 +123,8 @@ finding and where it stands; a status names the run that gave it.
        the fence at 0.55, run 10's global route had no overflow after 13
        overflow iterations and its detailed route ended with no marker after
        14 iterations, and run 11's global route had no overflow, map
-       committed (runs, *Run 10 routed*)
+       committed (runs, *Run 10 routed*); run 12's detailed route ended with
+       no marker after 27 iterations (runs, *Run 12 routed*)
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
@@ -137,7 +138,10 @@ finding and where it stands; a status names the run that gave it.
        on Metal4 where the history SRAM's VDD! strip touches
        ``u_llr_ram1``'s VSS! strip (sign-off ``routing`` and ``lvs``); the
        floorplan leaves the gap from f721ff6 on and the floorplan check
-       fails run 10's final database (runs, *Run 10 routed*)
+       fails run 10's final database (runs, *Run 10 routed*). Run 12, with
+       the two SRAMs 2.40 um apart, routed with no marker, and on its final
+       database after one ECO round the floorplan check passes (runs, *Run
+       12 routed*)
    * - R13
      - high
      - Sized from the synthesized area, the frozen outline would read 63% at
@@ -153,7 +157,8 @@ finding and where it stands; a status names the run that gave it.
        global route, and the outline was frozen for 53% (core 1455.36 x
        2332.26 um, specification, *RTL freeze*); on run 10's final database
        after one ECO round 52.6% (the same check then fails only on the
-       SRAM abutment of R12)
+       SRAM abutment of R12); on run 12's final database after one ECO
+       round 53.0%, and the check passes (runs, *Run 12 routed*)
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -168,7 +173,9 @@ finding and where it stands; a status names the run that gave it.
        um, fence 71% full; after the tree it passed on run 6; on run 10's
        final database after one ECO round, with the fence at 0.55, every
        ``u_rf`` cell in the fence, farthest operand register 73.9 um, cells
-       filling 61% of the fence
+       filling 61% of the fence; on run 12's final database after one ECO
+       round, farthest operand register 41.3 um, cells filling 60% of the
+       fence
    * - R15
      - high
      - A register-port reset while the core's write strobe for OFFSET (0x0FF

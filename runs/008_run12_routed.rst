@@ -24,3 +24,57 @@ access, and 34 min more for the antenna rounds.
 Antenna rounds: 46 nets over the ratio after the main route, 76 diodes in
 the first round (5 nets left after its route), 5 diodes in the second, and
 none left. Wire: 5.16 m, 651,913 vias.
+
+ECO with wire estimates
+-----------------------
+
+Run 10's second ECO round ended at -0.780 ns by the flow and -1.466 ns by
+sign-off, through ``sg13g2_buf_1`` buffers that ``repair_design`` had
+inserted and the resizer had timed with no wire at all (EST-0027). Two
+changes went into ``flow/scripts/eco.tcl`` before run 12's rounds (cab0e01,
+c8cec6e):
+
+- Placement estimates are set first and the extracted SPEF is read over
+  them. Unchanged nets keep their extracted values, and the nets that the
+  repairs change are estimated again from their placement. A trial on run
+  10's main route: the extracted -1.053 ns read the same with the estimates
+  underneath, the wire capacitance of an untouched net kept its SPEF value
+  after ``repair_design``, no EST-0027 was printed, and setup went to
+  -0.080 ns after two passes of setup repair. A repair command stops with
+  EST-0104 when the database changed after the estimates (``remove_fillers``
+  did), so the far-sink and SRAM-pin buffers now go in first; the few nets
+  that they split keep the SPEF of the whole net, which the reader reports
+  as STA-1651 warnings for the moved pins.
+- Sign-off leaves antenna diodes out of the fanout limit and the resizer
+  does not. On run 10's main route the 40 nets that ``repair_design``
+  counted over the limit were exactly the 40 nets that only diodes put over
+  8. Such nets are kept from ``repair_design`` unless they have a slew or
+  capacitance miss.
+
+First round on run 12 (``make build/run12/5_3_eco.odb``, eight threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - routed, extracted
+     - setup -0.518 ns (TNS -2.08), hold +0.035 / -0.054 ns
+   * - buffers
+     - 6 far clock sinks behind 5 buffers; no SRAM pin left to buffer
+   * - repair
+     - 26 diode-only fanout nets kept out; ``repair_design`` resized 17
+       cells and inserted 2 buffers for 18 slew and 5 capacitance misses;
+       setup repair resized 3 cells; hold repair inserted 107 buffers for
+       241 endpoints (margin 0.06 ns)
+   * - routing
+     - 233 cells new or changed, 102,775 held; 482 nets routed again and
+       1,604 nets on SRAM pins and ports afresh; 2,018 markers after the
+       first iteration, none at the end; 3 antenna nets mended by 3 diodes
+   * - extracted afterwards
+     - setup -0.222 ns (one endpoint, ``u_llr/send_word[0]`` to
+       ``m_llr_tdata[26]``), hold +0.170 / +0.052 ns; 1,797,396 um² of
+       cells, 53%; ``u_llr/_3468_`` drives 0.37 pF against 0.30, and
+       ``fanout27218`` reads 24 loads
+
+Run 10's first round had ended at -0.657 ns and -0.025 ns of fast hold.

@@ -99,13 +99,15 @@ puts "ECO: [llength $diode_nets] nets over the fanout limit only through antenna
 foreach net $diode_nets {
   $net setDoNotTouch 1
 }
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
-# Changed nets are timed on placement estimates, so the margins cover the
-# difference to their routed wires.
-repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.15
+# Changed nets are timed on placement estimates, and sign-off extracts with
+# its own rules at maximum RC, so the margins are wide. On run 12's first
+# round sign-off read the LLR output path 0.34 ns worse than this stage's
+# extraction, and slew and capacitance 11 to 12% higher.
+repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.35
 repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 buffer_sram_delay_cells $block
 join_region $block
