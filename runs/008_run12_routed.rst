@@ -78,3 +78,61 @@ First round on run 12 (``make build/run12/5_3_eco.odb``, eight threads):
        ``fanout27218`` reads 24 loads
 
 Run 10's first round had ended at -0.657 ns and -0.025 ns of fast hold.
+
+Full sign-off after the first round
+-----------------------------------
+
+``final.tcl`` (``DEMOD_FINAL_FROM=5_3_eco``) and the GDS merge in
+``build/run12_r1``, then ``signoff run signoff/demod.toml -D
+build=build/run12_r1 -j 8 --record`` with ``signoff/pending`` as of
+c8cec6e, beside the second ECO round and run 13's route. It took 40 min and
+ended SIGNOFF OPEN: 26 checks passed, and rtl, slack and electrical failed,
+each under its pending row. ``runs/signoff.csv`` is written from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, crossings, placement, equiv, antenna,
+       bench, coverage, parasitics, corners, grid, constrained, exceptions,
+       clocks, sdc, power, gatesim, routing, macros, ir, mutants, goals
+     - pass. Clock slew 73.5 ps at most at the typical corner; port
+       registers within 0.324 ns of the mean; IR drop 0.152% (1.83 mV),
+       static, fed at all TopMetal1 pin shapes; power 112.6 mW on the bench
+       workload (clock 51.7 mW); 5.17 m of wire, 653,174 vias
+   * - drc
+     - pass, 0 markers from 590 rules. The kit's extra rules were not run
+       (``[decks] extra_rules = false``), and density was not checked. The
+       SRAMs themselves are black boxes
+   * - lvs
+     - pass, 0 opens and 0 shorts; the SRAMs are black boxes
+   * - slack
+     - setup -0.010 ns in ``func`` at the slow corner, ``u_lane[6]/metric[13]``
+       to ``u_maxlog/reduce_zero[21]``, 2 of 15,313 endpoints (-0.018 ns in
+       all); LLR outputs -0.563 ns, ``u_llr/send_word[0]`` to
+       ``m_llr_tdata[26]`` through an ``sg13g2_o21ai_1`` that drives
+       153 fF (2.28 ns of slew) to the output buffer, 3 of 111 endpoints;
+       hold met at every corner, +0.042 ns at the fast corner at worst;
+       typical setup +1.259 ns; ``shift`` met
+   * - electrical
+     - 12 slew misses at the slow corner (``_289_/A`` 2.765 ns against
+       2.507) and 8 capacitance misses (``u_llr/_3468_/X`` 412 fF against
+       300, ``u_llr/hold29621/X`` 371 fF), all in ``u_llr`` but ``_289_``;
+       the flow's extraction had read the same pins at 2.48 ns and 0.37 pF
+   * - rtl
+     - as run 10: 34 RTL registers without a partner (run 10's synthesis)
+
+Against run 10's first full run, setup went from -1.257 to -0.010 ns inside
+the block and from -0.177 to -0.563 ns at the LLR outputs, fast hold from
+-0.022 to +0.042 ns, and the SRAM gap cleared the short, the LVS short and
+every DRC marker. The own checks on this final database pass: ``make
+check-final`` (53.0% of the core, the SRAMs 2.40 um apart, operand registers
+at most 41.3 um from the fence) and ``make check-scan`` (8 chains, each
+shifting bit for bit). The layout picture is ``runs/images/012_final.png``.
+
+Sign-off reads the LLR output path 0.34 ns worse than the flow's own
+extraction (-0.222 ns), and slew and capacitance 11 to 12% higher, since it
+extracts with its own rules at maximum RC. The ECO's margins were widened
+from this (da8ed27: setup 0.35 ns, slew and capacitance 15%); the second
+round on run 12 had started before and still uses 0.15 ns and none.
