@@ -117,9 +117,14 @@ each under its pending row. ``runs/signoff.csv`` is written from it.
        typical setup +1.259 ns; ``shift`` met
    * - electrical
      - 12 slew misses at the slow corner (``_289_/A`` 2.765 ns against
-       2.507) and 8 capacitance misses (``u_llr/_3468_/X`` 412 fF against
-       300, ``u_llr/hold29621/X`` 371 fF), all in ``u_llr`` but ``_289_``;
-       the flow's extraction had read the same pins at 2.48 ns and 0.37 pF
+       2.507 and ``_319_/A``, the rest in ``u_llr``) and 8 capacitance
+       misses (``u_llr/_3468_/X`` 412 fF against 300, five more in ``u_llr``,
+       ``fanout27218/X`` 349 fF and one ``u_rf`` register at 315 fF). The
+       flow's extraction had read ``_289_/A`` at 2.48 ns and
+       ``u_llr/_3468_/X`` at 0.37 pF. ``fanout27218`` drives 8 gates and 16
+       antenna diodes, and was one of the nets kept from ``repair_design``:
+       sign-off leaves the diodes out of the fanout but counts their
+       capacitance
    * - rtl
      - as run 10: 34 RTL registers without a partner (run 10's synthesis)
 

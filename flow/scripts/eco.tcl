@@ -75,8 +75,10 @@ read_spef -corner slow $build/$stage_input.spef
 read_spef -corner fast $build/$stage_input.spef
 report_stage "routed, extracted"
 
-# A net with a slew or capacitance miss is left to repair_design all the
-# same.
+# A net with a slew or capacitance miss, or over 0.255 pF (85% of the cells'
+# 300 fF limit), is left to repair_design all the same: sign-off counts the
+# diodes' capacitance, and after run 12's first round, which kept
+# fanout27218 out, it read that net at 349 fF.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [sta::redirect_string_end]
@@ -91,7 +93,17 @@ foreach line [split $electrical "\n"] {
 }
 set diode_nets {}
 foreach net [diode_fanout_nets $block 8] {
-  if {[string map {\\ {}} [$net getName]] ni $violators} {
+  set name [string map {\\ {}} [$net getName]]
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> low high]} {
+    error "no capacitance reported for $name"
+  }
+  if {$high eq ""} {
+    set high $low
+  }
+  if {$name ni $violators && $high < 0.255} {
     lappend diode_nets $net
   }
 }
