@@ -248,3 +248,53 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,793,293 (design)
      - *Run 10 routed*
+   * - 12 detailed
+     - 3153403
+     - detailed route and antenna rounds, extracted
+     - -0.518
+     - -2.08
+     - +0.035, -0.054
+     - 0
+     - 0 router markers
+     - 1,793,734 (design)
+     - *Run 12 routed*
+   * - 12 ECO 1
+     - f807810
+     - ECO round 1, final database, GDS; full sign-off
+     - -0.010 (sign-off; LLR outputs -0.563)
+     - -0.02 (sign-off)
+     - +0.185, +0.042 (sign-off)
+     - 0
+     - 0 (sign-off DRC, extra rules left out)
+     - 1,391,719 (sign-off, cells)
+     - *Run 12 routed*
+   * - synth 13
+     - 69cec5c
+     - synthesis, every RTL flip-flop kept
+     -
+     -
+     -
+     -
+     -
+     - 1,503,259
+     - *Run 12 routed*
+   * - 13 tree
+     - 69cec5c
+     - clock tree
+     - -0.001
+     - 0.00
+     - +0.096, +0.015
+     -
+     - not run
+     - 1,797,203 (design)
+     - *Run 12 routed*
+   * - 13 route
+     - 69cec5c
+     - global route
+     - -0.777
+     - -7.50
+     - -0.228, -0.371
+     - 0 (after 14 overflow iterations)
+     - not run
+     - 1,800,513 (design)
+     - *Run 12 routed*

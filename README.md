@@ -2,7 +2,7 @@
 
 `demod` is the interference-aware soft demodulator of our satellite modem ASIC. Its transponder channel carries the far terminal's carrier and the echo of our own uplink on top of each other. For every received symbol it scores all joint hypotheses of desired point and own-signal replica in eight metric lanes, keeps the max-log minima per bit, and sends four 8-bit LLRs per symbol to the LDPC decoder over AXI4-Stream. A decision-directed tracker refreshes the phases, the own amplitude and the LLR scale once per 256-symbol block. The block is hardened flat in IHP SG13G2 at 135 MHz with six single-port SRAMs.
 
-<img src="runs/images/010_final.png" width="240" alt="routed demod, run 10: LLR and history SRAMs on the north edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
+<img src="runs/images/012_final.png" width="240" alt="routed demod, run 12: LLR and history SRAMs on the north edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
 
 The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification* and the *Design review* table. The run records are in `runs/`.
 
@@ -10,36 +10,37 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; one has been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss), and the specification lists it.
 
-The design is **not signed off**. Figures come from run 10 (RTL of 6ddfda6, register-file fence at 0.55) carried through detailed route, antenna rounds and two ECO rounds to the final database, GDS and hand-off views, as recorded in runs: *Run 10 routed*. "ECO 1" is the final database after the first round (flow of 41bfdfe), judged by the first full `signoff run`; "ECO 2" is the one after the second round (flow of 715224a), judged by the logic, layout and timing groups. The full run ended SIGNOFF FAIL and wrote `runs/signoff.csv`: its DRC stopped as not finished after 180 minutes in one of the kit's extra-rule decks, and the antenna, clocks, drc, routing and rtl rows of `signoff/pending` were changed while it ran, so it judged them against the rows of its start.
+The design is **not signed off**. The figures come from run 12 (RTL of 6ddfda6, run 10's synthesis, the SRAM gap of b0846e5) carried through detailed route, antenna rounds and one ECO round to the final database and GDS, and judged by the full `signoff run` at f807810 (flow of c8cec6e), as recorded in runs: *Run 12 routed* and `runs/signoff.csv`. That run ended **SIGNOFF OPEN**: 26 checks passed, and `rtl`, `slack` and `electrical` failed, each under its row in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | run 10: +0.036 ns after placement, -0.051 ns after the tree, -0.475 ns at global route; by sign-off -1.257 ns after ECO 1 (95 endpoints) and -1.466 ns after ECO 2 (117 endpoints, -55.19 ns), through `sg13g2_buf_1` fanout buffers that the ECO's `repair_design` sized without wires; LLR outputs -0.177 / -0.086 ns | runs: *Run 10 routed* |
-| Hold, slow and fast | met | ECO 1: -0.022 ns at the fast corner (one scan input); ECO 2: met at every corner, +0.042 ns at worst | the same run record |
-| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | bench run `workload`, 6ddfda6; sign-off `bench` on ECO 1 |
+| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | -0.010 ns inside the block (2 of 15,313 endpoints); LLR outputs -0.563 ns (3 of 111), through an `sg13g2_o21ai_1` driving 153 fF to the output buffer; typical +1.259 ns; `shift` met | sign-off `slack`, run 12 after ECO 1 |
+| Hold, slow and fast | met | met at every corner, +0.042 ns at worst (fast) | the same run |
+| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | bench run `workload`, 6ddfda6; sign-off `bench`, run 12 |
 | Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, 6ddfda6 |
 | Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, 6ddfda6 |
-| Cells | about 32,000 planned | 88,156 synthesized; 102,964 placed cells by sign-off's count | sign-off `size`, `placement`, ECO 2 |
-| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; 52.8% of the core after ECO 2 (52.6% after ECO 1) | specification, *RTL freeze*; `make check-final`, run 10 |
-| Register file region, operand registers within 200 um | by script | all 16,133 `u_rf` cells in the fence, farthest operand register 73.9 um | `make check-final`, run 10 |
-| Macros | as the plan draws them | as drawn, but in run 10 `u_hist_ram` abuts `u_llr_ram1`: a VDD to VSS short on Metal4, M2.b, M4 and NW.b1 markers along the shared edge. The floorplan leaves 2.4 um between them from b0846e5 on, and `make check-final` fails run 10 on it | runs: *Run 10 routed* |
-| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 10 |
+| Cells | about 32,000 planned | 88,156 synthesized; 103,005 placed cells by sign-off's count | sign-off `size`, `placement`, run 12 |
+| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; 53.0% of the core after ECO 1 | specification, *RTL freeze*; `make check-final`, run 12 |
+| Register file region, operand registers within 200 um | by script | every `u_rf` cell in the fence, farthest operand register 41.3 um | `make check-final`, run 12 |
+| Macros | as the plan draws them, with 2.4 um between `u_hist_ram` and `u_llr_ram1` | as drawn, 2.40 um apart | `make check-final`, sign-off `macros`, run 12 |
+| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 12 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5 | `make check-final` |
-| Congestion | no overflow | run 10: 0 overflow after 13 overflow iterations, then 0 router markers after 14 iterations (1 h); maps committed | runs: *Run 10 routed* |
-| Scan | eight chains, none mixing clocks | 7 x 1,041 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on both final databases | `make check-scan`, run 10 |
+| Congestion | no overflow | run 12: 0 overflow after 14 overflow iterations, then 0 router markers after 27 iterations; maps committed | runs: *Run 10 routed*, *Run 12 routed* |
+| Scan | eight chains, none mixing clocks | 7 x 1,041 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on the final database | `make check-scan`, run 12 |
 | Resets | no clear across domains | every flip-flop cleared only from its own domain's reset (failed on d474172) | `make check-reset-domains`, 6ddfda6 |
-| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence (final against synthesized netlist), crossings and the gate-level bench pass; the proof against the RTL (`rtl`) does not: 30 RTL registers that synthesis merged or made constant leave 1,071 registers unmatched, 176 undecided and 24 reported as differing | sign-off, run 10 |
-| Electrical | Liberty and SDC limits | ECO 1: 31 LLR SRAM outputs over 64 fF and 15 data inputs over the SRAM's slew limit; ECO 2: SRAM pins pass, 4 slew and 4 capacitance misses on `u_llr` nets | sign-off `electrical`, run 10 |
-| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 67 ps slew at most | sign-off `clocks`, ECO 1 and 2 |
-| DRC and LVS | clean | router 0 markers, antenna passes; DRC on ECO 1 (read from the deck's reports, since one extra-rule deck did not finish within 180 minutes): 1,795 back-end and 339 NW.b1 markers, all along the SRAM abutment; LVS: one VDD to VSS short | sign-off, ECO 1 |
-| Static IR drop | 3% per rail | 0.145% (1.74 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, ECO 2 |
-| Power | no target | 111.1 mW on the bench workload, 50.4 mW of it in the clock | sign-off `power`, ECO 2 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on ECO 1 (21 passed; drc stopped after 180 minutes); every miss is in `signoff/pending` with its figure | runs: *Run 10 routed* |
+| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence, crossings and the gate-level bench pass; the proof against the RTL (`rtl`) fails on run 10's synthesis: 34 RTL registers that synthesis merged have no partner. From 69cec5c synthesis keeps every RTL flip-flop, and on that netlist `rtl` proves all 7,417 registers; run 13 is its first layout | sign-off, run 12; runs: *Run 12 routed* |
+| Electrical | Liberty and SDC limits | 12 slew misses (2.765 ns against 2.507 at worst) and 8 capacitance misses (412 fF against 300 at worst), nearly all in `u_llr` | sign-off `electrical`, run 12 |
+| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 73.5 ps slew at most, port registers within 0.324 ns of the mean | sign-off `clocks`, run 12 |
+| DRC and LVS | clean | DRC 0 markers (590 rules; the kit's extra rules left out, as at a release over 10,000 cells, and density not checked); LVS 0 opens, 0 shorts; SRAMs are black boxes in both | sign-off, run 12 |
+| Static IR drop | 3% per rail | 0.152% (1.83 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, run 12 |
+| Power | no target | 112.6 mW on the bench workload, 51.7 mW of it in the clock | sign-off `power`, run 12 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; rtl, slack, electrical open, each in `signoff/pending` with its figure) | runs: *Run 12 routed*, `runs/signoff.csv` |
 
-Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; every flow stage from synthesis to the hand-off views on the frozen RTL (run 10), with the ECO stage run twice on the routed database; utilization on the routed database (52.8%, R13); clock slew, hold and antennas by sign-off.
+Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; every flow stage from synthesis to the hand-off views; utilization on the routed database (53.0%, R13); the SRAM gap (R12), with DRC, LVS and routing clean; clock slew, hold and antennas by sign-off.
 
-Open: sign-off's slack, electrical, routing, LVS, DRC and `rtl` misses and `make check-final` on run 10, each in `signoff/pending` with its figure; the SRAM gap, committed but not yet routed (run 12 was started from the floorplan); an ECO that times its new nets with wires; a DRC that finishes within the run's time-out (the extra rules are left out from 6cd61d5 on, as at a release); IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
+Open: sign-off's `slack`, `electrical` and `rtl` misses on run 12, each in `signoff/pending` with its figure. The ECO's margins were widened from that run (setup 0.35 ns, slew and capacitance 15%), and run 13 (synthesis that keeps every RTL flip-flop) is being routed with them. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 69cec5c in 50 min on a loaded machine.
 
 ## Running it
 
