@@ -141,3 +141,40 @@ extraction (-0.222 ns), and slew and capacitance 11 to 12% higher, since it
 extracts with its own rules at maximum RC. The ECO's margins were widened
 from this (da8ed27: setup 0.35 ns, slew and capacitance 15%); the second
 round on run 12 had started before and still uses 0.15 ns and none.
+
+Run 13: every RTL register kept
+-------------------------------
+
+The proof against the RTL (``rtl``) fails on run 10's synthesis because 30
+of the RTL's registers have no partner in the netlist. They were all
+merges by ``opt_merge``, in the ``opt`` passes after ``techmap`` and after
+``dfflibmap``, of registers whose next states turn out equal once the logic
+is simplified: ``read_replica[0]`` and ``read_cycle[0]`` in ``slot_seq``
+into ``read_replica[2]`` (all three are ``issue_cycle[0]``),
+``fetched_last`` into ``flight_valid[0]``, label, form and zero bits in
+``hyp_gen``'s write plan, two ``reduce_winner`` bits in ``maxlog``, and
+``square_i[0]`` and ``square_q[0]`` (equal to ``residual_value[0]``) in
+every lane. The 24 ``u_maxlog.replica_delay`` bits reported as differing
+are fed from the unpaired ``read_replica[0]``. None was a constant.
+
+From 69cec5c the synthesis puts the keep attribute on every flip-flop right
+after reading the RTL (``flow/scripts/keep_registers.tcl``), which
+``opt_merge`` respects. On that netlist, in a trial folder whose
+``6_final.odb`` is the synthesized database, ``signoff run --only rtl``
+proves 7,417 of 7,417 registers, 103 outputs and 1,244 macro inputs, with
+``points.txt`` empty; it failed only on the pending row, which stays until
+a layout of this synthesis passes. The cost is 252 cells and 6,905 um²
+(+0.46%): 77 more flip-flops, of which 38 drive nothing (``round_cosine``
+and ``round_sine`` bits 8 to 0, ``noise_part`` bits 3 to 0, and the lanes'
+``square_i[0]`` and ``square_q[0]``), since keep also stops the removal of
+unread registers.
+
+Run 13 is this synthesis on run 12's floorplan and flow: placement +0.012
+ns; after the tree setup -0.001 ns and hold +0.096 / +0.015 ns with 642
+hold buffers; global route with no overflow after 14 overflow iterations,
+and at the end of the stage setup -0.777 ns (TNS -7.50), worst at
+``m_llr_tdata[20]``, and hold -0.228 / -0.371 ns. Its detailed route ran
+at eight threads at a lower priority beside run 12's ECO rounds and
+sign-off, and had not ended when this record was written; the ECO rounds,
+final database and views follow it with the margins of da8ed27 and the
+diode-net rule of 326da74.
