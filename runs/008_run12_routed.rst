@@ -173,7 +173,9 @@ Run 13 is this synthesis on run 12's floorplan and flow: placement +0.012
 ns; after the tree setup -0.001 ns and hold +0.096 / +0.015 ns with 642
 hold buffers; global route with no overflow after 14 overflow iterations,
 and at the end of the stage setup -0.777 ns (TNS -7.50), worst at
-``m_llr_tdata[20]``, and hold -0.228 / -0.371 ns. Its detailed route ran
+``m_llr_tdata[20]``, and hold -0.228 / -0.371 ns. Pictures: ``runs/images/013_place.png`` and
+``013_grt_congestion.png``, with the register-file fence at 80 to 100% of
+the adjusted capacity, as in run 12. Its detailed route ran
 at eight threads at a lower priority beside run 12's ECO rounds and
 sign-off, and had not ended when this record was written; the ECO rounds,
 final database and views follow it with the margins of da8ed27 and the
