@@ -180,3 +180,21 @@ at eight threads at a lower priority beside run 12's ECO rounds and
 sign-off, and had not ended when this record was written; the ECO rounds,
 final database and views follow it with the margins of da8ed27 and the
 diode-net rule of 326da74.
+
+ECO, second round
+-----------------
+
+``make build/run12/5_4_eco.odb`` on the first round's database and
+parasitics, six threads, with the flow of c8cec6e (margins 0.15 ns and
+none; every diode-only fanout net without a slew or capacitance miss kept
+out). No far clock sink or SRAM pin was left to buffer; 25 nets kept from
+``repair_design``, which inserted 5 buffers for one fanout and 4
+capacitance misses; setup repair resized 3 cells for one endpoint, hold
+repair inserted 6 buffers. 19 cells new or changed, 23 nets routed again
+and 1,607 nets on SRAM pins and ports afresh; 1,084 markers after the first
+iteration and none at the end; one antenna net mended by one diode.
+Extracted afterwards: setup -0.059 ns (TNS -0.07), hold +0.170 / +0.058 ns,
+1,797,396 um² of cells (53.0% of the core by ``make check-final``, which
+passes). ``u_llr/_3468_/X`` still drives 0.37 pF by the flow's extraction:
+``repair_design`` left that net alone in both rounds, which is not yet
+understood.
