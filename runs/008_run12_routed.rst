@@ -198,3 +198,38 @@ Extracted afterwards: setup -0.059 ns (TNS -0.07), hold +0.170 / +0.058 ns,
 passes). ``u_llr/_3468_/X`` still drives 0.37 pF by the flow's extraction:
 ``repair_design`` left that net alone in both rounds, which is not yet
 understood.
+
+Final database, GDS and ``make check-final`` after this round, then
+``signoff run signoff/demod.toml -D build=build/run12 --only
+timing,routing,antenna -j 8`` (SIGNOFF PARTIAL: 8 passed, among them
+routing, antenna and clocks; slack and electrical open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - After round 1 (full run)
+     - After round 2
+   * - setup inside the block
+     - -0.010 ns, 2 endpoints
+     - -0.015 ns, 2 endpoints (the same path)
+   * - LLR outputs
+     - -0.563 ns, 3 endpoints
+     - -0.389 ns, 2 endpoints
+   * - hold
+     - met, +0.042 ns
+     - met, +0.042 ns
+   * - slew misses, slow corner
+     - 12, 2.765 ns at worst
+     - 12, 2.765 ns at worst
+   * - capacitance misses, slow corner
+     - 8, 412 fF at worst
+     - 7, 406.9 fF at worst
+
+Sign-off notes that the kit's extraction rules are nominal only and that it
+takes maximum and minimum RC as their capacitance times 1.12 and 0.88. The
+flow's extraction reads nominal values at both corners, which explains the
+11 to 12% between the two on the wire-bound LLR nets. The 15% slew and
+capacitance margins of da8ed27 cover it; a flow extraction scaled as
+sign-off's, or the ECO reading sign-off's own SPEF at each corner, would be
+the exact fix. Neither is in the flow yet.

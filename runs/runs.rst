@@ -298,3 +298,13 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,800,513 (design)
      - *Run 12 routed*
+   * - 12 ECO 2
+     - 58ebe37
+     - ECO round 2, final database, GDS; sign-off timing, routing, antenna
+     - -0.015 (sign-off; LLR outputs -0.389)
+     - -0.03 (sign-off)
+     - +0.185, +0.042 (sign-off)
+     - 0
+     - 0 router markers
+     - 1,797,396 (design)
+     - *Run 12 routed*
