@@ -299,7 +299,7 @@ estimate of each stage unless the row says sign-off.
      - 1,800,513 (design)
      - *Run 12 routed*
    * - 12 ECO 2
-     - 58ebe37
+     - c8cec6e
      - ECO round 2, final database, GDS; sign-off timing, routing, antenna
      - -0.015 (sign-off; LLR outputs -0.389)
      - -0.03 (sign-off)
