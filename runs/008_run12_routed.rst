@@ -12,10 +12,10 @@ Detailed route
 --------------
 
 ``flow/scripts/detail_route.tcl`` on run 12's ``5_1_grt.odb``, 14 threads,
-beside run 13's stages at a lower priority. The first attempt in the last
-session sat at two Metal2 spacing markers from iteration 20 to 25, between
-``u_rf/_07094_`` and a row clock net, and was lost at the end of that
-session. The stage now stops the router at iteration 40 and routes the nets
+beside run 13's stages at a lower priority. An earlier attempt of the same
+route sat at two Metal2 spacing markers from iteration 20 to 25, between
+``u_rf/_07094_`` and a row clock net, and was stopped before it ended. The
+stage now stops the router at iteration 40 and routes the nets
 of any marker left again from an incremental global route (3153403). It was
 not needed: the same route went from 33,544 markers to 42 after the tenth
 iteration, 4 after the 17th and none after the 27th: 2 h 05 min with pin
