@@ -177,9 +177,11 @@ and at the end of the stage setup -0.777 ns (TNS -7.50), worst at
 ``013_grt_congestion.png``, with the register-file fence at 80 to 100% of
 the adjusted capacity, as in run 12. Its detailed route ran
 at eight threads at a lower priority beside run 12's ECO rounds and
-sign-off, and had not ended when this record was written; the ECO rounds,
-final database and views follow it with the margins of da8ed27 and the
-diode-net rule of 326da74.
+sign-off: 33,083 markers after the first iteration and none after the
+21st, with 50 antenna nets for its first antenna round. The antenna rounds,
+the ECO rounds, the final database and the views follow with the margins of
+da8ed27 and the diode-net rule of 326da74, and had not ended when this
+record was written.
 
 ECO, second round
 -----------------
