@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 32,000 cells
+# twice the 32,000 cells first planned; the trial synthesis found 88,000,
+# under the size ratio's ceiling of 96,000
 cells = 64000
 
 [limits]
@@ -66,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 8.0
+
+# outline fixed at RTL freeze: die 1475.52 x 2354.94 um, 1.6:1 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3474800
