@@ -1,15 +1,20 @@
 # demod detailed route
 
 set ::clock_tree_built 1
-set stage_input 5_1_grt
+# ROUTE_RESUME=1 goes on from the saved main route (5_2_route_main.odb) to
+# the marker and antenna rounds, when a stop ended the stage after it.
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
+set stage_input [expr {$resume ? "5_2_route_main" : "5_1_grt"}]
 source flow/scripts/load.tcl
 read_guides $build/5_1_grt.guide
 
 # Fill
 # Only plain fill cells: the kit's decap cells break rule M1.b. Placed ahead
 # of routing they need no wires and stay clean.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+if {!$resume} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
 check_placement -verbose
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -18,8 +23,15 @@ set route_arguments [list -output_drc $build/5_2_route_drc.rpt -output_maze $bui
 # The router stops at iteration 40. Run 12's route held two Metal2 spacing
 # markers between a u_rf net and a row clock net from iteration 20 to 25,
 # about a minute an iteration, so later iterations were spent on them alone.
-detailed_route {*}$route_arguments -droute_end_iter 40
-write_db $build/5_2_route_main.odb
+# The main route's marker report is saved beside its database, and a resumed
+# stage starts from that copy.
+if {$resume} {
+  file copy -force $build/5_2_route_main_drc.rpt $build/5_2_route_drc.rpt
+} else {
+  detailed_route {*}$route_arguments -droute_end_iter 40
+  write_db $build/5_2_route_main.odb
+  file copy -force $build/5_2_route_drc.rpt $build/5_2_route_main_drc.rpt
+}
 
 # Markers left by the main route
 # The nets named in each marker lose their wires and are routed again from a
