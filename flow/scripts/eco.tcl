@@ -71,8 +71,7 @@ buffer_sram_pins $block 150
 # first, and the nets that those split keep the extracted values of the whole
 # net. The tree stage has already buffered most of them.
 estimate_parasitics -placement
-read_spef -corner slow $build/$stage_input.spef
-read_spef -corner fast $build/$stage_input.spef
+read_corner_spef $build/$stage_input.spef
 report_stage "routed, extracted"
 
 # A net with a slew or capacitance miss, or over 0.255 pF (85% of the cells'
@@ -111,15 +110,20 @@ puts "ECO: [llength $diode_nets] nets over the fanout limit only through antenna
 foreach net $diode_nets {
   $net setDoNotTouch 1
 }
-repair_design -slew_margin 15 -cap_margin 15
+# The flow's extraction, read with sign-off's corner factors, gave run 12's
+# final database sign-off's own slew and capacitance on the worst 20 pins to
+# 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
+# nets that this stage changes and routes again.
+repair_design -slew_margin 5 -cap_margin 5
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
-# Changed nets are timed on placement estimates, and sign-off extracts with
-# its own rules at maximum RC, so the margins are wide. On run 12's first
-# round sign-off read the LLR output path 0.34 ns worse than this stage's
-# extraction, and slew and capacitance 11 to 12% higher.
-repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.35
+# On the same parasitics, sign-off's setup slack on the worst 20 endpoints of
+# run 12 equals this stage's inside the block and is 0.030 ns lower at the
+# LLR output ports, where it takes the port budget from its own mean clock
+# arrival. The setup margin of 0.05 ns covers that and the estimates on
+# changed nets.
+repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.05
 repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 buffer_sram_delay_cells $block
 join_region $block
@@ -224,8 +228,7 @@ if {[llength $problems]} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $build/${stage_output}.spef
-read_spef -corner slow $build/${stage_output}.spef
-read_spef -corner fast $build/${stage_output}.spef
+read_corner_spef $build/${stage_output}.spef
 report_stage "after the ECO, extracted"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end

@@ -38,8 +38,26 @@ if {[regexp {WARNING STA-\d+\] [^\n]*(not found|no valid objects)} $sdc_messages
 }
 
 # Parasitics estimate and cells barred from repair
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_scale {slow 1.12 fast 0.88}
+source flow/scripts/wire_rc.tcl
 set_dont_use $DONT_USE_CELLS
+
+# Extracted parasitics at each corner
+# OpenRCX writes the kit's nominal corner. Each corner reads a copy whose
+# capacitance unit carries sign-off's factor for maximum or minimum RC.
+proc read_corner_spef {spef} {
+  foreach {corner factor} $::rc_scale {
+    set scaled "[file rootname $spef]_$corner.spef"
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $spef > $scaled
+    set file [open $scaled]
+    set header [read $file 4000]
+    close $file
+    if {![string match "*\n\*C_UNIT $factor PF\n*" $header]} {
+      error "$spef has no nominal capacitance unit to scale"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
 
 # Constraint completeness
 # Every finding of check_setup stops the stage. An input without an input

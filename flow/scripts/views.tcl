@@ -25,10 +25,18 @@ read_db $build/6_final.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Parasitics
-# The OpenRCX rules hold the kit's nominal corner, which both views use.
+# The OpenRCX rules hold the kit's nominal corner. The view of each corner
+# carries sign-off's factor for maximum or minimum RC in its capacitance unit.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $views/demod_$corner.spef
+write_spef $views/demod_${corner}_nominal.spef
+set factor [dict get {slow 1.12 fast 0.88} $corner]
+exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $views/demod_${corner}_nominal.spef > $views/demod_$corner.spef
+if {[catch {exec grep -q -x "\\*C_UNIT $factor PF" $views/demod_$corner.spef}]} {
+  error "demod_$corner.spef has no scaled capacitance unit"
+}
+file delete $views/demod_${corner}_nominal.spef
+read_spef $views/demod_$corner.spef
 
 # Timing model in functional mode
 set ::env(SIGNOFF_MODE) func
