@@ -43,6 +43,8 @@ proc report_stage {title} {
 
 # Global placement
 global_placement -timing_driven -density 0.6
+# The clocks and the reset synchronizers are left where placement puts them.
+place_port_registers $block 12 {clk_* rst_*}
 estimate_parasitics -placement
 report_stage "after global placement"
 

@@ -245,3 +245,94 @@ proc diode_fanout_nets {block limit} {
   }
   return $nets
 }
+
+# Port registers
+# After global placement, each register that drives an output port or takes
+# an input port on its D pin, straight, through buffers or through one gate
+# that feeds only that pin, is moved to
+# `distance` um inside the core edge opposite its pin. The later legalization
+# puts it on a row there. Only the register's own wire then counts against
+# the port budget, which global placement weighs no higher than any other.
+proc buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+proc port_registers {bterm} {
+  set registers {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+      } elseif {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[buffer_cell $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net
+              && [$other isOutputSignal] != [$iterm isOutputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ([$bterm getIoType] eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D")} {
+        lappend registers $inst
+      } elseif {[$bterm getIoType] eq "INPUT"} {
+        # An enable or clear in front of D: a gate whose one load is a D pin
+        set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] && [$other getNet] ne "NULL" ? [$other getNet] : [continue]}}]
+        if {[llength $outputs] == 1} {
+          set loads [lmap other [[lindex $outputs 0] getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+          if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isSequential]
+              && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+            lappend registers [[lindex $loads 0] getInst]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc place_port_registers {block distance skipped} {
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {round($distance * $units)}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {[llength [lmap pattern $skipped {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x <= [$core xMin]} {
+      set x [expr {[$core xMin] + $inset}]
+    } elseif {$y <= [$core yMin]} {
+      set y [expr {[$core yMin] + $inset}]
+    } else {
+      error "port [$bterm getName] is on neither the west nor the south edge"
+    }
+    foreach inst [port_registers $bterm] {
+      if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED}} {
+        continue
+      }
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      incr moved
+    }
+  }
+  puts "moved $moved port registers next to their pins"
+}
