@@ -44,7 +44,10 @@ set_dont_use $DONT_USE_CELLS
 
 # Extracted parasitics at each corner
 # OpenRCX writes the kit's nominal corner. Each corner reads a copy whose
-# capacitance unit carries sign-off's factor for maximum or minimum RC.
+# capacitance unit carries sign-off's factor for maximum or minimum RC. The
+# constraints are read again after it, because the port budgets count from
+# the mean clock arrival at the time they are read: on run 12 the LLR ports
+# read 0.030 ns better than at sign-off when they were not.
 proc read_corner_spef {spef} {
   foreach {corner factor} $::rc_scale {
     set scaled "[file rootname $spef]_$corner.spef"
@@ -56,6 +59,9 @@ proc read_corner_spef {spef} {
       error "$spef has no nominal capacitance unit to scale"
     }
     read_spef -corner $corner $scaled
+  }
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
   }
 }
 
