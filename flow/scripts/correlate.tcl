@@ -12,6 +12,9 @@ if {[info exists ::env(CORRELATE_NOMINAL)]} {
 } else {
   read_spef -corner slow $::env(CORRELATE_SLOW)
   read_spef -corner fast $::env(CORRELATE_FAST)
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
 }
 
 # Worst endpoints, slew and capacitance
