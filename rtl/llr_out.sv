@@ -2,8 +2,9 @@
 // interleaved by word address over u_llr_ram0 and u_llr_ram1, and complete
 // words leave in order on the AXI master. A frame start always opens a word,
 // closing a half-filled one, and is kept as a marker of its word address and
-// closing flag for m_llr_tuser. Consecutive words sit in different SRAMs, so
-// the two read registers under the SRAM pins double as the output stage.
+// closing flag for m_llr_tuser. Consecutive words sit in different SRAMs, each
+// with a read register under its pins, and an output register at the LLR pins
+// takes the words from the two read registers in turn.
 module llr_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,6 +31,7 @@ module llr_out (
 
   logic [1:0] window;
   logic sent;
+  logic moved;
 
   assign window[0] = mem_request && (mem_select == SELECT_LLR0);
   assign window[1] = mem_request && (mem_select == SELECT_LLR1);
@@ -102,6 +104,7 @@ module llr_out (
   // Read side
 
   logic [9:0] send_word;
+  logic [9:0] move_word;
   logic [9:0] read_word;
   logic [9:0] read_lead;
   logic read_sram;
@@ -117,11 +120,12 @@ module llr_out (
   assign llr_write[1] = llr_valid && target_word[0];
 
   // A word is read once it is complete and its read register is free, that
-  // is, from the cycle after the word two ahead of it was sent. A buffer write
-  // in either SRAM or a test access to the same SRAM holds the read back for a
-  // cycle. Writes come at most every other cycle, so this costs no latency,
-  // and it keeps llr_valid and m_llr_tready out of the logic behind the read.
-  assign read_lead = read_word - send_word;
+  // is, from the cycle after the word two ahead of it moved on to the output
+  // register. A buffer write in either SRAM or a test access to the same SRAM
+  // holds the read back for a cycle. Writes come at most every other cycle,
+  // so this costs no latency, and it keeps llr_valid and m_llr_tready out of
+  // the logic behind the read.
+  assign read_lead = read_word - move_word;
   assign read_sram = read_word[0];
   assign bus_read = (read_word != fill_word) && (read_lead <= 10'd1) && !llr_valid && !window[read_sram];
 
@@ -139,10 +143,14 @@ module llr_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_word <= '0;
+      move_word <= '0;
       read_word <= '0;
     end else begin
       if (sent) begin
         send_word <= send_word + 10'd1;
+      end
+      if (moved) begin
+        move_word <= move_word + 10'd1;
       end
       if (bus_read) begin
         read_word <= read_word + 10'd1;
@@ -236,11 +244,14 @@ module llr_out (
     .read_data  (llr_read_data[1])
   );
 
-  // Read registers and AXI output
+  // Read registers
 
   logic [63:0] word_data [2];
   logic [1:0] word_tuser [2];
   logic [1:0] word_valid;
+  logic move_sram;
+
+  assign move_sram = move_word[0];
 
   // Read registers, no reset. A test read lands only in a register that holds
   // no word for the bus.
@@ -264,23 +275,70 @@ module llr_out (
         end
         if (bus_read_returning[k]) begin
           word_valid[k] <= 1'b1;
-        end else if (sent && (send_word[0] == k[0])) begin
+        end else if (moved && (move_sram == k[0])) begin
           word_valid[k] <= 1'b0;
         end
       end
     end
   end
 
-  assign m_llr_tvalid = word_valid[send_word[0]];
-  assign m_llr_tdata = word_data[send_word[0]];
-  assign m_llr_tuser = word_tuser[send_word[0]];
+  // Read register overwrite check
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (bus_read_returning[k]) begin
+        assert (!word_valid[k])
+          else $error("llr_out: bus read into read register %0d before its word moved on", k);
+      end
+    end
+  end
+
+  // AXI output register
+
+  // The register takes the next word whenever it is empty or its word is
+  // being taken. No skid register is needed, because m_llr_tready only
+  // enables these flip-flops and the register refills in the cycle that its
+  // word is taken, while 16APSK at full rate needs one word every 16 cycles.
+  logic [63:0] output_data;
+  logic [1:0] output_tuser;
+  logic output_valid;
+  logic output_free;
+
+  assign output_free = !output_valid || m_llr_tready;
+  assign moved = word_valid[move_sram] && output_free;
+
+  // Output data, no reset
+  always_ff @(posedge clk) begin
+    if (moved) begin
+      output_data <= word_data[move_sram];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      output_tuser <= '0;
+    end else begin
+      if (output_free) begin
+        output_valid <= word_valid[move_sram];
+      end
+      if (moved) begin
+        output_tuser <= word_tuser[move_sram];
+      end
+    end
+  end
+
+  assign m_llr_tvalid = output_valid;
+  assign m_llr_tdata = output_data;
+  assign m_llr_tuser = output_tuser;
 
   // Room and test read data
 
   // The flop reflects the buffer after this cycle's write and send, with
   // both outcomes of m_llr_tready prepared ahead of the final select. At most
   // 504 words in use, the half-filled one included, leave 16 free half words.
-  // A marker popped in this cycle is left out, which errs on the safe side.
+  // A word counts as in use until it is sent, also while it waits in a read
+  // register or the output register, and a marker popped in this cycle is
+  // left out, both of which err on the safe side.
   logic [9:0] words_in_use_next;
   logic [4:0] markers_next;
   logic markers_fit;

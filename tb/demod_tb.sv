@@ -41,7 +41,7 @@ module demod_tb;
   localparam int MEMORY_HISTORY = 3;
 
   // port bounds
-  localparam int WORD_LATENCY_LIMIT = 35;
+  localparam int WORD_LATENCY_LIMIT = 36;
   localparam int ACK_LIMIT = 200;
   localparam int PROGRESS_LIMIT = 6000;
 

@@ -147,8 +147,10 @@ module llr_out_tb;
   always @(posedge clk) begin
     logic fire;
     logic [65:0] front;
+    logic [66:0] outputs_before;
     #1;
     cycle++;
+    outputs_before = {m_llr_tvalid, m_llr_tuser, m_llr_tdata};
     llr_valid = 1'b0;
     llr_frame = 1'b0;
 
@@ -173,8 +175,15 @@ module llr_out_tb;
             worst_latency = cycle - completed[0];
           end
         end
-      end else if (latency_checked && completed.size() > 0 && cycle - completed[0] > 4) begin
-        fail($sformatf("word %0d not presented four cycles after its last symbol", words_received));
+      end else if (latency_checked && completed.size() > 0 && cycle - completed[0] > 5) begin
+        fail($sformatf("word %0d not presented five cycles after its last symbol", words_received));
+      end
+
+      // A read register takes a bus read only once its word has moved on
+      for (int k = 0; k < 2; k++) begin
+        if (u_llr.bus_read_returning[k] && u_llr.word_valid[k]) begin
+          fail($sformatf("read register %0d overwritten before its word moved on", k));
+        end
       end
 
       // Room: 16 free half words and no more than four frame starts waiting
@@ -237,6 +246,11 @@ module llr_out_tb;
       void'(completed.pop_front());
       void'(frames_in_word.pop_front());
       words_received++;
+    end
+    // The inputs of this cycle are set, so the outputs must not have moved
+    #0.1;
+    if ({m_llr_tvalid, m_llr_tuser, m_llr_tdata} !== outputs_before) begin
+      fail("AXI outputs changed with an input inside a cycle");
     end
     valid_before = m_llr_tvalid;
     ready_before = m_llr_tready;
