@@ -153,7 +153,10 @@ sets ``m_llr_tuser[0]`` on its word and nothing more. A last lone symbol stays
 in the buffer until its word is completed or closed.
 
 ``m_llr_tvalid`` follows the AXI4-Stream rules: once high, it stays high with
-stable data until ``m_llr_tready`` is high. The LLR buffer holds 512 words.
+stable data until ``m_llr_tready`` is high. ``m_llr_tdata``, ``m_llr_tuser``
+and ``m_llr_tvalid`` come straight from flip-flops, and every path from
+``m_llr_tready`` ends at a flip-flop, so no path through the block joins an
+input to these outputs. The LLR buffer holds 512 words.
 While more than four frame starts wait in the buffer, the slots stop as they
 do for a full buffer.
 
@@ -165,10 +168,11 @@ its LLRs are written into the LLR buffer. With ``m_llr_tready`` high and the
 own symbols present, it is at most 32 cycles for every accepted symbol, bursts
 included. At the ports this is seen as follows: with ``m_llr_tready`` held
 high and no earlier word waiting in the LLR buffer, each word is presented
-(``m_llr_tvalid`` high) no later than 35 cycles after the acceptance of the
+(``m_llr_tvalid`` high) no later than 36 cycles after the acceptance of the
 symbol that completes it, that is its upper symbol or the frame start that
-closes it. After a stall the buffer drains at about one word every two
-cycles, and words queue behind it until it is empty.
+closes it. After a stall the first three waiting words leave in consecutive
+cycles and the rest at about one word every two cycles, and words queue
+behind them until the buffer is empty.
 
 The slots take one symbol every T = 4M/8 cycles for a constellation of M points
 (8 cycles for 16APSK, 4 for 8PSK, 2 for QPSK). The input port takes at most one

@@ -273,6 +273,15 @@ slot's 8. The own simulation check ``make check-latency`` measured at most 25
 cycles (16APSK), 17 (8PSK) and 14 (QPSK), and ``make check-loop`` 18 cycles at
 every block end in all three constellations.
 
+With no earlier word waiting, a word reaches the LLR port 4 cycles after the
+buffer write of the symbol that completes it. The bus read is issued in the
+cycle of the write and the SRAM reads in the next. The word then lands in its
+read register under the SRAM pins and moves on into the output register at
+the LLR pins. That register drives ``m_llr_tdata``, ``m_llr_tuser`` and
+``m_llr_tvalid``, and ``m_llr_tready`` only enables it, so no logic sits
+between those flip-flops and the pins. The interface document gives the bound
+at the port (section *Latency*).
+
 Tracker loop
 ~~~~~~~~~~~~
 
@@ -481,6 +490,15 @@ Changes after the freeze:
      - run 8's global-route report: the select and the 12 x 10 cloud products
        in one cycle, setup -1.176 ns (runs, *Register-file select and the
        first full pass*)
+   * - 508e636
+     - ``llr_out`` drives the LLR outputs from an output register, which
+       takes the next word from the two read registers whenever it is empty
+       or its word is being taken. The room count still holds every word
+       until it is sent. A word reaches the port one cycle later than
+       before, and 77 flip-flops are added.
+     - the sign-off slack report of run 12, with the LLR outputs at setup
+       -0.563 ns through the ``send_word[0]`` select of the read registers
+       (runs, *Run 12 routed*)
 
 Unit interfaces
 ---------------

@@ -462,7 +462,7 @@ runs serve the gate-level simulations from random starts:
   window. The testbench works out EPOCH from the writes and the J of each
   epoch, and expects the estimates of the history word of the current epoch.
 
-Where a run checks latency, every word must be presented within 35 cycles of
+Where a run checks latency, every word must be presented within 36 cycles of
 the acceptance of the symbol that completes it (*Interface*, section
 *Latency*). Only symbols accepted while ``m_llr_tready`` has stayed high since
 are counted, and a run fails when it checked fewer words than it should.
@@ -766,11 +766,11 @@ The ``frames`` run ends with the case ``frame_tail``, one 16APSK frame of
 1352 symbols with an own carrier in QPSK and OFFSET 24. Its 676 words fill the
 512-word LLR buffer once and end 164 words into it, and no symbol follows the
 last one. It is run twice, each time after a core reset. With
-``m_llr_tready`` high the last word must be taken within 35 cycles of the last
-symbol, and it was taken after 28. In the second pass ``m_llr_tready`` is low
+``m_llr_tready`` high the last word must be taken within 36 cycles of the last
+symbol, and at 508e636 it was taken after 29. In the second pass ``m_llr_tready`` is low
 from symbol 400 until the input has ended, so at least 476 words wait in the
 buffer, across its wrap, when it rises. They must all be taken within 3
-cycles a word plus 35, with no further symbol offered. The 478 words that
+cycles a word plus 36, with no further symbol offered. The 478 words that
 waited were taken in 955 cycles. A full frame of 16,200 symbols would wrap the
 buffer 15 times more and cost about 130,000 cycles in every run of the bench,
 so the shorter frame stands in for it.

@@ -8,7 +8,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 ## Status
 
-**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; one has been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss), and the specification lists it.
+**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; two have been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss) and 508e636 (the LLR output register, for run 12's slack at the LLR outputs), and the specification lists them.
 
 The design is **not signed off**. The figures come from run 12 (RTL of 6ddfda6, run 10's synthesis, the SRAM gap of b0846e5) carried through detailed route, antenna rounds and one ECO round to the final database and GDS, and judged by the full `signoff run` at f807810 (flow of c8cec6e), as recorded in runs: *Run 12 routed* and `runs/signoff.csv`. That run ended **SIGNOFF OPEN**: 26 checks passed, and `rtl`, `slack` and `electrical` failed, each under its row in `signoff/pending`. The hand-off views were written from the same final database. After a second ECO round, sign-off's timing, routing and antenna groups read setup -0.015 ns inside the block, -0.389 ns at the LLR outputs and 7 capacitance misses, with routing and antennas clean; the full run stands on the first round.
 
