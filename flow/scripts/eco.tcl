@@ -115,15 +115,19 @@ foreach net $diode_nets {
 # 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
 # nets that this stage changes and routes again.
 repair_design -slew_margin 5 -cap_margin 5
-foreach net $diode_nets {
-  $net setDoNotTouch 0
-}
 # On the same parasitics, sign-off's setup and hold slack on the worst 20
 # endpoints of run 12 equal this stage's to 0.1 ps. The setup margin of
 # 0.05 ns covers the placement estimates on the nets that this stage changes.
 repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.05
 repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 buffer_sram_delay_cells $block
+# Hold buffers come after the first pass. Run 12 ended with three of its seven
+# capacitance misses on hold buffers in u_llr.
+repair_design -slew_margin 5 -cap_margin 5
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
+buffer_electrical_violators $block sg13g2_buf_4
 join_region $block
 
 # Legalization moves only new and resized cells: every other placed cell is

@@ -336,3 +336,70 @@ proc place_port_registers {block distance skipped} {
   }
   puts "moved $moved port registers next to their pins"
 }
+
+# Nets left over their limits by repair_design
+# repair_design plans its buffers on a Steiner tree, which runs straight
+# across the SRAMs, while the routed wire goes round them. In both ECO rounds
+# of run 12 it counted u_llr/_1332_ as repaired and changed nothing: 394 fF of
+# routed wire from below u_hist_ram to the LLR channel, against a tree under
+# the limit. Each net that still breaks a slew or capacitance limit gets a
+# buffer at the centre of its loads, which then drives them all, or halfway
+# to a single load.
+proc buffer_electrical_violators {block buffer_cell} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin]} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ni $nets} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set name [string map {\\ {}} [$net getName]]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [sram_pin_xy $iterm] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {double($x) / [llength $loads]}]
+    set y [expr {double($y) / [llength $loads]}]
+    if {[llength $loads] == 1} {
+      lassign [sram_pin_xy $driver] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set x [expr {$x / $units}]
+    set y [expr {$y / $units}]
+    incr count
+    insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -location [list $x $y] \
+      -buffer_name electrical_buffer_$count -net_name electrical_net_$count
+    puts "buffered $name ([llength $loads] loads) at [format {%.1f %.1f} $x $y]"
+  }
+  puts "buffered $count nets over their slew or capacitance limit"
+}

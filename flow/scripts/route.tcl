@@ -46,6 +46,7 @@ report_stage "after global route"
 # The design is routed afresh afterwards, because an incremental route of the
 # repaired nets alone ended with overflow.
 repair_design
+buffer_electrical_violators $block sg13g2_buf_4
 remove_rebuffer_chains $block
 repair_timing -setup -skip_buffer_removal -skip_buffering
 # Hold buffers make the resizer route their nets incrementally on a global
