@@ -136,3 +136,20 @@ $(VIEWS)/demod.pins: flow/demod.pins
 # Floorplan, utilization, pin and region targets on the final database
 check-final: $(DEMOD_BUILD)/6_final.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+# Hand-off readback
+# These rules name no stage of the flow as a prerequisite, so that they never
+# rebuild the database or the views that they read.
+READBACK := $(VIEWS)/readback
+.PHONY: readback-lef readback-lef-bad
+
+readback-lef:
+	DEMOD_BUILD=$(DEMOD_BUILD) openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
+
+# Must fail: the LEF with s_sym_tdata[0] and s_sym_tdata[1] swapped
+readback-lef-bad:
+	mkdir -p $(READBACK)
+	sed -e 's/s_sym_tdata\[0\]/SWAPPED/g' -e 's/s_sym_tdata\[1\]/s_sym_tdata[0]/g' -e 's/SWAPPED/s_sym_tdata[1]/g' \
+	  $(VIEWS)/demod.lef > $(READBACK)/demod_swapped.lef
+	DEMOD_BUILD=$(DEMOD_BUILD) READBACK_LEF=$(READBACK)/demod_swapped.lef READBACK_REPORT=$(READBACK)/lef_swapped.rpt \
+	  openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
