@@ -137,11 +137,28 @@ $(VIEWS)/demod.pins: flow/demod.pins
 check-final: $(DEMOD_BUILD)/6_final.odb
 	CHECK_ODB=$< openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-# Hand-off readback
+# Clock report and hand-off readback
 # These rules name no stage of the flow as a prerequisite, so that they never
 # rebuild the database or the views that they read.
+READBACK_THREADS ?= 4
 READBACK := $(VIEWS)/readback
-.PHONY: readback-lef readback-lef-bad
+.PHONY: clock-report readback-lef readback-lef-bad
+
+# Parasitics of the final database, from a session of its own
+$(DEMOD_BUILD)/6_final.spef: flow/scripts/extract.tcl
+	test -s $(DEMOD_BUILD)/6_final.odb
+	DEMOD_BUILD=$(DEMOD_BUILD) EXTRACT_STAGE=6_final openroad -no_init -no_splash -threads $(READBACK_THREADS) -exit \
+	  -log $(DEMOD_BUILD)/6_final_extract.log flow/scripts/extract.tcl
+	test -s $@
+
+# Clock insertion delay and skew, each corner in a session of its own
+clock-report: $(DEMOD_BUILD)/clocks_slow.rpt $(DEMOD_BUILD)/clocks_fast.rpt
+	cat $^
+
+$(DEMOD_BUILD)/clocks_%.rpt: $(DEMOD_BUILD)/6_final.spef flow/scripts/clock_report.tcl $(SDC_FILES)
+	DEMOD_BUILD=$(DEMOD_BUILD) CLOCK_CORNER=$* openroad -no_init -no_splash -threads $(READBACK_THREADS) -exit \
+	  -log $(DEMOD_BUILD)/clocks_$*.log flow/scripts/clock_report.tcl
+	test -s $@
 
 readback-lef:
 	DEMOD_BUILD=$(DEMOD_BUILD) openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
