@@ -142,7 +142,8 @@ check-final: $(DEMOD_BUILD)/6_final.odb
 # rebuild the database or the views that they read.
 READBACK_THREADS ?= 4
 READBACK := $(VIEWS)/readback
-.PHONY: clock-report readback-lef readback-lef-bad
+READBACK_SIGNOFF ?= $(BUILD)/signoff/demod
+.PHONY: clock-report handoff-check readback-lef readback-lef-bad readback-lib
 
 # Parasitics of the final database, from a session of its own
 $(DEMOD_BUILD)/6_final.spef: flow/scripts/extract.tcl
@@ -160,6 +161,17 @@ $(DEMOD_BUILD)/clocks_%.rpt: $(DEMOD_BUILD)/6_final.spef flow/scripts/clock_repo
 	  -log $(DEMOD_BUILD)/clocks_$*.log flow/scripts/clock_report.tcl
 	test -s $@
 
+# Hand-off views read back as the chip reads them
+# Each check writes its report in views/readback/, and the target fails at
+# the end if any of them failed.
+handoff-check:
+	failed=""; \
+	for check in readback-lef readback-lib; do \
+	  $(MAKE) --no-print-directory $$check DEMOD_BUILD=$(DEMOD_BUILD) READBACK_SIGNOFF=$(READBACK_SIGNOFF) || failed="$$failed $$check"; \
+	done; \
+	$(PYTHON) flow/scripts/readback_views.py --build $(DEMOD_BUILD) --signoff $(READBACK_SIGNOFF) || failed="$$failed views"; \
+	if [ -n "$$failed" ]; then echo "readback failed:$$failed"; exit 1; fi
+
 readback-lef:
 	DEMOD_BUILD=$(DEMOD_BUILD) openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
 
@@ -170,3 +182,19 @@ readback-lef-bad:
 	  $(VIEWS)/demod.lef > $(READBACK)/demod_swapped.lef
 	DEMOD_BUILD=$(DEMOD_BUILD) READBACK_LEF=$(READBACK)/demod_swapped.lef READBACK_REPORT=$(READBACK)/lef_swapped.rpt \
 	  openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
+
+# Liberty of each corner at a chip-level top, against the flat port slacks
+readback-lib: $(READBACK)/flat_slow.txt $(READBACK)/flat_fast.txt
+	failed=""; \
+	for corner in slow fast; do \
+	  DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$$corner openroad -no_init -no_splash -threads $(READBACK_THREADS) -exit \
+	    -log $(READBACK)/lib_$$corner.log flow/scripts/readback_lib.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Liberty readback failed:$$failed"; exit 1; fi
+
+# Flat port slacks with sign-off's layout and parasitics
+$(READBACK)/flat_%.txt: $(READBACK_SIGNOFF)/report.json flow/scripts/readback_flat.tcl $(SDC_FILES)
+	mkdir -p $(READBACK)
+	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* READBACK_SIGNOFF=$(READBACK_SIGNOFF) openroad -no_init -no_splash \
+	  -threads $(READBACK_THREADS) -exit -log $(READBACK)/flat_$*.log flow/scripts/readback_flat.tcl
+	test -s $@

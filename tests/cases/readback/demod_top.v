@@ -1,0 +1,58 @@
+// Chip-level stand-in for the hand-off readback: demod as a macro, every port straight to a top port
+module demod_top (
+  input         clk_core,
+  input         clk_cfg,
+  input         rst_core_n,
+  input         rst_cfg_n,
+  input  [31:0] s_sym_tdata,
+  input         s_sym_tvalid,
+  output        s_sym_tready,
+  input  [15:0] s_own_tdata,
+  input         s_own_tvalid,
+  output        s_own_tready,
+  output [63:0] m_llr_tdata,
+  output [1:0]  m_llr_tuser,
+  output        m_llr_tvalid,
+  input         m_llr_tready,
+  input         cfg_req,
+  input         cfg_write,
+  input  [11:0] cfg_addr,
+  input  [31:0] cfg_wdata,
+  output        cfg_ack,
+  output        cfg_err,
+  output [31:0] cfg_rdata,
+  input         scan_en,
+  input         test_mode,
+  input  [7:0]  scan_in,
+  output [7:0]  scan_out
+);
+
+  demod u_demod (
+    .clk_core     (clk_core),
+    .clk_cfg      (clk_cfg),
+    .rst_core_n   (rst_core_n),
+    .rst_cfg_n    (rst_cfg_n),
+    .s_sym_tdata  (s_sym_tdata),
+    .s_sym_tvalid (s_sym_tvalid),
+    .s_sym_tready (s_sym_tready),
+    .s_own_tdata  (s_own_tdata),
+    .s_own_tvalid (s_own_tvalid),
+    .s_own_tready (s_own_tready),
+    .m_llr_tdata  (m_llr_tdata),
+    .m_llr_tuser  (m_llr_tuser),
+    .m_llr_tvalid (m_llr_tvalid),
+    .m_llr_tready (m_llr_tready),
+    .cfg_req      (cfg_req),
+    .cfg_write    (cfg_write),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_err      (cfg_err),
+    .cfg_rdata    (cfg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+endmodule
