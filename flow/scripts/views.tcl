@@ -25,10 +25,18 @@ read_db $build/6_final.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # Parasitics
-# The OpenRCX rules hold the kit's nominal corner, which both views use.
+# The OpenRCX rules hold the kit's nominal corner. Each view scales their
+# capacitance as sign-off does for its corner, 1.12 at the slow one and 0.88
+# at the fast one.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set scale [expr {$corner eq "slow" ? 1.12 : 0.88}]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $views/demod_$corner.spef
+
+# The timer does not see what extract_parasitics found until the SPEF is
+# read, and without it the model was timed with no wires (run 12).
+read_spef $views/demod_$corner.spef
 
 # Timing model in functional mode
 set ::env(SIGNOFF_MODE) func
