@@ -1,0 +1,470 @@
+Integration notes
+=================
+
+``demod`` is delivered as a hard macro for IHP SG13G2: a 1475.52 x 2354.94 um
+rectangle with its long edge on the west, six SRAMs inside, signal pins on the
+west and south edges and its supply on TopMetal1. It runs on two asynchronous
+clocks, ``clk_core`` at 135 MHz for the streams and ``clk_cfg`` at 50 MHz for
+the register port. These notes are for the engineer who places it in the chip.
+What the block does at its ports is given in the *Interface* document, and the
+plan with its floorplan and clocking in the specification (*Paired-carrier
+soft demodulator*).
+
+The figures come from run 12 after its first ECO round (run 12 r1), whose full
+sign-off ended OPEN (runs: *Run 12 routed*). They will be refreshed on the
+signed-off run. The readback of the views on run 12 r1 is recorded in runs:
+*Hand-off readback on run 12*.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/demod/views/``, each from the
+final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``demod.gds``
+     - Layout with the SRAM cells merged, the file that sign-off's DRC and LVS
+       judged.
+   * - ``demod.lef``
+     - Abstract: outline, pins, supply pins and obstructions.
+   * - ``demod_slow.lib``, ``demod_fast.lib``
+     - OpenSTA timing models of the ``func`` mode at 1.08 V, 125 C and
+       1.32 V, -40 C.
+   * - ``demod.v``
+     - Netlist without fill cells, the one that sign-off's gate-level bench
+       simulated.
+   * - ``demod_slow.spef``, ``demod_fast.spef``
+     - Parasitics of each corner, from which the Liberty views were timed.
+   * - ``demod_func.sdc``, ``demod_shift.sdc``
+     - The block's constraints of each mode as the timer holds them.
+   * - ``demod.pins``
+     - The pin file (``flow/demod.pins``).
+
+``make handoff-check`` reads the views back as the chip does and writes a
+report per view into ``views/readback/``. ``make clock-report`` writes the
+clock figures of this document.
+
+Outline and pins
+----------------
+
+The die is 1475.52 x 2354.94 um and the core lies 10.08 um inside it on the
+west and east edges and 11.34 um on the south and north. The block is placed
+in R0. A mirrored or rotated placement would move the buses off the west edge
+or reverse their order, which the chip's spine does not allow.
+
+Every signal pin is a 0.20 x 0.72 um shape that touches the die edge. The
+three AXI4-Stream buses use the west edge on Metal3, each LSB first from the
+south. The register port, clocks, resets and scan pins use the south edge on
+Metal2, east of the own-window SRAMs. The pin file gives one group a line,
+placed in the order written, and the offset is measured from the named die
+corner to the first pin of the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 9 10 8 9 56
+
+   * - Edge
+     - Corner
+     - Offset (um)
+     - Pitch (um)
+     - Layer
+     - Pins, in order
+   * - west
+     - south
+     - 160.02
+     - 2.10
+     - Metal3
+     - ``s_sym_tdata[0:31]``, ``s_sym_tvalid``, ``s_sym_tready``
+   * - west
+     - south
+     - 239.82
+     - 2.10
+     - Metal3
+     - ``s_own_tdata[0:15]``, ``s_own_tvalid``, ``s_own_tready``
+   * - west
+     - north
+     - 198.24
+     - 0.84
+     - Metal3
+     - ``m_llr_tdata[0:63]``, ``m_llr_tuser[0:1]``, ``m_llr_tvalid``,
+       ``m_llr_tready``
+   * - south
+     - west
+     - 913.92
+     - 0.96
+     - Metal2
+     - ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``
+   * - south
+     - west
+     - 918.72
+     - 0.96
+     - Metal2
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[0:11]``, ``cfg_wdata[0:31]``,
+       ``cfg_ack``, ``cfg_err``, ``cfg_rdata[0:31]``
+   * - south
+     - west
+     - 995.52
+     - 0.96
+     - Metal2
+     - ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
+
+The LLR group sits between 142.0 and 198.2 um below the north edge, in the
+mouth of the channel between the two LLR SRAMs. The LEF obstructs Metal1 to
+TopMetal1 from the west edge to x = 1465.44 um over the full height, so the
+chip routes to each pin from outside the outline. The 10.08 um strip along
+the east edge is left free in the LEF, and TopMetal2 is free everywhere.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, on TopMetal1 pins that run
+the full height of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 16 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 3.78
+     - rails along the cell rows
+   * - Metal5
+     - vertical
+     - 2.2
+     - 20.0
+     - straps over each SRAM, joining its Metal4 supply pins to TopMetal1
+   * - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6 per net
+     - straps and supply pins, ``VSS`` from x = 22.58 um and ``VDD`` from
+       x = 60.38 um, alternating every 37.8 um (20 ``VSS``, 19 ``VDD``)
+
+The chip's TopMetal2 must cross the block and connect to every TopMetal1
+strap through TopVia2. The Metal1 rails reach TopMetal1 through via stacks at
+every strap, and the SRAMs through their Metal5 straps, so the block has no
+supply path of its own between straps other than the thin rails.
+
+Sign-off's static IR drop on run 12 was 0.152% on ``VDD`` (1.83 mV) and
+0.138% on ``VSS`` (1.66 mV) against the specification's 3% per rail, with
+112.6 mW from the bench workload. That run feeds each net at all of its
+TopMetal1 pin shapes, along the whole length of every strap, as an ideal
+supply. The chip's TopMetal2 feeds each strap only where it crosses, so the
+drop inside the block will be higher, and the chip's own drop adds to it.
+Both must be computed at the chip with its real feed points.
+
+Clocks
+------
+
+``clk_core`` (7.407 ns) and ``clk_cfg`` (20 ns) are asynchronous, and the only
+paths between them are the register handshake and the reset synchronizers.
+Inside the block those paths are bounded by ``set_max_delay`` of one
+``clk_core`` period with no hold check. The chip treats the two clocks as
+unrelated at this block. In ``shift`` both clocks run at 25 MHz (40 ns).
+
+Each clock has a built tree from its pin. The insertion delay counts from the
+clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock
+pins of the flip-flops (SRAMs left out), midway between the early and late
+arrival under the 5% derates. The skew is the spread of those latencies.
+
+.. list-table:: Insertion delay and skew, run 12 r1, ``make clock-report`` (flow's extraction, nominal RC)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flip-flops
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     - 7,287
+     - 2.175
+     - 2.409
+     - 2.723
+     - 0.548
+   * - ``clk_core``
+     - fast
+     - 7,287
+     - 1.063
+     - 1.177
+     - 1.434
+     - 0.370
+   * - ``clk_cfg``
+     - slow
+     - 96
+     - 0.438
+     - 0.449
+     - 0.459
+     - 0.022
+   * - ``clk_cfg``
+     - fast
+     - 96
+     - 0.187
+     - 0.201
+     - 0.210
+     - 0.023
+
+With its own parasitics, 12% more capacitance at the slow corner and 12% less
+at the fast one, sign-off measured a mean of 2.478 and 1.141 ns for
+``clk_core`` and 0.457 and 0.198 ns for ``clk_cfg``. The Liberty views carry
+the spread as minimum and maximum clock tree paths of each clock pin, which a
+chip tree builder uses as the block's insertion delay (2.22 to 2.85 ns for
+``clk_core`` at the slow corner, written from run 12 r1's database with the
+corrected ``flow/scripts/views.tcl``).
+
+The port budgets count from the mean arrival at the port registers, and the
+registers of every interface lie close to it:
+
+.. list-table:: Port registers, run 12 r1, ``make clock-report``
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Registers
+     - Mean, slow (ns)
+     - From the clock's mean, slow (ns)
+     - From the clock's mean, fast (ns)
+   * - symbol input
+     - ``clk_core``
+     - 34
+     - 2.369
+     - -0.040
+     - -0.011
+   * - own-symbol input
+     - ``clk_core``
+     - 29
+     - 2.360
+     - -0.049
+     - -0.016
+   * - LLR output
+     - ``clk_core``
+     - 145
+     - 2.440
+     - +0.030
+     - +0.050
+   * - register port
+     - ``clk_cfg``
+     - 80
+     - 0.448
+     - -0.001
+     - -0.001
+
+The chip's tree should therefore bring the block's clock pins about one mean
+insertion delay ahead of the neighbours' flip-flops, so that the budgets
+below hold as they were closed.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer on their own clock, so a domain
+leaves reset on the second rising edge of its clock after the pin rises. The
+reset pins are bounded by one ``clk_core`` period (7.407 ns) from the pin and
+have no removal check, because they belong to no clock. Each reset acts on its
+own domain, and the other half of the register handshake learns of it through
+synchronizers of its own clock (the specification's *Clocks and resets* gives
+the edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Reset alone
+     - Effect
+     - Width
+   * - ``rst_core_n``
+     - The datapath, every register but PORT_STATUS and the core half of the
+       handshake return to their reset values. ``s_sym_tready``,
+       ``s_own_tready`` and ``m_llr_tvalid`` fall at once and stay low until
+       CTRL.RUN is written, and symbols and LLRs inside are lost. A register
+       request waits without ``cfg_ack``, and one that the reset cut is
+       answered once after it with ``cfg_err`` = 1.
+     - at least 40 ns with both clocks running
+   * - ``rst_cfg_n``
+     - The ``clk_cfg`` half of the handshake and PORT_STATUS are cleared.
+       ``cfg_ack`` and ``cfg_err`` fall at once and stay low. The streams
+       carry on and the registers keep their values.
+     - no minimum of its own
+
+No port accepts a transfer while the logic behind it is in reset. The streams
+stay stopped after a core reset until the datapath is started, and the
+register port takes no request while ``clk_cfg`` is in reset. The *Interface*
+document (section *Resets*) gives the outcome of each reset in mid-traffic and
+of an access in the first cycle after it. In ``test_mode`` the flip-flops take
+their resets straight from the pins, so both pins are held high while the
+chains shift.
+
+Port timing
+-----------
+
+The block was closed to the port budgets of the specification, each counted
+from the mean clock arrival at the block's port registers (``at_mean_arrival``
+in ``flow/constraints/demod_func.sdc``). A budget applies to every pin of its
+bus in both directions. Every input is driven by an ``sg13g2_buf_4``, clocks
+included, and every output carries 10 fF. Setup is checked at the slow corner
+with 220 ps of uncertainty and hold at both corners with 50 ps, all under 5%
+OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 13 12 12 24 12 12
+
+   * - Interface
+     - Clock
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+     - Neighbour
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+   * - symbol
+     - ``clk_core``
+     - 3.0 / 0
+     - 3.0 / 0
+     - timing recovery, next to the block
+     - +1.903
+     - +0.172
+   * - own symbol
+     - ``clk_core``
+     - 3.7 / 0
+     - 3.7 / 0
+     - delay-line controller, across the die
+     - +0.732
+     - +0.133
+   * - LLR
+     - ``clk_core``
+     - 3.3 / 0
+     - 3.3 / 0
+     - LDPC decoder
+     - -0.563
+     - +0.353
+   * - register port
+     - ``clk_cfg``
+     - 10.0 / 0
+     - 10.0 / 0
+     - register host
+     - +8.826
+     - +0.095
+
+The slacks are sign-off's, per interface at its worst port, on run 12 r1
+(``views/readback/flat_slow.txt`` and ``flat_fast.txt``). The LLR figure is
+``m_llr_tdata[26]``, whose path in run 12 passes logic after the output
+flip-flops, and it is open in ``signoff/pending``. The LLR figures will change
+with the output stage. The cycles at the LLR port are given in the *Interface*
+document (sections *LLR stream* and *Latency*).
+
+The budgets assume this of the neighbours:
+
+- Timing recovery launches ``s_sym_tdata`` and ``s_sym_tvalid`` from
+  flip-flops and gets them to the block's pins within 3.0 ns of its clock edge,
+  and it captures ``s_sym_tready`` with 3.0 ns left in the cycle for its own
+  wire and setup.
+- The delay-line controller is across the die, so its 3.7 ns include the long
+  wire to the west edge. ``s_own_tready`` leaves it the same 3.7 ns.
+- The LDPC decoder takes ``m_llr_tdata``, ``m_llr_tuser`` and ``m_llr_tvalid``
+  3.3 ns before its clock edge, and ``m_llr_tready`` reaches the block within
+  3.3 ns.
+- The register host holds address and data stable while ``cfg_req`` is high,
+  and the handshake is four-phase, so the 10 ns of each 20 ns cycle only bound
+  the wires.
+- Every minimum delay is 0, so a neighbour's output must not change before
+  the clock edge at the block's port registers plus their hold time. With the
+  clocks balanced as above, any flip-flop output does that.
+
+The Liberty views model the ports for the chip's timer. On run 12 r1 they
+were read back at a top that gives each clock pin the reference register's
+arrival as a negative latency, under the project's SDC. With the corrected
+views the remaining differences from sign-off were these:
+
+.. list-table:: Liberty readback against sign-off, run 12 r1, corrected views
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``clk_core`` inputs
+     - +0.161 to +0.263 (view optimistic)
+     - +0.068 to +0.082
+   * - ``clk_cfg`` inputs
+     - +0.027 to +0.043
+     - +0.016 to +0.022
+   * - outputs of one flip-flop
+     - -0.048 to -0.050 (view pessimistic)
+     - +0.016
+   * - ``m_llr_*`` outputs
+     - -0.035 to -0.067
+     - +0.281 to +0.715 (view optimistic)
+
+``write_timing_model`` leaves the 5% derates out, so the setup and hold arcs
+of the inputs miss the block's own variation. Until the views carry it, the
+chip adds margin at the inputs when it times with them, on run 12 r1 0.27 ns
+of setup and 0.08 ns of hold at the ``clk_core`` inputs and 0.05 and 0.03 ns
+at the ``clk_cfg`` inputs. The outputs of one flip-flop read about 0.05 ns
+pessimistic at the slow corner, most likely from the clock port's driver,
+which ``write_timing_model`` counts into every arc. A view has one arc per
+output, its longest path, so hold at the LLR outputs must be taken from
+sign-off's figure above and not from the view.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, and no chain mixes
+the clocks. The SRAMs are not on the chains.
+
+.. list-table:: Chains, run 12 r1 (``make check-scan``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Pins
+   * - 0 to 6
+     - ``clk_core``
+     - 1,041
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+   * - 7
+     - ``clk_cfg``
+     - 96
+     - ``scan_in[7]``, ``scan_out[7]``
+
+``scan_en`` selects the scan input of every flip-flop and opens every clock
+gate. ``test_mode`` takes the flip-flop resets from the reset pins. The
+``shift`` mode holds both at 1 and runs both clocks at 25 MHz, and in
+functional use both are held at 0. The scan ports are bounded by the 40 ns
+shift period, and their delays of 3.0 ns (maximum) and 0 (minimum) against
+their chain's clock stay for the hold check. Each chain shifted bit for bit at gate level on run 12 r1's
+final database. Capture and the ``test_mode`` reset path were not simulated.
+
+The SRAMs are tested through the register port. Their BIST inputs are tied
+inactive in the wrappers, and while CTRL.RUN is 0 the memory test window
+(MEM_CTRL, MEM_WDATA and MEM_RDATA) reads and writes every word of the six
+SRAMs (*Interface*, section *Memory test window*).
+
+Left to the chip
+----------------
+
+These were not checked in the block and fall to the chip's sign-off:
+
+- Metal fill and density. The block's GDS holds filler cells but no metal
+  fill, and sign-off's DRC did not check density.
+- The kit's extra DRC rules. The block's configuration leaves them out, as a
+  release over 10,000 cells does, so only the 590 rules of the main deck ran.
+- Static and dynamic IR drop with the chip's real TopMetal2 feed points, and
+  the share of the 3% budget that the chip's own grid takes.
+- The SRAM cells themselves, which were black boxes in the block's DRC and
+  LVS.
+- The block's Liberty margins above, and hold at the LLR outputs, in the
+  chip's timing.

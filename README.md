@@ -4,7 +4,7 @@
 
 <img src="runs/images/012_final.png" width="240" alt="routed demod, run 12: LLR and history SRAMs on the north edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
 
-The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification* and the *Design review* table. The run records are in `runs/`.
+The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification*, the *Integration notes* for placing the block in the chip and the *Design review* table. The run records are in `runs/`.
 
 ## Status
 
@@ -38,7 +38,7 @@ The design is **not signed off**. The figures come from run 12 (RTL of 6ddfda6, 
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), and the cloud phasor register after the freeze; the top-level bench (12 runs, all passing at 6ddfda6); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.85% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; every flow stage from synthesis to the hand-off views; utilization on the routed database (53.0%, R13); the SRAM gap (R12), with DRC, LVS and routing clean; clock slew, hold and antennas by sign-off.
 
-Open: sign-off's `slack`, `electrical` and `rtl` misses on run 12, each in `signoff/pending` with its figure. The ECO's margins were widened from that run (setup 0.35 ns, slew and capacitance 15%), and run 13 (synthesis that keeps every RTL flip-flop) is being routed with them. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
+Open: sign-off's `slack`, `electrical` and `rtl` misses on run 12, each in `signoff/pending` with its figure. The ECO's margins were widened from that run (setup 0.35 ns, slew and capacitance 15%), and run 13 (synthesis that keeps every RTL flip-flop) is being routed with them. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 69cec5c in 50 min on a loaded machine.
 
@@ -57,6 +57,8 @@ The test command is `make ci` (also `.ci/run`). It runs the model's property che
 | `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's openroad stages; each saves a database in `build/demod/` |
 | `make final-image` | the layout picture of the final routed database |
 | `make handoff` | GDS, LEF, Liberty for the slow and fast corners (a session each), netlist, SPEF, SDC of `func` and `shift`, pin file, in `build/demod/views/` |
+| `make handoff-check` | reads the views back as the chip does: the LEF against the pin file and layer plan, each Liberty at a chip-level top against sign-off's port slacks (20 ps), the netlist and GDS against the sign-off run; reports in `views/readback/` (`readback-lef-bad` must fail) |
+| `make clock-report` | insertion delay, skew and port-register arrival of both clocks at each corner, on the final database |
 | `make check-floorplan check-scan early` | floorplan and scan targets, scan shift simulation, and `signoff run --early`, on the placed database |
 | `make check-final` | utilization, outline, pins and register-file region on the final database |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and every own check; it fails at the end if any of them failed |
