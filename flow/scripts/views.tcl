@@ -36,6 +36,9 @@ if {[catch {exec grep -q -x "\\*C_UNIT $factor PF" $views/demod_$corner.spef}]} 
   error "demod_$corner.spef has no scaled capacitance unit"
 }
 file delete $views/demod_${corner}_nominal.spef
+
+# The timer does not see what extract_parasitics found until the SPEF is
+# read, and without it the model was timed with no wires (run 12).
 read_spef $views/demod_$corner.spef
 
 # Timing model in functional mode
