@@ -42,7 +42,7 @@ module hyp_gen (
   // desired phase, steps 1 to 4 the four replica phases.
   logic        sequence_busy;
   logic [2:0]  sequence_step;
-  logic [15:0] replica_phase;
+  logic [15:1] replica_phase;
   logic [15:0] lookup_phase;
   logic        lookup_enable;
   logic [2:0]  lookup_tag;
@@ -61,16 +61,18 @@ module hyp_gen (
   end
 
   // Replica phase accumulator, no reset
+  // The steps are even, so bit 0 keeps its first value, and the table never
+  // reads it. The accumulator holds bits 15 to 1 only.
   always_ff @(posedge clk) begin
     if (refresh_start) begin
-      replica_phase <= phase_o - 16'(3 * spacing);
+      replica_phase <= 15'((phase_o - 16'(3 * spacing)) >> 1);
     end else if (sequence_busy) begin
-      replica_phase <= replica_phase + {3'd0, spacing, 1'b0};
+      replica_phase <= replica_phase + {3'd0, spacing};
     end
   end
 
   assign lookup_enable = refresh_start || sequence_busy;
-  assign lookup_phase = refresh_start ? phase_d : replica_phase;
+  assign lookup_phase = refresh_start ? phase_d : {replica_phase, 1'b0};
   assign lookup_tag = refresh_start ? 3'd0 : sequence_step;
 
   // Quarter-wave table
@@ -142,8 +144,8 @@ module hyp_gen (
   logic signed [21:0] scaled_sine;
   logic               round_valid;
   logic [2:0]         round_tag;
-  logic signed [21:0] round_cosine;
-  logic signed [21:0] round_sine;
+  logic signed [21:9] round_cosine;
+  logic signed [21:9] round_sine;
 
   assign scaled_cosine = $signed({1'b0, scale_amplitude}) * scale_cosine;
   assign scaled_sine = $signed({1'b0, scale_amplitude}) * scale_sine;
@@ -159,22 +161,24 @@ module hyp_gen (
   end
 
   // Amplitude products, no reset
+  // The rounding adds 512 and keeps bits 21 to 10, so bits 8 to 0 of the
+  // products can never reach the phasor and are not registered.
   always_ff @(posedge clk) begin
-    round_cosine <= scaled_cosine;
-    round_sine <= scaled_sine;
+    round_cosine <= scaled_cosine[21:9];
+    round_sine <= scaled_sine[21:9];
   end
 
   // Phasor rounding
-  logic signed [21:0] rounded_cosine;
-  logic signed [21:0] rounded_sine;
+  logic signed [12:0] rounded_cosine;
+  logic signed [12:0] rounded_sine;
   logic [23:0]        phasor;
   logic [23:0]        desired_phasor;
   logic [3:0][23:0]   replica_next;
   logic [3:0][23:0]   replica_current;
 
-  assign rounded_cosine = round_cosine + 22'sd512;
-  assign rounded_sine = round_sine + 22'sd512;
-  assign phasor = {rounded_sine[21:10], rounded_cosine[21:10]};
+  assign rounded_cosine = round_cosine + 13'sd1;
+  assign rounded_sine = round_sine + 13'sd1;
+  assign phasor = {rounded_sine[12:1], rounded_cosine[12:1]};
 
   // Phasors, no reset
   always_ff @(posedge clk) begin

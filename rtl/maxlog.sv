@@ -324,7 +324,7 @@ module maxlog #(
   logic             round_valid;
   logic [1:0]       round_modcod;
   logic             round_frame;
-  logic [3:0][22:0] product_low;
+  logic [3:0][22:6] product_low;
   logic [3:0][22:0] product_high;
   logic [3:0][22:0] scaled_low;
   logic [3:0][22:0] scaled_high;
@@ -349,9 +349,11 @@ module maxlog #(
   end
 
   // Partial products, no reset
+  // Bits 5 to 0 of the low product are alone in their columns of the rounding
+  // sum and never reach the LLR, so they are not registered.
   always_ff @(posedge clk) begin
     if (scale_valid) begin
-      product_low <= scaled_low;
+      product_low <= {scaled_low[3][22:6], scaled_low[2][22:6], scaled_low[1][22:6], scaled_low[0][22:6]};
       product_high <= scaled_high;
     end
   end
@@ -363,7 +365,7 @@ module maxlog #(
   for (genvar b = 0; b < 4; b++) begin : g_round
     logic signed [29:0] rounded;
 
-    assign rounded = 30'($signed({product_high[b], 6'd0})) + 30'($signed(product_low[b])) + 30'sd2048;
+    assign rounded = 30'($signed({product_high[b], 6'd0})) + 30'($signed({product_low[b], 6'd0})) + 30'sd2048;
     assign llr[b] = saturate_8(rounded[29:12]);
   end
 

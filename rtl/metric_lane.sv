@@ -33,8 +33,10 @@ module metric_lane (
   logic [21:0]       residual_value;
   logic [23:0]       residual_point;
 
-  logic [20:0]       square_i;
-  logic [20:0]       square_q;
+  logic [20:0]       squared_i;
+  logic [20:0]       squared_q;
+  logic [20:2]       square_i;
+  logic [20:2]       square_q;
   logic [21:0]       square_residual;
   logic [23:0]       square_point;
 
@@ -43,7 +45,7 @@ module metric_lane (
   logic signed [13:0] difference_q;
   logic signed [10:0] saturated_i;
   logic signed [10:0] saturated_q;
-  logic [21:0]       distance;
+  logic [19:0]       distance;
 
   // Stage valids
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,9 +108,14 @@ module metric_lane (
   end
 
   // Square stage, no reset
+  // Bit 1 of a square is always 0 and bit 0 cannot carry past it, so the two
+  // low bits never reach the metric and are not registered.
+  assign squared_i = square(residual_value[10:0]);
+  assign squared_q = square(residual_value[21:11]);
+
   always_ff @(posedge square_clk) begin
-    square_i <= square(residual_value[10:0]);
-    square_q <= square(residual_value[21:11]);
+    square_i <= squared_i[20:2];
+    square_q <= squared_q[20:2];
     square_residual <= residual_value;
     square_point <= residual_point;
   end
@@ -117,7 +124,7 @@ module metric_lane (
   assign distance = {1'b0, square_i} + {1'b0, square_q};
 
   always_ff @(posedge metric_clk) begin
-    metric <= distance[21:6];
+    metric <= distance[19:4];
     residual <= square_residual;
     point <= square_point;
   end

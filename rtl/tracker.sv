@@ -218,7 +218,8 @@ module tracker (
   logic [15:0]        step_d;
   logic [15:0]        step_o;
   logic signed [15:0] step_a;
-  logic [3:0][15:0]   noise_part;
+  logic [3:1][15:0]   noise_part;
+  logic [15:4]        noise_part_low;
   logic [7:0]         block_mu_n;
   logic [15:0]        block_noise_target;
 
@@ -241,12 +242,15 @@ module tracker (
 
   // Steps, no reset
   // MU_N and NOISE_TARGET are kept here because the capture that follows
-  // replaces them before the noise loop reaches them.
+  // replaces them before the noise loop reaches them. Bits 3 to 0 of the
+  // lowest noise part are alone in their column of the sum and never reach
+  // noise_full[27:8], so they are not registered.
   always_ff @(posedge clk) begin
     step_d <= scaled_d[23:8];
     step_o <= scaled_o[23:8];
     step_a <= scaled_r[23:8];
-    noise_part <= noise_partial;
+    noise_part <= noise_partial[3:1];
+    noise_part_low <= noise_partial[0][15:4];
     if (close_valid) begin
       block_mu_n <= mu_n;
       block_noise_target <= noise_target;
@@ -269,7 +273,7 @@ module tracker (
 
   assign amplitude_sum = $signed({6'd0, amplitude}) + step_a;
   assign noise_full = {noise_part[3], 12'd0} + {4'd0, noise_part[2], 8'd0} + {8'd0, noise_part[1], 4'd0}
-                    + {12'd0, noise_part[0]};
+                    + {12'd0, noise_part_low, 4'd0};
   assign noise_difference = $signed({5'd0, block_noise_target}) - $signed({1'b0, noise_product});
   assign scaled_noise = noise_error * $signed({1'b0, block_mu_n});
   assign scale_sum = $signed({5'd0, scale}) + noise_step;

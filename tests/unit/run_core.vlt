@@ -13,6 +13,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/point_multiplier.sv" -match "*sum_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/hyp_gen.sv" -match "*rounded*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker.sv" -match "*scaled_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tracker.sv" -match "*noise_full*"
+// low bits that no rounded result reads are left out of the registers
+lint_off -rule UNUSEDSIGNAL -file "*rtl/metric_lane.sv" -match "*squared_*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/hyp_gen.sv" -match "*scaled_*"
 // the sine table takes the top nine phase bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/hyp_gen.sv" -match "*lookup_phase*"
 // o = y - z_k is exact in 12 bits
