@@ -249,22 +249,29 @@ module hyp_gen (
   );
 
   // Base point and write plan
+  // Both ports write into the same half of the bank, so label bit 3 is port
+  // A's alone. Port A writes pt(G, c) or pt(G, -conj c), so one bit sets both
+  // of its form bits, and both ports write zeros together.
+  typedef struct packed {
+    logic [2:0] label_b;
+    logic [3:0] label_a;
+    logic [1:0] form_b;
+    logic       form_a;
+    logic       zero;
+  } write_plan_t;
+
   logic        multiply_valid;
   logic [19:0] multiply_point;
-  logic [1:0][3:0] multiply_label;
-  logic [1:0][1:0] multiply_form;
-  logic [1:0]  multiply_zero;
+  write_plan_t multiply_plan;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
-      multiply_label <= '0;
-      multiply_form <= '0;
-      multiply_zero <= '0;
+      multiply_plan <= '0;
     end else begin
       multiply_valid <= plan_enable;
       if (plan_enable) begin
-        {multiply_label, multiply_form, multiply_zero} <= write_plan(modcod, plan_step);
+        multiply_plan <= write_plan(modcod, plan_step);
       end
     end
   end
@@ -286,9 +293,7 @@ module hyp_gen (
   logic signed [21:0] bank_iq;
   logic signed [21:0] bank_qi;
   logic               derive_valid;
-  logic [1:0][3:0]    derive_label;
-  logic [1:0][1:0]    derive_form;
-  logic [1:0]         derive_zero;
+  write_plan_t        derive_plan;
 
   assign desired_i = desired_phasor[11:0];
   assign desired_q = desired_phasor[23:12];
@@ -298,15 +303,11 @@ module hyp_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       derive_valid <= 1'b0;
-      derive_label <= '0;
-      derive_form <= '0;
-      derive_zero <= '0;
+      derive_plan <= '0;
     end else begin
       derive_valid <= multiply_valid;
       if (multiply_valid) begin
-        derive_label <= multiply_label;
-        derive_form <= multiply_form;
-        derive_zero <= multiply_zero;
+        derive_plan <= multiply_plan;
       end
     end
   end
@@ -325,40 +326,46 @@ module hyp_gen (
   // Each component is +-a +-b + 256 of two products, with the signs set by
   // the form, so one three-operand addition forms it before the shift.
   logic [1:0][23:0] bank_point;
+  logic [1:0]       conjugate;
+  logic [1:0]       negate;
   logic             write_last;
 
-  for (genvar port = 0; port < 2; port++) begin : g_derive
-    logic conjugate;
-    logic negate;
+  assign conjugate = {derive_plan.form_b[0], derive_plan.form_a};
+  assign negate = {derive_plan.form_b[1], derive_plan.form_a};
 
-    assign conjugate = derive_form[port][0];
-    assign negate = derive_form[port][1];
-    assign bank_point[port] = {round_point(bank_iq, bank_qi, conjugate ^ negate, negate),
-                               round_point(bank_ii, bank_qq, negate, !(conjugate ^ negate))};
+  for (genvar port = 0; port < 2; port++) begin : g_derive
+    assign bank_point[port] = {round_point(bank_iq, bank_qi, conjugate[port] ^ negate[port], negate[port]),
+                               round_point(bank_ii, bank_qq, negate[port], !(conjugate[port] ^ negate[port]))};
   end
 
   // Write ports
+  // The ports share the enable and the address bits of bank and half.
+  logic       write_enable;
+  logic [2:0] write_label_b;
+
+  assign write_enable_a = write_enable;
+  assign write_enable_b = write_enable;
+  assign write_address_b = {write_address_a[4:3], write_label_b};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable_a <= 1'b0;
-      write_enable_b <= 1'b0;
+      write_enable <= 1'b0;
       write_address_a <= '0;
-      write_address_b <= '0;
+      write_label_b <= '0;
       write_data_a <= '0;
       write_data_b <= '0;
       write_last <= 1'b0;
       bank_ready <= 1'b0;
     end else begin
-      write_enable_a <= derive_valid;
-      write_enable_b <= derive_valid;
+      write_enable <= derive_valid;
       write_last <= derive_valid && !multiply_valid;
       if (derive_valid) begin
-        write_address_a <= {~bank_active, derive_label[0]};
-        write_address_b <= {~bank_active, derive_label[1]};
-        write_data_a <= derive_zero[0] ? 24'd0 : bank_point[0];
-        write_data_b <= derive_zero[1] ? 24'd0 : bank_point[1];
+        write_address_a <= {~bank_active, derive_plan.label_a};
+        write_label_b <= derive_plan.label_b;
+        write_data_a <= derive_plan.zero ? 24'd0 : bank_point[0];
+        write_data_b <= derive_plan.zero ? 24'd0 : bank_point[1];
       end
-      if (write_enable_a && write_last) begin
+      if (write_enable && write_last) begin
         bank_ready <= 1'b1;
       end else if (bank_taken) begin
         bank_ready <= 1'b0;
@@ -424,25 +431,25 @@ module hyp_gen (
     end
   end
 
-  // Labels, forms (bit 0 conjugates, bit 1 negates) and zero flags of ports
+  // Labels, forms (bit 0 conjugates, bit 1 negates) and zero flag of ports
   // A and B in each of the eight write cycles
-  function automatic logic [13:0] write_plan(input logic [1:0] code, input logic [2:0] step);
+  function automatic write_plan_t write_plan(input logic [1:0] code, input logic [2:0] step);
     logic [3:0] base;
     base = {step[2:1], 2'b00};
     if (code == 2'd1) begin
       case (step)
-        3'd0:    return {4'd5, 4'd0, 2'd1, 2'd0, 2'b00};
-        3'd1:    return {4'd3, 4'd6, 2'd2, 2'd3, 2'b00};
-        3'd2:    return {4'd2, 4'd1, 2'd2, 2'd0, 2'b00};
-        3'd3:    return {4'd7, 4'd4, 2'd1, 2'd0, 2'b00};
-        default: return {step, 1'b1, step, 1'b0, 4'd0, 2'b11};
+        3'd0:    return {3'd5, 4'd0, 2'd1, 1'b0, 1'b0};
+        3'd1:    return {3'd3, 4'd6, 2'd2, 1'b1, 1'b0};
+        3'd2:    return {3'd2, 4'd1, 2'd2, 1'b0, 1'b0};
+        3'd3:    return {3'd7, 4'd4, 2'd1, 1'b0, 1'b0};
+        default: return {step[1:0], 1'b1, step, 1'b0, 2'd0, 1'b0, 1'b1};
       endcase
     end else if (code == 2'd0 && step >= 3'd2) begin
-      return {step, 1'b1, step, 1'b0, 4'd0, 2'b11};
+      return {step[1:0], 1'b1, step, 1'b0, 2'd0, 1'b0, 1'b1};
     end else if (step[0]) begin
-      return {base | 4'd3, base | 4'd2, 2'd2, 2'd3, 2'b00};
+      return {base[2:0] | 3'd3, base | 4'd2, 2'd2, 1'b1, 1'b0};
     end else begin
-      return {base | 4'd1, base, 2'd1, 2'd0, 2'b00};
+      return {base[2:0] | 3'd1, base, 2'd1, 1'b0, 1'b0};
     end
   endfunction
 

@@ -51,6 +51,17 @@ module maxlog #(
     logic [23:0] point;
   } candidate_t;
 
+  // Key bits 5 (label bit 3) and 0 (replica bit 0) are the same in every lane
+  // of a cycle, so a group winner is registered without them and they are
+  // taken from the registered cycle and ModCod.
+  typedef struct packed {
+    logic [15:0] metric;
+    logic [2:0]  label;
+    logic        replica;
+    logic [21:0] residual;
+    logic [23:0] point;
+  } group_t;
+
   // Context delay to the metric cycle
   logic [LANE_DEPTH-1:0][CONTEXT_BITS-1:0] context_pipe;
   logic [1:0][1:0]                         operand_replica;
@@ -180,7 +191,7 @@ module maxlog #(
   logic             reduce_epoch_start;
   logic [2:0][15:0] reduce_zero;
   logic [2:0][15:0] reduce_one;
-  candidate_t [1:0] reduce_winner;
+  group_t [1:0]     reduce_winner;
   logic [1:0][23:0] reduce_replica;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,8 +219,25 @@ module maxlog #(
   always_ff @(posedge clk) begin
     reduce_zero <= group_zero;
     reduce_one <= group_one;
-    reduce_winner <= group_winner;
+    for (int group = 0; group < 2; group++) begin
+      reduce_winner[group] <= {group_winner[group].key[21:6], group_winner[group].key[4:1], group_winner[group].residual,
+                               group_winner[group].point};
+    end
     reduce_replica <= replica_delay[LANE_DEPTH-1];
+  end
+
+  // Group winners with their full keys
+  candidate_t [1:0] reduce_candidate;
+  logic             key_label;
+  logic             key_replica;
+
+  assign key_label = reduce_modcod[1] && reduce_cycle[2];
+  assign key_replica = reduce_cycle[0];
+
+  for (genvar group = 0; group < 2; group++) begin : g_reduce
+    assign reduce_candidate[group] = {reduce_winner[group].metric, key_label, reduce_winner[group].label,
+                                      reduce_winner[group].replica, key_replica, reduce_winner[group].residual,
+                                      reduce_winner[group].point};
   end
 
   // Running minima and winner
@@ -226,8 +254,8 @@ module maxlog #(
 
   assign all_positions = minimum(reduce_zero[2], reduce_one[2]);
   assign first_cycle = (reduce_cycle == 3'd0);
-  assign candidate_high = reduce_winner[1].key < reduce_winner[0].key;
-  assign cycle_winner = candidate_high ? reduce_winner[1] : reduce_winner[0];
+  assign candidate_high = reduce_candidate[1].key < reduce_candidate[0].key;
+  assign cycle_winner = candidate_high ? reduce_candidate[1] : reduce_candidate[0];
   assign cycle_replica = candidate_high ? reduce_replica[1] : reduce_replica[0];
   assign keep_running = !first_cycle && (running_winner.key < cycle_winner.key);
 

@@ -185,13 +185,11 @@ module slot_seq #(
       fetch_offset_last <= '0;
       own_ahead_one <= 1'b0;
       own_ahead_two <= 1'b0;
-      fetched_last <= 1'b0;
       own_read <= 1'b0;
       own_position <= '0;
     end else begin
       own_ahead_one <= !own_lead[31] && (own_lead != 32'd0);
       own_ahead_two <= !own_lead[31] && (own_lead[30:1] != 30'd0);
-      fetched_last <= fetch;
       fetch_settled <= !fetch_crossing;
       own_read <= fetch && !fetch_zero;
       own_position <= fetch_own_symbol[11:0];
@@ -246,6 +244,9 @@ module slot_seq #(
       flight_own_mod <= {flight_own_mod[2:0], fetch_own_mod};
     end
   end
+
+  // Last cycle's fetch is the first label in flight
+  assign fetched_last = flight_valid[0];
 
   assign flight_count = 3'(flight_valid[0]) + 3'(flight_valid[1]) + 3'(flight_valid[2]) + 3'(flight_valid[3]);
   assign push = flight_valid[3];
@@ -438,6 +439,12 @@ module slot_seq #(
   end
 
   // Read-cycle context
+  // Replica bit 0 of both lane groups is the slot cycle's bit 0, so only bit
+  // 1 of each group has a register of its own.
+  logic [1:0] read_replica_high;
+
+  assign read_replica = {read_replica_high[1], read_cycle[0], read_replica_high[0], read_cycle[0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -447,7 +454,7 @@ module slot_seq #(
       read_frame <= 1'b0;
       read_block_end <= 1'b0;
       read_epoch_start <= 1'b0;
-      read_replica <= '0;
+      read_replica_high <= '0;
     end else begin
       read_valid <= issue;
       if (issue) begin
@@ -458,9 +465,9 @@ module slot_seq #(
         read_block_end <= head_pop ? (slot_symbol_count == 8'd255) : slot_block_end;
         read_epoch_start <= head_pop ? slot_epoch_start : slot_switch;
         if (issue_modcod == 2'd0) begin
-          read_replica <= {1'b1, issue_cycle[0], 1'b0, issue_cycle[0]};
+          read_replica_high <= 2'b10;
         end else begin
-          read_replica <= {issue_cycle[1:0], issue_cycle[1:0]};
+          read_replica_high <= {2{issue_cycle[1]}};
         end
       end
     end
