@@ -481,6 +481,20 @@ Changes after the freeze:
      - run 8's global-route report: the select and the 12 x 10 cloud products
        in one cycle, setup -1.176 ns (runs, *Register-file select and the
        first full pass*)
+   * - da4fe28, 329d3e9
+     - Registers hold only the bits that are read, and register bits that
+       always held the same value share one register. Among them are
+       ``round_cosine`` and ``round_sine`` in ``hyp_gen`` (now bits 21 to 9),
+       the lanes' ``square_i`` and ``square_q`` (bits 20 to 2), the
+       generator's write plan (11 bits instead of 14) and its two write
+       ports, which share the enable and address bits 4 and 3, and the
+       sequencer's ``read_replica``, whose bit 0 is ``read_cycle[0]``. Every
+       port sees the same values in every cycle as before, and 79 flip-flops
+       are removed.
+     - sign-off's ``rtl`` check, which found no partner for the 30 registers
+       that synthesis had merged, and run 13's synthesis, which kept every
+       register and had 38 flip-flops that drive nothing (runs, *Run 13:
+       every RTL register kept*)
 
 Unit interfaces
 ---------------
