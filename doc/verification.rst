@@ -399,7 +399,7 @@ document leave open.
 
 #. OFFSET takes bits [11:0] of the written data first, and a field value
    above 3840 is then stored as 3840. A write of 0x1005 stores 5.
-#. MODCOD 3 acts as 16APSK for the switch lead too, so J is 5.
+#. MODCOD 3 acts as 16APSK for the bank switch too, so J is 5.
 #. The tag ModCod is compared with the 2-bit MODCOD field as written, so
    MODCOD 3 with a tag of 2 is a mismatch.
 #. A one-symbol frame gives a word with ``m_llr_tuser`` = 3. The closed word

@@ -3,8 +3,9 @@ Placement runs on the designed floorplan
 
 These runs took the full RTL through the project's floorplan and placement
 stages (``make place``), at the slow and fast corners with scan flops, ideal
-clocks, 5% OCV and 220 ps of setup uncertainty. The target of this milestone
-is a placed slow-corner WNS no worse than -0.37 ns (5% of the period).
+clocks, 5% OCV and 220 ps of setup uncertainty. The placement stage aimed
+at a slow-corner WNS no worse than -0.37 ns (5% of the period) on the placed
+design.
 
 .. list-table::
    :header-rows: 1

@@ -144,8 +144,8 @@ and is 56% full; the farthest lane operand register is 73.9 um from it
 
 Run 10's worst paths at global route are spread over ``u_tracker``
 (``correction_o``) and ``u_gen`` (``write_data_b``), no longer in the
-register file. The fence fill of 0.55 is the flow's default from 35e8746 on;
-run 10 was not routed in detail in this session.
+register file. The fence fill of 0.55 is the flow's default from 35e8746 on.
+Run 10's detailed route came later and is recorded in *Run 10 routed*.
 
 Detailed route of run 9
 -----------------------

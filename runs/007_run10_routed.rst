@@ -32,7 +32,7 @@ ECO, first round
 ----------------
 
 ``flow/scripts/eco.tcl`` on ``5_2_route.odb`` with the parasitics of
-``flow/scripts/extract.tcl`` (a session of its own, since
+``flow/scripts/extract.tcl`` (an openroad run of its own, since
 ``extract_parasitics`` drops the router's patches from the database in
 memory), eight threads, repair margins of 0.02 ns for setup and 0.03 ns for
 hold (the flow of 41bfdfe).
