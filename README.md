@@ -44,7 +44,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 69cec5c in 50 min o
 
 ## Running it
 
-The test command is `make ci` (also `.ci/run`). It runs the model's property checks, checks the committed cases against the model, the unit benches, `signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage`, the own simulation checks of latency, tracker loop and four-state reset, the reset-domain check, then synthesis, floorplan and placement with the floorplan check, the scan shift simulation and `signoff run --early` on the placed database. It needs no network.
+The test command is `make ci` (also `.ci/run`, which first installs any missing Debian packages). It runs two lanes side by side on at most 12 cores. The flow lane runs synthesis, floorplan and placement on 8 threads, then the floorplan check, the scan shift simulation and `signoff run --early` on the placed database at the same time. The bench lane runs the model's property checks, the check of the committed cases against the model, the unit benches, the own simulation checks of tracker loop, latency and four-state reset, the reset-domain check and `signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage`, one after another. Each part writes its log to `build/ci/`, and the logs of the parts that failed are printed at the end. `make ci` needs no network.
 
 | Command | Does |
 |---|---|
@@ -56,7 +56,7 @@ The test command is `make ci` (also `.ci/run`). It runs the model's property che
 | `make check-reset-domains` | no flip-flop is cleared asynchronously from the other clock domain's reset (`check-reset-domains-bad` must fail) |
 | `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's openroad stages; each saves a database in `build/demod/` |
 | `make final-image` | the layout picture of the final routed database |
-| `make handoff` | GDS, LEF, Liberty for the slow and fast corners (a session each), netlist, SPEF, SDC of `func` and `shift`, pin file, in `build/demod/views/` |
+| `make handoff` | GDS, LEF, Liberty for the slow and fast corners (each from its own openroad run), netlist, SPEF, SDC of `func` and `shift`, pin file, in `build/demod/views/` |
 | `make check-floorplan check-scan early` | floorplan and scan targets, scan shift simulation, and `signoff run --early`, on the placed database |
 | `make check-final` | utilization, outline, pins and register-file region on the final database |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and every own check; it fails at the end if any of them failed |
