@@ -41,8 +41,8 @@ include tests/checks/scan.mk
 # Two lanes run side by side. The flow lane places the design on 8 threads,
 # then checks the placed database in three parts at once on 8 threads in all.
 # The bench lane runs its parts one after another on at most 4 cores, which
-# keeps CI within 12 cores. Every part writes build/ci/PART.log, and the log
-# of each part that failed or never ran is printed at the end.
+# keeps CI within 12 cores. Every part writes build/ci/PART.log. At the end
+# the log of each failed part is printed, and a part that never ran fails.
 CI_LOGS := $(BUILD)/ci
 CI_FLOW_THREADS := 8
 CI_PLACED := check-floorplan check-scan early
