@@ -108,7 +108,7 @@ OWN_CHECKS := check-scan check-reset4 check-loop check-latency check-reset-domai
 signoff:
 	$(MAKE) gds handoff
 	failed=""; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/demod || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/demod || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check SCAN_ODB=$(DEMOD_BUILD)/6_final.odb || failed="$$failed $$check"; \
 	done; \

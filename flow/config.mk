@@ -41,10 +41,6 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7407
 
-# Every register of the RTL stays a flip-flop of its own, so that the
-# register-by-register proof against the RTL finds a partner for each.
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/keep_registers.tcl
-
 # The platform bars sg13g2_slgcp_1, but it is the cell that the clock_gate
 # wrapper instantiates, so the list is overridden here without it.
 override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2

@@ -21,7 +21,7 @@ grt: $(DEMOD_BUILD)/5_1_grt.odb $(DEMOD_BUILD)/5_1_grt_congestion.png
 route: $(DEMOD_BUILD)/5_2_route.odb
 
 # Synthesis
-$(DEMOD_BUILD)/1_synth.odb: flow/config.mk flow/scripts/keep_registers.tcl flow/constraints/demod_func.sdc $(DEMOD_SOURCES)
+$(DEMOD_BUILD)/1_synth.odb: flow/config.mk flow/constraints/demod_func.sdc $(DEMOD_SOURCES)
 	mkdir -p $(DEMOD_BUILD)
 	$(ORFS) synth
 	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DONT_USE_CELLS \
