@@ -73,7 +73,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair after legalization
+# This pass strings rebuffer chains too: the first placement of the LLR
+# output register had 24 single-load rebuffer cells in a row on a u_gen
+# bank_qq path, 2.7 ns of buffers and -0.73 ns of slack, which no later stage
+# removes. The chains are taken out and the pass is repeated without
+# buffering.
 repair_timing -setup -skip_buffer_removal
+remove_rebuffer_chains $block
+repair_timing -setup -skip_buffer_removal -skip_buffering
 join_region $block
 detailed_placement
 optimize_mirroring
