@@ -45,6 +45,7 @@ proc report_stage {title} {
 global_placement -timing_driven -density 0.6
 # The clocks and the reset synchronizers are left where placement puts them.
 place_port_registers $block 12 {clk_* rst_*}
+place_sram_read_registers $block 6
 estimate_parasitics -placement
 report_stage "after global placement"
 

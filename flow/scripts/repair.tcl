@@ -403,3 +403,72 @@ proc buffer_electrical_violators {block buffer_cell} {
   }
   puts "buffered $count nets over their slew or capacitance limit"
 }
+
+# SRAM read registers
+# The register that takes an SRAM output, straight or through up to three
+# gates that each feed only the next, is moved `distance` um off the SRAM's
+# pin edge, beside its pin, with those gates. The read path holds the SRAM's
+# 5.5 ns access at the slow corner, and on the first placement of the LLR
+# output register the placer had pulled read registers of u_llr_ram0 500 to
+# 1,000 um south of their pins, towards the register port and the output
+# register, and the global route then overflowed around the LLR SRAMs.
+proc sram_read_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    lappend chain $inst
+    if {[$master isSequential]} {
+      return [expr {[[$load getMTerm] getName] eq "D" ? $chain : {}}]
+    }
+    set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+    if {[llength $outputs] != 1} {
+      return {}
+    }
+    set net [[lindex $outputs 0] getNet]
+  }
+  return {}
+}
+
+proc place_sram_read_registers {block distance} {
+  set units [$block getDbUnitsPerMicron]
+  set offset [expr {round($distance * $units)}]
+  set moved 0
+  foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} {
+      continue
+    }
+    set box [$sram getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set chain [sram_read_chain $iterm]
+      if {![llength $chain] || [llength [lmap inst $chain {expr {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" ? 1 : [continue]}}]]} {
+        continue
+      }
+      lassign [sram_pin_xy $iterm] x y
+      foreach inst $chain {
+        set master [$inst getMaster]
+        if {$y < $middle} {
+          set target [expr {[$box yMin] - $offset - [$master getHeight]}]
+        } else {
+          set target [expr {[$box yMax] + $offset}]
+        }
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] $target
+      }
+      incr moved
+    }
+  }
+  puts "moved $moved SRAM read registers beside their pins"
+}
