@@ -43,9 +43,12 @@ proc report_stage {title} {
 
 # Global placement
 global_placement -timing_driven -density 0.6
-# The clocks and the reset synchronizers are left where placement puts them.
-place_port_registers $block 12 {clk_* rst_*}
-place_sram_read_registers $block 6
+# The clocks and the reset synchronizers are left where placement puts them,
+# and so is the LLR output register. Moved to its pins at the mouth of the
+# channel between the LLR SRAMs, it drew the read registers 500 to 1,000 um
+# away from their SRAM pins, and the global route overflowed 2,367 times in
+# and around that channel.
+place_port_registers $block 12 {clk_* rst_* m_llr_*}
 estimate_parasitics -placement
 report_stage "after global placement"
 
