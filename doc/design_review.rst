@@ -22,8 +22,9 @@ finding and where it stands; a status names the run that gave it.
        12, 20 gave latencies of 22, 29 and 36 cycles.
      - ``s_sym_tready`` is low while an accepted symbol waits for its slot,
        so a symbol waits at most for the slot in progress.
-     - bench run ``bursts`` (every word against the 35-cycle port bound);
-       ``make check-latency`` (acceptance to LLR buffer write, 32)
+     - bench run ``bursts`` (every word against the 36-cycle port bound,
+       35 before the LLR output register of 508e636); ``make
+       check-latency`` (acceptance to LLR buffer write, 32)
      - passes: bench at 2450042; latency at most 25 cycles (check-latency,
        0a9b27b)
    * - R2
@@ -124,7 +125,12 @@ finding and where it stands; a status names the run that gave it.
        overflow iterations and its detailed route ended with no marker after
        14 iterations, and run 11's global route had no overflow, map
        committed (runs, *Run 10 routed*); run 12's detailed route ended with
-       no marker after 27 iterations (runs, *Run 12 routed*)
+       no marker after 27 iterations (runs, *Run 12 routed*). Fails on run
+       14 (238a607), whose placement put the new LLR output register at the
+       LLR pins in the channel's west mouth: 2,367 overflow at global route,
+       all around that mouth and over the two SRAMs west of x = 800 um. From
+       874b047 the output register is left to the placer (runs, *Flow
+       against sign-off, run 13, and the output stage*)
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north

@@ -308,3 +308,53 @@ estimate of each stage unless the row says sign-off.
      - 0 router markers
      - 1,797,396 (design)
      - *Run 12 routed*
+   * - 13 route
+     - f136038
+     - detailed route resumed from the main route, antenna rounds
+     -
+     -
+     -
+     - 0
+     - 0 router markers, 0 antennas
+     -
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 13 ECO 1
+     - 06e0327
+     - ECO round 1 with scaled parasitics (flow's extraction)
+     - -0.212 (LLR outputs; inside -0.07)
+     - -0.65
+     - +0.193, +0.021
+     - 0
+     - 0 router markers
+     - 1,804,793 (design)
+     - *Flow against sign-off, run 13, and the output stage*
+   * - synth 14
+     - 6719670
+     - synthesis of the LLR output register RTL, no keep hook
+     -
+     -
+     -
+     -
+     -
+     - 1,497,580
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 14
+     - 238a607
+     - clean ``make signoff``, stopped at global route
+     - -0.747 (tree)
+     - -36.40 (tree)
+     - +0.131, +0.020 (tree)
+     - 2,367 (stopped)
+     - not run
+     - 1,810,617 (design, tree)
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 14 read registers
+     - 3b9950b
+     - clock tree, failed on 19 slew and 1 capacitance miss
+     - -1.222
+     - -45.98
+     - +0.158, +0.022
+     -
+     - not run
+     - 1,808,886 (design)
+     - *Flow against sign-off, run 13, and the output stage*
