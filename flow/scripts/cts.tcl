@@ -78,10 +78,24 @@ while {[llength $nets]} {
 puts "clk_core register tree: [llength $leaf_buffers] leaf buffers"
 
 # Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf
-# buffer whose input net has a free load, placed beside it and fed from the
-# same net. The SRAM is then clocked like that leaf's registers, and its pin's
-# wire does not load a leaf net: on run 6 an SRAM pin on a leaf net gave that
-# leaf's registers a clock slew of 362 ps.
+# buffer, placed beside it and fed one level above that leaf, from its
+# driver's input net where that net has a free load. The SRAM is then clocked
+# one stage ahead of that leaf's registers, and its pin's wire does not load
+# a leaf net: on run 6 an SRAM pin on a leaf net gave that leaf's registers a
+# clock slew of 362 ps. The read path holds the SRAM's 5.5 ns access at the
+# slow corner, and run 14's tree clocked u_llr_ram0 0.49 ns after its read
+# register, while the SRAM inputs have ns to spare.
+proc feed_net {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
 proc free_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -100,7 +114,7 @@ foreach pin $sram_clocks {
   set best ""
   foreach buffer $leaf_buffers {
     set parent [[$buffer findITerm A] getNet]
-    if {[free_loads $parent] < 1} {
+    if {[free_loads $parent] < 1 && [free_loads [feed_net $buffer]] < 1} {
       continue
     }
     lassign [$buffer getLocation] bx by
@@ -119,13 +133,17 @@ foreach pin $sram_clocks {
   lassign [$best getLocation] bx by
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set feed [feed_net $best]
+  if {[free_loads $feed] < 1} {
+    set feed [[$best findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block sram_clock_net_$count]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $pin connect $net
-  puts [format "  %s/A_CLK on sram_clock_buffer_%d (%s), beside %s, %.1f um away" [[$pin getInst] getName] \
-    $count [$master getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  puts [format "  %s/A_CLK on sram_clock_buffer_%d (%s), beside %s, %.1f um away, fed from %s" [[$pin getInst] getName] \
+    $count [$master getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$feed getName]]
 }
 
 # Clock fanout
@@ -211,6 +229,16 @@ buffer_sram_delay_cells $block
 join_region $block
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# Hold after legalization
+# Legalizing the hold buffers moves them and their neighbours, and run 15's
+# tree stage ended at -0.020 ns of hold at the fast corner after a repair
+# that had met it. A second pass repairs what the move undid.
+repair_timing -hold -hold_margin 0.03 -skip_buffer_removal
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+join_region $block
+detailed_placement
 estimate_parasitics -placement
 report_stage "after repair_timing"
 puts "hold buffers inserted: $hold_buffers"
