@@ -127,6 +127,9 @@ margins 0.05 ns and 5%, the new buffers). Its own lines::
 
 The second ``repair_design`` pass, after the hold buffers, again counted 17
 nets as repaired and changed none of them, and the new step buffered 14.
+The same pass stopped the second round with RSZ-0074 (no tree from the
+global routes of a net it had changed), so it was taken out (e6d3bcb) and
+the hold buffers' nets are left to the new step.
 After the round's route, on the flow's scaled extraction, no pin breaks a
 slew or capacitance limit (the worst are an SRAM input at 0.50 against 0.60
 ns and a ``u_rf`` register at 0.29 against 0.30 pF). The LLR outputs of the
@@ -134,6 +137,49 @@ old RTL are the worst setup endpoints (-0.212 ns), and inside the block
 ``u_maxlog/reduce_winner[19]`` reads -0.07 ns. Hold is met. The only fanout
 over 8 is ``u_llr/place25679`` with 16 loads, a net whose extra loads are
 antenna diodes, which sign-off does not count.
+
+The second round (flow of e6d3bcb), then the final database and GDS::
+
+   after the ECO, extracted
+     slow: setup WNS -0.015 ns, TNS -0.02 ns, hold WNS 0.193 ns, TNS 0.00 ns
+     fast: setup WNS 2.432 ns, TNS 0.00 ns, hold WNS 0.060 ns, TNS 0.00 ns
+
+Sign-off's timing, routing and antenna groups on that final database
+(``signoff run --only timing,routing,antenna -j 6``) read the same::
+
+   PASS  antenna      1 of 1 items passed, 178 s
+   PASS  electrical   19 of 19 items passed, 473 s
+   FAIL  slack        38 of 39 items passed, 475 s
+           fail output_setup/func/slow_1p08V_125C: -0.013883 ns (at least 0), u_llr/send_word[0]$_DFFE_PN0P_/Q to m_llr_tdata[20]; 1 of 111 endpoints miss, by 0.01388 ns in all
+   PASS  clocks       10 of 10 items passed, 709 s
+   PASS  routing      6 of 6 items passed, 971 s
+
+.. list-table:: Sign-off on run 12 after its first ECO round and on run 13 after its second
+   :header-rows: 1
+
+   * - Class
+     - Run 12, margins 0.15 ns and none, nominal parasitics
+     - Run 13, this record's flow
+   * - setup inside the block
+     - -0.010 ns (2 endpoints)
+     - met (the worst internal endpoint passes)
+   * - setup at the LLR outputs
+     - -0.563 ns (3 of 111)
+     - -0.014 ns (1 of 111), through the old RTL's read-register multiplexer
+   * - hold, fast corner
+     - +0.042 ns
+     - +0.060 ns
+   * - slew and capacitance
+     - 12 and 8 misses
+     - none
+   * - clock slew
+     - 73.5 ps
+     - 57.1 ps
+
+Sign-off's -0.014 ns at ``m_llr_tdata[20]`` is the flow's -0.015 ns on
+the same endpoint. Run 13 has the RTL of 6ddfda6, so its last miss is the
+path that the LLR output register of 508e636 takes away. It is not a
+layout of the current RTL and is not judged in full.
 
 The output stage and the registers
 ----------------------------------

@@ -358,3 +358,13 @@ estimate of each stage unless the row says sign-off.
      - not run
      - 1,808,886 (design)
      - *Flow against sign-off, run 13, and the output stage*
+   * - 13 ECO 2
+     - e6d3bcb
+     - ECO round 2, final database, GDS; sign-off timing, routing, antenna
+     - -0.014 (sign-off; LLR output m_llr_tdata[20]; inside met)
+     - -0.01 (sign-off)
+     - +0.193, +0.060 (sign-off)
+     - 0
+     - 0 router markers
+     - 1,804,918 (design)
+     - *Flow against sign-off, run 13, and the output stage*

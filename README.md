@@ -8,9 +8,9 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 ## Status
 
-**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test; two have been made since, at 6ddfda6 (the cloud phasor register, for run 8's setup miss) and 508e636 (the LLR output register, for run 12's slack at the LLR outputs), and the specification lists them.
+**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Three have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs) and da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check).
 
-The design is **not signed off**. The figures come from run 12 (RTL of 6ddfda6, run 10's synthesis, the SRAM gap of b0846e5) carried through detailed route, antenna rounds and one ECO round to the final database and GDS, and judged by the full `signoff run` at f807810 (flow of c8cec6e), as recorded in runs: *Run 12 routed* and `runs/signoff.csv`. That run ended **SIGNOFF OPEN**: 26 checks passed, and `rtl`, `slack` and `electrical` failed, each under its row in `signoff/pending`. The hand-off views were written from the same final database. After a second ECO round, sign-off's timing, routing and antenna groups read setup -0.015 ns inside the block, -0.389 ns at the LLR outputs and 7 capacitance misses, with routing and antennas clean; the full run stands on the first round.
+The design is **not signed off**. The last full `signoff run` is run 12's (RTL of 6ddfda6), and the table below comes from it unless a row says otherwise: run 12 carried through detailed route, antenna rounds and one ECO round to the final database and GDS, judged at f807810 (flow of c8cec6e), runs: *Run 12 routed* and `runs/signoff.csv`. It ended **SIGNOFF OPEN** with `rtl`, `slack` and `electrical` failed. The causes of all three are now fixed in the RTL and the flow (runs: *Flow against sign-off, run 13, and the output stage*). The flow reads its parasitics with sign-off's corner factors and reproduces sign-off's slack, slew and capacitance on run 12's worst pins to 0.1 ps and 0.1 fF. The RTL of 508e636 and later has not yet been routed: its first layouts (runs 14 to 16) overflowed at global route in and around the channel between the two LLR SRAMs, and run 17 keeps the channel's registers in a placement region. `signoff/pending` is empty, because no layout of the current RTL has been judged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Closed: the specification, interface and bit-exact model; the whole RTL with `cf
 
 Open: sign-off's `slack`, `electrical` and `rtl` misses on run 12, each in `signoff/pending` with its figure. The ECO's margins were widened from that run (setup 0.35 ns, slew and capacitance 15%), and run 13 (synthesis that keeps every RTL flip-flop) is being routed with them. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*).
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 69cec5c in 50 min on a loaded machine.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 238a607 in 1,238 s, with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
