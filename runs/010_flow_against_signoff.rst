@@ -246,3 +246,80 @@ this RTL had 24 of them in a row on a ``u_gen`` path, 2.7 ns of buffers and
 -0.73 ns of slack. The chains are now removed after that pass too, which
 is then repeated without buffering (238a607).
 
+
+Global route of the new RTL
+---------------------------
+
+Every layout of the RTL with the LLR output register has so far overflowed
+at its first global route, all of it in and around the SRAM stack on the
+north-west, and nearly all of it on edges over the SRAMs, where no track
+is free. Runs 15 to 19 are trials on the synthesis and floorplan of run 14,
+each changed at one stage and stopped at global route.
+
+.. list-table:: First global route of the RTL of 508e636 and later
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Tree, slow WNS and TNS (ns)
+     - Overflow
+     - Wire (m)
+   * - 14
+     - port registers moved to their pins after global placement
+     - -0.747, -36.40
+     - 2,367
+     - 7.11
+   * - 15
+     - the same without the LLR output register, SRAM clocks fed a level up
+     - -0.523, -35.02
+     - 425 (357 over SRAMs)
+     - 6.82
+   * - 16
+     - no port register moved
+     - -0.565, -38.39
+     - 487 (479 over SRAMs)
+     - 6.80
+   * - 16 routability
+     - as 15, routability-driven global placement
+     - -0.949, -7.33
+     - 1,245
+     - 7.37
+   * - 17
+     - as 15, with the LLR SRAMs' registers held in the channel by a region
+     - -0.129, -0.39
+     - 42,071
+     - 9.45
+   * - 19
+     - all port registers held at their pins during global placement
+     - -0.911, -71.61
+     - 1,757 (1,462 over SRAMs)
+     - 7.20
+
+The overflowed nets of run 16 join cells at x = 100 to 230 um and y = 1200
+to 1880 um, south of ``u_hist_ram``, to SRAM pin buffers and read-side
+gates in the channel at y = 2165 to 2196 um: ``u_llr`` read registers and
+their gates, and the LLR output register, which the placer had put south
+of the SRAM stack. Global placement weighs wire by its straight length, and
+does not see that nothing passes the SRAMs on the west edge, so the route
+from there to the channel runs round the stack's east end. In run 13 (old
+RTL) 190 of the 256 ``word_data`` cells lay in the channel and none south
+of the stack; in run 16, 130 in the channel and 46 south of it. Holding the
+channel's registers in a region (run 17) moved the crossing to their input
+cones, which stayed south, and made it far worse. A second region for the
+rest of ``u_llr`` east of the SRAMs (run 18) stopped placement with
+RSZ-2008 in ``repair_design``. Neither region is in the flow.
+
+Run 19 held the port registers at their pins during global placement,
+the LLR output register among them, so that the rest would be placed
+around them rather than moved after. Its tree stage read -0.911 ns (TNS
+-71.61 ns) and its first global route overflowed 1,757 times (1,462 over
+SRAMs, all of it north of y = 1700 um and west of x = 900 um), with 7.20 m
+of wire. The flow stays at 874b047: port registers other than the LLR
+output register are moved to their pins after global placement.
+
+The west edge is the cause that none of these trials touches. The floorplan
+puts ``u_hist_ram``, ``u_llr_ram1`` and ``u_llr_ram0`` flush with the core's
+west edge, so that the only way from the logic south of the stack to the
+channel and to the LLR pins in its mouth runs round the east end, 800 um
+away. A gap between the core's west edge and the stack, at the cost of the
+floorplan of the plan and its check, is the next layout to try.

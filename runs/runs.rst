@@ -368,3 +368,43 @@ estimate of each stage unless the row says sign-off.
      - 0 router markers
      - 1,804,918 (design)
      - *Flow against sign-off, run 13, and the output stage*
+   * - 15
+     - 0841e14
+     - global route (overflow), trial
+     - -0.523 (tree)
+     - -35.02 (tree)
+     - +0.169, -0.007 (tree)
+     - 425
+     - not run
+     -
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 16
+     - 874b047
+     - global route (overflow), trial without port registers
+     - -0.565 (tree)
+     - -38.39 (tree)
+     - +0.143, +0.024 (tree)
+     - 487
+     - not run
+     -
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 17
+     - 0841e14
+     - global route (overflow), trial with an LLR channel region
+     - -0.129 (tree)
+     - -0.39 (tree)
+     - +0.157, +0.030 (tree)
+     - 42,071
+     - not run
+     -
+     - *Flow against sign-off, run 13, and the output stage*
+   * - 19
+     - 0841e14
+     - global route (overflow), trial with port registers held during global placement
+     - -0.911 (tree)
+     - -71.61 (tree)
+     - +0.115, +0.030 (tree)
+     - 1,757
+     - not run
+     -
+     - *Flow against sign-off, run 13, and the output stage*
