@@ -103,7 +103,7 @@ Run 13
 
 Run 13 (RTL 6ddfda6, the synthesis of 69cec5c that kept every register) had
 its main route end with no marker after 21 iterations, in 3 h 31 min on a
-shared machine. The stop of that session ended the stage in its first
+shared machine. A stop of the machine ended the stage in its first
 antenna round. ``ROUTE_RESUME=1`` (f136038) goes on from the saved main
 route. It found 50 antenna nets and placed 73 diodes, the route left one
 net, which took one diode, and the stage ended with no marker and no
