@@ -40,7 +40,7 @@ Closed: the specification, interface and bit-exact model; the whole RTL with `cf
 
 Open: a routed layout of the current RTL. Its first global routes overflow in and around the SRAM stack on the north-west (runs 14 to 19), because the stack sits flush with the core's west edge and the only way from the logic south of it to the LLR channel and pins runs round its east end; a gap on the west is the next floorplan to try. Then one clean `make signoff` with SIGNOFF PASS, its `runs/signoff.csv`, and the refresh of this table and the layout picture from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 238a607 in 1,238 s, with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at b47fcf5 in 1,366 s (and at 238a607 in 1,238 s), with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
