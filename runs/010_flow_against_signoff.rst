@@ -253,8 +253,8 @@ Global route of the new RTL
 Every layout of the RTL with the LLR output register has so far overflowed
 at its first global route, all of it in and around the SRAM stack on the
 north-west, and nearly all of it on edges over the SRAMs, where no track
-is free. Runs 15 to 19 are trials on the synthesis and floorplan of run 14,
-each changed at one stage and stopped at global route.
+is free. Runs 15 to 20 are trials on the synthesis of run 14, each changed
+at one stage and stopped at global route.
 
 .. list-table:: First global route of the RTL of 508e636 and later
    :header-rows: 1
@@ -294,6 +294,11 @@ each changed at one stage and stopped at global route.
      - -0.911, -71.61
      - 1,757 (1,462 over SRAMs)
      - 7.20
+   * - 20
+     - as 15, with the SRAM stack 40.08 um off the west edge
+     - -0.380, -2.98
+     - 158 (152 over SRAMs)
+     - 6.95
 
 The overflowed nets of run 16 join cells at x = 100 to 230 um and y = 1200
 to 1880 um, south of ``u_hist_ram``, to SRAM pin buffers and read-side
@@ -321,5 +326,13 @@ The west edge is the cause that none of these trials touches. The floorplan
 puts ``u_hist_ram``, ``u_llr_ram1`` and ``u_llr_ram0`` flush with the core's
 west edge, so that the only way from the logic south of the stack to the
 channel and to the LLR pins in its mouth runs round the east end, 800 um
-away. A gap between the core's west edge and the stack, at the cost of the
-floorplan of the plan and its check, is the next layout to try.
+away. Run 20 tried a gap: the three SRAMs of the stack placed 40.08 um
+east of the core's west edge, everything else as in run 15 (the floorplan
+script changed only in its three ``place_sram`` lines, not committed, since
+the plan's floorplan and its check want the stack flush west). Its
+placement ended at -0.147 ns (TNS -0.90 ns) against run 15's -0.363 ns, the
+tree stage at -0.380 ns (TNS -2.98 ns) with hold met, and the first global
+route overflowed 158 times (152 over SRAMs, on Metal2 89 and Metal4 51),
+with 6.95 m of wire. It is the best of these trials and still short of a
+clean route; a wider gap, or the gap with the LLR output register held at
+its pins, is the next layout to try.

@@ -408,3 +408,13 @@ estimate of each stage unless the row says sign-off.
      - not run
      -
      - *Flow against sign-off, run 13, and the output stage*
+   * - 20
+     - af97fae
+     - global route (overflow), trial with the north-west SRAM stack 40 um off the west edge
+     - -0.380 (tree)
+     - -2.98 (tree)
+     - +0.169, +0.031 (tree)
+     - 158
+     - not run
+     -
+     - *Flow against sign-off, run 13, and the output stage*

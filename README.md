@@ -10,7 +10,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Three have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs) and da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check).
 
-The design is **not signed off**. The last full `signoff run` is run 12's (RTL of 6ddfda6), and the table below comes from it unless a row says otherwise: run 12 carried through detailed route, antenna rounds and one ECO round to the final database and GDS, judged at f807810 (flow of c8cec6e), runs: *Run 12 routed* and `runs/signoff.csv`. It ended **SIGNOFF OPEN** with `rtl`, `slack` and `electrical` failed. The causes of all three are now fixed in the RTL and the flow (runs: *Flow against sign-off, run 13, and the output stage*). The flow reads its parasitics with sign-off's corner factors and reproduces sign-off's slack, slew and capacitance on run 12's worst pins to 0.1 ps and 0.1 fF. The RTL of 508e636 and later has not yet been routed: its first layouts (runs 14 to 19) overflowed at global route in and around the SRAM stack on the north-west. `signoff/pending` is empty, because no layout of the current RTL has been judged.
+The design is **not signed off**. The last full `signoff run` is run 12's (RTL of 6ddfda6), and the table below comes from it unless a row says otherwise: run 12 carried through detailed route, antenna rounds and one ECO round to the final database and GDS, judged at f807810 (flow of c8cec6e), runs: *Run 12 routed* and `runs/signoff.csv`. It ended **SIGNOFF OPEN** with `rtl`, `slack` and `electrical` failed. The causes of all three are now fixed in the RTL and the flow (runs: *Flow against sign-off, run 13, and the output stage*). The flow reads its parasitics with sign-off's corner factors and reproduces sign-off's slack, slew and capacitance on run 12's worst pins to 0.1 ps and 0.1 fF. The RTL of 508e636 and later has not yet been routed: its first layouts (runs 14 to 20) overflowed at global route in and around the SRAM stack on the north-west. `signoff/pending` is empty, because no layout of the current RTL has been judged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The design is **not signed off**. The last full `signoff run` is run 12's (RTL o
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.86% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); on run 13 (RTL of 6ddfda6) after two ECO rounds with that flow, sign-off's electrical, hold, clocks, antennas and routing pass and setup is met inside the block; the hand-off readback of the LEF, netlist and GDS (runs: *Hand-off readback on run 12*).
 
-Open: a routed layout of the current RTL. Its first global routes overflow in and around the SRAM stack on the north-west (runs 14 to 19), because the stack sits flush with the core's west edge and the only way from the logic south of it to the LLR channel and pins runs round its east end; a gap on the west is the next floorplan to try. Then one clean `make signoff` with SIGNOFF PASS, its `runs/signoff.csv`, and the refresh of this table and the layout picture from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
+Open: a routed layout of the current RTL. Its first global routes overflow in and around the SRAM stack on the north-west (runs 14 to 19), because the stack sits flush with the core's west edge and the only way from the logic south of it to the LLR channel and pins runs round its east end; with the stack 40 um off the west edge (run 20, a trial) the overflow fell from 425 to 158, and a wider gap is the next floorplan to try. Then one clean `make signoff` with SIGNOFF PASS, its `runs/signoff.csv`, and the refresh of this table and the layout picture from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at b47fcf5 in 1,366 s (and at 238a607 in 1,238 s), with its flow and bench lanes side by side on at most 12 cores.
 
