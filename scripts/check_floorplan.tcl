@@ -113,8 +113,12 @@ if {[dict size $sram] == 6} {
     lassign [dict get $::sram $wrapper] x0 y0 x1 y1
     dict get [dict create west $x0 south $y0 east $x1 north $y1] $side
   }
-  result [expr {abs([edge u_llr_ram0 west] - $core_x0) < $tolerance && abs([edge u_llr_ram1 west] - $core_x0) < $tolerance}] macros \
-    "LLR pair flush west"
+  # The north-west stack stands off the west edge by a routing corridor
+  # of 80 to 200 um, its three SRAMs aligned on the west.
+  set corridor [expr {[edge u_llr_ram0 west] - $core_x0}]
+  result [expr {$corridor >= 80.0 && $corridor <= 200.0 && abs([edge u_llr_ram1 west] - [edge u_llr_ram0 west]) < $tolerance \
+    && abs([edge u_hist_ram west] - [edge u_llr_ram0 west]) < $tolerance}] macros \
+    [format "north-west stack aligned, %.2f um off the west edge (80 to 200)" $corridor]
   result [expr {abs([edge u_llr_ram0 north] - $core_y1) < $tolerance}] macros "u_llr_ram0 on the north edge"
   set channel [expr {[edge u_llr_ram0 south] - [edge u_llr_ram1 north]}]
   result [expr {abs($channel - 80.0) < $tolerance}] macros [format "LLR channel %.2f um (80)" $channel]
@@ -122,7 +126,7 @@ if {[dict size $sram] == 6} {
   # and their n-wells, which reach their edges, break NW.b1 (1.8 um), so the
   # gap must be at least 1.8 um and at most 4 um.
   set gap [expr {[edge u_llr_ram1 south] - [edge u_hist_ram north]}]
-  result [expr {$gap >= 1.8 && $gap <= 4.0 && abs([edge u_hist_ram west] - $core_x0) < $tolerance}] macros \
+  result [expr {$gap >= 1.8 && $gap <= 4.0}] macros \
     [format "u_hist_ram under the west end of u_llr_ram1, %.2f um apart (1.8 to 4)" $gap]
   result [expr {abs([edge u_rx_ram west] - $core_x0) < $tolerance && abs([edge u_rx_ram south] - $core_y0) < $tolerance}] macros \
     "u_rx_ram in the south-west corner"

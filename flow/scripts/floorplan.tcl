@@ -116,11 +116,31 @@ set core_top [expr {$margin_y + $core_height}]
 lassign [macro_size $macros u_llr_ram0] llr_width sram_height
 lassign [macro_size $macros u_rx_ram] rx_width
 
-# LLR pair flush west on the north edge, facing each other across the channel
+# North-west stack: the LLR pair on the north edge, facing each other across
+# the channel, and the history SRAM under u_llr_ram1.
+# The stack stands off the core's west edge by a routing corridor. Flush
+# with the edge (runs 14 to 19) the only way from the logic south of the
+# stack to the channel and the LLR pins in its mouth ran round the stack's
+# east end, 800 um away, and every first global route overflowed (425 to
+# 42,071 times, nearly all over the SRAMs); 40.08 um off the edge (run 20)
+# it overflowed 158 times. The corridor is a whole number of sites wide.
+# DEMOD_STACK_GAP sets another corridor for a trial run.
+set stack_gap 120.0
+if {[info exists ::env(DEMOD_STACK_GAP)]} {
+  set stack_gap $::env(DEMOD_STACK_GAP)
+}
+set stack_left [expr {$core_left + round($stack_gap / $site_width) * $site_width}]
+# The corridor beside the SRAMs is kept free of cells, so that all its
+# tracks serve the nets that pass; beside the channel it stays open for the
+# LLR output register under its pins. 0 leaves the whole corridor open.
+set corridor_blocked 1
+if {[info exists ::env(DEMOD_CORRIDOR_BLOCKED)]} {
+  set corridor_blocked $::env(DEMOD_CORRIDOR_BLOCKED)
+}
 set llr0_y [expr {$core_top - $sram_height}]
 set llr1_y [expr {$llr0_y - $pin_channel - $sram_height}]
-place_sram $macros u_llr_ram0 $core_left $llr0_y R0
-place_sram $macros u_llr_ram1 $core_left $llr1_y MX
+place_sram $macros u_llr_ram0 $stack_left $llr0_y R0
+place_sram $macros u_llr_ram1 $stack_left $llr1_y MX
 
 # History SRAM back to back under the west end of u_llr_ram1, pins to the tracker
 # The two stand 2.4 um apart. Abutted, the history SRAM's VDD! strip on
@@ -130,7 +150,9 @@ place_sram $macros u_llr_ram1 $core_left $llr1_y MX
 # which reach their edges, closer than NW.b1's 1.8 um.
 set macro_gap 2.4
 set hist_y [expr {$llr1_y - $sram_height - $macro_gap}]
-place_sram $macros u_hist_ram $core_left $hist_y R0
+place_sram $macros u_hist_ram $stack_left $hist_y R0
+puts [format "north-west stack %.2f um off the core's west edge, corridor %s" \
+  [expr {$stack_left - $core_left}] [expr {$corridor_blocked ? "blocked beside the SRAMs" : "open"}]]
 
 # RX buffer in the south-west corner, pins up to the align unit
 place_sram $macros u_rx_ram $core_left $core_bottom MX
@@ -151,6 +173,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 set margin [expr {round($halo * $dbu)}]
 foreach inst $macros {
   odb::dbBox_create $inst $margin $margin $margin $margin
+}
+if {$corridor_blocked && $stack_left > $core_left} {
+  # Two hard placement blockages, beside u_hist_ram and u_llr_ram1 and
+  # beside u_llr_ram0, leave the channel's height open.
+  set corridor_x1 [expr {round(($stack_left - $halo) * $dbu)}]
+  set corridor_x0 [expr {round($core_left * $dbu)}]
+  if {$corridor_x1 > $corridor_x0} {
+    foreach {y0 y1} [list $hist_y [expr {$llr1_y + $sram_height}] $llr0_y $core_top] {
+      odb::dbBlockage_create $block $corridor_x0 [expr {round($y0 * $dbu)}] $corridor_x1 [expr {round($y1 * $dbu)}]
+    }
+  }
 }
 
 # Pins
