@@ -440,12 +440,17 @@ each run, and since then the outline is fixed (see *RTL freeze*).
 
 Data enter at the south-west and leave at the north-west. The receive and own
 SRAMs sit on the south edge, the LLR pair and the history SRAM on the north
-edge, none of them rotated, pins facing the logic. The LLR pair sits flush
-west, facing each other across an 80 um channel that carries the LLR pins and
-the buffer registers. The history SRAM sits under the west end of
-``u_llr_ram1``, back to back with it but 2.4 um apart (abutted, their Metal4
-supply strips short VDD to VSS and their n-wells break NW.b1), so the column
-east of it stays open. The
+edge, none of them rotated, pins facing the logic. The LLR pair faces each
+other across an 80 um channel that carries the LLR pins and the buffer
+registers. The history SRAM sits under the west end of ``u_llr_ram1``, back
+to back with it but 2.4 um apart (abutted, their Metal4 supply strips short
+VDD to VSS and their n-wells break NW.b1), so the column east of it stays
+open. The three stand 120 um off the core's west edge, aligned on the west,
+and the corridor beside the SRAMs holds no cells: flush with the edge, the
+only way from the logic south of the stack to the channel and the LLR pins
+in its mouth ran round the stack's east end, 800 um away, and every first
+global route of the RTL with the LLR output register overflowed (runs,
+*Flow against sign-off, run 13, and the output stage*). The
 register file is fenced at the centre of the free core with about 12,000 um²
 of room for repair buffers, and every lane's operand register lies within
 200 um of the fence.

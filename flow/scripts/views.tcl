@@ -42,8 +42,24 @@ file delete $views/demod_${corner}_nominal.spef
 read_spef $views/demod_$corner.spef
 
 # Timing model in functional mode
+# The model is written from a copy of the functional SDC without its
+# set_driving_cell line. write_timing_model counts the port's driving cell
+# into every arc, the clock port's too (20 ps of clock-to-output on a single
+# flip-flop at the slow corner, measured with sta), and the chip's own
+# drivers come on top of that at the chip level; set_drive and
+# set_input_transition after it do not take it away.
 set ::env(SIGNOFF_MODE) func
-read_sdc flow/constraints/demod_func.sdc
+set sdc [open flow/constraints/demod_func.sdc]
+set lines [split [read $sdc] "\n"]
+close $sdc
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+if {[llength $lines] - [llength $kept] != 1} {
+  error "expected one set_driving_cell line in demod_func.sdc, found [expr {[llength $lines] - [llength $kept]}]"
+}
+set sdc [open $views/demod_func_model.sdc w]
+puts -nonewline $sdc [join $kept "\n"]
+close $sdc
+read_sdc $views/demod_func_model.sdc
 read_sdc flow/constraints/demod_scan.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name demod_$corner $views/demod_$corner.lib
