@@ -130,7 +130,13 @@ finding and where it stands; a status names the run that gave it.
        LLR pins in the channel's west mouth: 2,367 overflow at global route,
        all around that mouth and over the two SRAMs west of x = 800 um. From
        874b047 the output register is left to the placer (runs, *Flow
-       against sign-off, run 13, and the output stage*)
+       against sign-off, run 13, and the output stage*); runs 15 to 20
+       overflowed 158 to 42,071 times, nearly all over the north-west SRAM
+       stack, which sat flush with the west edge. From dd0fa86 the stack
+       stands 120 um off the west edge with a corridor that holds no cells
+       beside the SRAMs, and the first global routes of runs 21 to 23
+       (corridors of 80, 120 and 160 um) had no overflow on any layer; run
+       22's map committed (runs, *The north-west corridor and run 22*)
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north

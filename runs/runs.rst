@@ -418,3 +418,33 @@ estimate of each stage unless the row says sign-off.
      - not run
      -
      - *Flow against sign-off, run 13, and the output stage*
+   * - 21
+     - dd0fa86, corridor 80 um
+     - global route (clean make signoff, stopped in detailed route)
+     - -0.550 (global-route repair)
+     - -5.2 (global-route repair)
+     - +0.152, +0.030 (tree)
+     - 0
+     - not run
+     - 1,406,681 (global-route repair)
+     - *The north-west corridor and run 22*
+   * - 22
+     - dd0fa86
+     - global route; clean make signoff under way
+     - -0.234 (global-route repair)
+     - -1.9 (global-route repair)
+     - +0.109, +0.030 (tree)
+     - 0
+     - under way
+     - 1,403,450 (global-route repair)
+     - *The north-west corridor and run 22*
+   * - 23
+     - dd0fa86, corridor 160 um
+     - global route (clean make signoff, stopped in detailed route)
+     - -0.430 (global-route repair)
+     - -4.8 (global-route repair)
+     - +0.135, +0.030 (tree)
+     - 0
+     - not run
+     - 1,416,608 (global-route repair)
+     - *The north-west corridor and run 22*
