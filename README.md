@@ -38,9 +38,9 @@ The design is **not signed off**. The last full `signoff run` is run 12's (RTL o
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.86% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); on run 13 (RTL of 6ddfda6) after two ECO rounds with that flow, sign-off's electrical, hold, clocks, antennas and routing pass and setup is met inside the block; the hand-off readback of the LEF, netlist and GDS (runs: *Hand-off readback on run 12*).
 
-Open: a routed layout of the current RTL. Its first global routes overflow in and around the SRAM stack on the north-west (runs 14 to 19), because the stack sits flush with the core's west edge and the only way from the logic south of it to the LLR channel and pins runs round its east end; with the stack 40 um off the west edge (run 20, a trial) the overflow fell from 425 to 158, and a wider gap is the next floorplan to try. Then one clean `make signoff` with SIGNOFF PASS, its `runs/signoff.csv`, and the refresh of this table and the layout picture from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
+Open: a routed and signed-off layout of the current RTL. Its first global routes overflowed in and around the SRAM stack on the north-west while the stack sat flush with the core's west edge (runs 14 to 20). From dd0fa86 the stack stands 120 um off the edge with a corridor that holds no cells beside the SRAMs, and the first global routes of corridors of 80, 120 and 160 um had no overflow (runs 21 to 23, runs: *The north-west corridor and run 22*). Run 22, a clean `make signoff` of dd0fa86, is being carried to sign-off; its `runs/signoff.csv`, this table and the layout picture will come from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at b47fcf5 in 1,366 s (and at 238a607 in 1,238 s), with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at ccde1cf in 819 s (and at b47fcf5 in 1,366 s), with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
