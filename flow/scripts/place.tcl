@@ -49,6 +49,10 @@ global_placement -timing_driven -density 0.6
 # away from their SRAM pins, and the global route overflowed 2,367 times in
 # and around that channel.
 place_port_registers $block 12 {clk_* rst_* m_llr_*}
+# Tie cells shared by up to six loads within 40 um bins, so that they stay
+# below the kit's fanout limit of 8 (see share_tie_cells)
+share_tie_cells $block sg13g2_tiehi 6 40
+share_tie_cells $block sg13g2_tielo 6 40
 estimate_parasitics -placement
 report_stage "after global placement"
 

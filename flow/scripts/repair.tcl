@@ -403,3 +403,74 @@ proc buffer_electrical_violators {block buffer_cell} {
   }
   puts "buffered $count nets over their slew or capacitance limit"
 }
+
+# Shared tie cells
+# repair_tie_fanout in the floorplan gives every tied pin a tie cell of its
+# own. Most are the RESET_B pins of the flip-flops without a reset, since
+# every flip-flop of the kit has one: on run 22 6,009 sg13g2_tiehi and 673
+# sg13g2_tielo covered 48,495 um2, 1.4% of the core, and the final design
+# stood at 53.6% against the outline's 53%. After global placement the
+# loads are binned by location, `bin` um square, and each bin's loads share
+# one tie cell for every `max_loads` of them, placed at their centroid; the
+# other tie cells and their nets go. Only tie cells with one load pin and no
+# port are shared, so the scan outputs' ties, which the chains replace, stay,
+# and a tie cell in a placement group shares only within its group.
+proc share_tie_cells {block master max_loads bin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bins [dict create]
+  set before 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    incr before
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      error "tie cell [$inst getName] has no output pin"
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    # A tie cell in the register-file group shares only with others there
+    set group [$inst getGroup]
+    set key [list [expr {int($x / ($bin * $dbu))}] [expr {int($y / ($bin * $dbu))}] [expr {$group eq "NULL" ? "" : [$group getName]}]]
+    dict lappend bins $key [list $inst $net [lindex $loads 0] $x $y]
+  }
+  set removed 0
+  dict for {key entries} $bins {
+    for {set first 0} {$first < [llength $entries]} {incr first $max_loads} {
+      set group [lrange $entries $first [expr {$first + $max_loads - 1}]]
+      lassign [lindex $group 0] kept kept_net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        lassign $entry inst net load x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {$inst eq $kept} {
+          continue
+        }
+        $load disconnect
+        $load connect $kept_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      $kept setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $kept setPlacementStatus PLACED
+    }
+  }
+  puts "shared $master: $before cells, $removed removed, at most $max_loads loads each within $bin um bins"
+  return $removed
+}
