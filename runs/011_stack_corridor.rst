@@ -83,3 +83,77 @@ the flow read slow setup -0.405 ns (TNS -5.16 ns) and hold -0.136 ns slow
 and -0.216 ns fast, with one slew (``_307_/A``, 3.15 ns against 2.51), one
 fanout and one capacitance miss (``fanout29592/X``, 0.32 pF against 0.30)
 left for the ECO rounds on extracted parasitics.
+
+Run 22: routed, signed off, over the outline's utilization
+-----------------------------------------------------------
+
+Run 22 went on from its global route without a stop: detailed route ended
+with 0 violations (5_2_route.log, ``[INFO DRT-0199] Number of violations =
+0``), two antenna rounds left 0 net and 0 pin violations, and two ECO rounds
+on its own extracted parasitics followed. After round 1 the flow read slow
+setup +0.152 ns, hold +0.199 ns slow and +0.037 ns fast; after round 2
+(5_4_eco.log) +0.152, +0.198 and +0.035 ns. The run took 2 h 40 min from an
+empty build folder to the last own check (``/usr/bin/time``: 2:40:16,
+8.9 GB at most).
+
+``signoff run`` on it (``make signoff``, with ``--record``) ended::
+
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, from ``report.json`` of that run:
+
+.. list-table:: Run 22 at sign-off, against run 12 (the last full sign-off run)
+   :header-rows: 1
+
+   * - Class
+     - Run 12 after ECO 1
+     - Run 22
+   * - Setup, slow, ``func``
+     - -0.010 ns inside, -0.563 ns at the LLR outputs
+     - +0.152 ns (``u_rf/select_q[4]`` to ``u_lane[0]/operand_point[12]``);
+       LLR outputs +2.189 ns from the output register
+   * - Hold
+     - +0.042 ns (fast)
+     - +0.035 ns (fast, ``u_cfg_regs/mem_address[0]`` to the history SRAM's
+       ``A_ADDR[0]``), +0.198 ns (slow)
+   * - Electrical
+     - 12 slew, 8 capacitance misses
+     - 0 misses; worst slew 0.482 ns of 0.595 (``u_own_ram1`` ``A_DIN[2]``),
+       capacitance 295.1 fF of 300, fanout 8 of 8
+   * - Clocks
+     - pass
+     - pass; 68.2 ps slew at typical, port registers within 0.119 ns of the
+       mean (``clk_core``, slow)
+   * - Antennas, routing, DRC, LVS
+     - pass
+     - pass: 0 antenna nets, 0 opens, 0 shorts, 0 router violations, 590
+       KLayout rules with 0 markers, LVS 0 opens and 0 shorts over 510,421
+       instances
+   * - ``rtl``
+     - fail (30 merged registers)
+     - pass, 7 of 7 items
+   * - Static IR drop
+     - 0.152%
+     - 0.166% (VDD, 1.99 mV)
+   * - Utilization
+     - 53.0%
+     - 53.6% (``utilisation_pct`` 53.58)
+
+Every own check passed but one. ``make check-scan`` (8 chains),
+``check-reset4``, ``check-loop``, ``check-latency`` and
+``check-reset-domains`` passed; ``make check-final`` failed::
+
+    FAIL utilization  53.6% of the core (53% at most, on the final design)
+
+The outline was fixed at RTL freeze for 53% of run 8's cells, and the final
+design now has 1,412,926 um² of cells. Among them stood 6,009
+``sg13g2_tiehi`` and 673 ``sg13g2_tielo``, 48,495 um², one for every tied
+pin: nearly all hold the ``RESET_B`` pin of a flip-flop without a reset,
+since every flip-flop of the kit has one, and ``repair_tie_fanout`` in the
+floorplan gives every tied pin its own cell. From 41c99c3 placement shares
+tie cells after global placement (``share_tie_cells`` in
+``flow/scripts/repair.tcl``): each 40 um bin's loads share one tie cell for
+every six of them, at their centroid, well under the kit's fanout limit of
+8. On run 22's placed database that removes 4,507 of the 6,009 ``tiehi`` and
+539 of the 673 ``tielo`` cells, about 36,600 um², 1.1 points of the core.
+Run 24 is a clean ``make signoff`` of 41c99c3.
