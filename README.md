@@ -10,35 +10,35 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Three have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs) and da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check).
 
-The design is **not signed off**. The last full `signoff run` is run 12's (RTL of 6ddfda6), and the table below comes from it unless a row says otherwise: run 12 carried through detailed route, antenna rounds and one ECO round to the final database and GDS, judged at f807810 (flow of c8cec6e), runs: *Run 12 routed* and `runs/signoff.csv`. It ended **SIGNOFF OPEN** with `rtl`, `slack` and `electrical` failed. The causes of all three are now fixed in the RTL and the flow (runs: *Flow against sign-off, run 13, and the output stage*). The flow reads its parasitics with sign-off's corner factors and reproduces sign-off's slack, slew and capacitance on run 12's worst pins to 0.1 ps and 0.1 fF. The RTL of 508e636 and later has not yet been routed: its first layouts (runs 14 to 20) overflowed at global route in and around the SRAM stack on the north-west. `signoff/pending` is empty, because no layout of the current RTL has been judged.
+The design is **not signed off**: sign-off passes, one own check does not. Run 22, a clean `make signoff` of dd0fa86 from an empty build folder, ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the table comes from it unless a row says otherwise (runs: *The north-west corridor and run 22*; its figures are in `runs/signoff.csv`). Of the own checks, scan shift, four-state reset, tracker loop, latency and reset domains passed, and `make check-final` failed on utilization: 53.6% of the core against 53%. The cause is 6,682 one-load tie cells (48,495 um²); from 41c99c3 placement shares them, which removed 1.1 points on run 22's placed database, and run 24, a clean `make signoff` of 41c99c3, is under way. `signoff/pending` is empty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | -0.010 ns inside the block (2 of 15,313 endpoints); LLR outputs -0.563 ns (3 of 111), through an `sg13g2_o21ai_1` driving 153 fF to the output buffer; typical +1.259 ns; `shift` met | sign-off `slack`, run 12 after ECO 1 |
-| Hold, slow and fast | met | met at every corner, +0.042 ns at worst (fast) | the same run |
-| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | bench run `workload`, 6ddfda6; sign-off `bench`, run 12 |
-| Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, 6ddfda6 |
-| Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, 6ddfda6 |
-| Cells | about 32,000 planned | 87,894 synthesized at 6719670 (88,156 at run 10's synthesis); 103,005 placed cells by sign-off's count on run 12 | `1_synth_stat.txt` of run 14; sign-off `size`, `placement`, run 12 |
-| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; 53.0% of the core after ECO 1 | specification, *RTL freeze*; `make check-final`, run 12 |
-| Register file region, operand registers within 200 um | by script | every `u_rf` cell in the fence, farthest operand register 41.3 um | `make check-final`, run 12 |
-| Macros | as the plan draws them, with 2.4 um between `u_hist_ram` and `u_llr_ram1` | as drawn, 2.40 um apart | `make check-final`, sign-off `macros`, run 12 |
-| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 12 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5 | `make check-final` |
-| Congestion | no overflow | run 12: 0 overflow after 14 overflow iterations, then 0 router markers after 27 iterations; maps committed | runs: *Run 10 routed*, *Run 12 routed* |
-| Scan | eight chains, none mixing clocks | 7 x 1,041 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on the final database | `make check-scan`, run 12 |
-| Resets | no clear across domains | every flip-flop cleared only from its own domain's reset (failed on d474172) | `make check-reset-domains`, 6ddfda6 |
-| Logic | equal to the RTL, no bad structure, crossings listed | on run 12: size, structure, equivalence, crossings and the gate-level bench pass, and the proof against the RTL (`rtl`) fails on run 10's synthesis, whose `opt_merge` had merged 30 RTL registers. The RTL of da4fe28 and 329d3e9 has no unread or equal registers, and on the synthesis of 6719670 `rtl` passes (7 of 7 items; 2 of 23,681 compare points rest on 20,000 random cycles), with no flip-flop without a load | sign-off, run 12; `signoff run --only rtl` on run 14's synthesis |
-| Electrical | Liberty and SDC limits | 12 slew misses (2.765 ns against 2.507 at worst) and 8 capacitance misses (412 fF against 300 at worst), nearly all in `u_llr` | sign-off `electrical`, run 12 |
-| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 73.5 ps slew at most, port registers within 0.324 ns of the mean | sign-off `clocks`, run 12 |
-| DRC and LVS | clean | DRC 0 markers (590 rules; the kit's extra rules left out, as at a release over 10,000 cells, and density not checked); LVS 0 opens, 0 shorts; SRAMs are black boxes in both | sign-off, run 12 |
-| Static IR drop | 3% per rail | 0.152% (1.83 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, run 12 |
-| Power | no target | 112.6 mW on the bench workload, 51.7 mW of it in the clock | sign-off `power`, run 12 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; rtl, slack, electrical open, each in `signoff/pending` with its figure) | runs: *Run 12 routed*, `runs/signoff.csv` |
+| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | +0.152 ns (`u_rf/select_q[4]` to `u_lane[0]/operand_point[12]`); LLR outputs +2.189 ns from the output register; typical +1.828 ns; `shift` +2.434 ns | sign-off `slack`, run 22 |
+| Hold, slow and fast | met | met at every corner and mode, +0.035 ns at worst (fast), +0.198 ns slow | the same run |
+| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | sign-off `bench`, run 22 |
+| Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, run 22 |
+| Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, run 22 |
+| Cells | about 32,000 planned | 87,888 synthesized (81,797 logic cells by sign-off's count); 104,872 placed | sign-off `size`, `placement`, run 22 |
+| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; **53.6%** of the core (fails) | specification, *RTL freeze*; `make check-final`, run 22 |
+| Register file region, operand registers within 200 um | by script | every `u_rf` cell in the fence, farthest operand register 57.6 um | `make check-final`, run 22 |
+| Macros | as drawn, with 2.4 um between `u_hist_ram` and `u_llr_ram1` | as drawn, the north-west stack 120.42 um off the west edge, 2.40 um apart | `make check-final`, sign-off `macros`, run 22 |
+| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 22 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5, 0 nets above Metal5 | `make check-final`, sign-off `routing`, run 22 |
+| Congestion | no overflow | 0 overflow at the first global route (13 overflow iterations), 0 router violations after detailed route; map committed | runs: *The north-west corridor and run 22* |
+| Scan | eight chains, none mixing clocks | 7 x 1,050 to 1,052 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on the final database | `make check-scan`, run 22 |
+| Resets | no clear across domains | every flip-flop cleared only from its own domain's reset | `make check-reset-domains`, run 22 |
+| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence, crossings, `rtl` (7 of 7) and the gate-level bench pass | sign-off, run 22 |
+| Electrical | Liberty and SDC limits | 0 misses; worst slew 0.482 ns of 0.595, capacitance 295.1 fF of 300, fanout 8 of 8 | sign-off `electrical`, run 22 |
+| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 68.2 ps slew at most, port registers within 0.119 ns of the mean | sign-off `clocks`, run 22 |
+| DRC and LVS | clean | DRC 0 markers (590 rules; the kit's extra rules left out, as at a release over 10,000 cells, and density not checked); LVS 0 opens, 0 shorts; SRAMs are black boxes in both | sign-off, run 22 |
+| Static IR drop | 3% per rail | 0.166% (1.99 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, run 22 |
+| Power | no target | 114.0 mW on the bench workload, 52.2 mW of it in the clock | sign-off `power`, run 22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | run 22, `runs/signoff.csv` |
 
-Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.43% of lines and 98.86% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); on run 13 (RTL of 6ddfda6) after two ECO rounds with that flow, sign-off's electrical, hold, clocks, antennas and routing pass and setup is met inside the block; the hand-off readback of the LEF, netlist and GDS (runs: *Hand-off readback on run 12*).
+Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.44% of lines and 98.87% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); the north-west corridor, with which the current RTL routes (runs 21 to 23); sign-off of run 22 (SIGNOFF PASS).
 
-Open: a routed and signed-off layout of the current RTL. Its first global routes overflowed in and around the SRAM stack on the north-west while the stack sat flush with the core's west edge (runs 14 to 20). From dd0fa86 the stack stands 120 um off the edge with a corridor that holds no cells beside the SRAMs, and the first global routes of corridors of 80, 120 and 160 um had no overflow (runs 21 to 23, runs: *The north-west corridor and run 22*). Run 22, a clean `make signoff` of dd0fa86, is being carried to sign-off; its `runs/signoff.csv`, this table and the layout picture will come from it. The Liberty readback fails on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic), and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
+Open: `make check-final` on run 22 (53.6% utilization against 53%), with run 24 (shared tie cells) under way; then the hand-off views of the signed-off run read back, and release 1.0 with `signoff run --release`. The Liberty readback failed on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic); from 843f715 the views are written without the SDC's driving cell, which the model counted into every arc. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at ccde1cf in 819 s (and at b47fcf5 in 1,366 s), with its flow and bench lanes side by side on at most 12 cores.
 
