@@ -2,7 +2,7 @@
 
 `demod` is the interference-aware soft demodulator of our satellite modem ASIC. Its transponder channel carries the far terminal's carrier and the echo of our own uplink on top of each other. For every received symbol it scores all joint hypotheses of desired point and own-signal replica in eight metric lanes, keeps the max-log minima per bit, and sends four 8-bit LLRs per symbol to the LDPC decoder over AXI4-Stream. A decision-directed tracker refreshes the phases, the own amplitude and the LLR scale once per 256-symbol block. The block is hardened flat in IHP SG13G2 at 135 MHz with six single-port SRAMs.
 
-<img src="runs/images/012_final.png" width="240" alt="routed demod, run 12: LLR and history SRAMs on the north edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
+<img src="runs/images/022_final.png" width="240" alt="routed demod, run 22: LLR and history SRAMs on the north edge 120 um off the west edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
 
 The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification*, the *Integration notes* for placing the block in the chip and the *Design review* table. The run records are in `runs/`.
 
