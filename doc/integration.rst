@@ -10,10 +10,12 @@ What the block does at its ports is given in the *Interface* document, and the
 plan with its floorplan and clocking in the specification (*Paired-carrier
 soft demodulator*).
 
-The figures come from run 12 after its first ECO round (run 12 r1), whose full
-sign-off ended OPEN (runs: *Run 12 routed*). They will be refreshed on the
-signed-off run. The readback of the views on run 12 r1 is recorded in runs:
-*Hand-off readback on run 12*.
+The figures come from run 22, a clean ``make signoff`` of commit dd0fa86,
+whose sign-off ended SIGNOFF PASS with 29 checks passed (runs: *The
+north-west corridor and run 22*). One of the project's own checks failed on
+it. ``make check-final`` found 53.6% utilization against 53% at most, so the
+block is not signed off yet. The outline, pins and grid below do not depend
+on that figure.
 
 Views
 -----
@@ -46,16 +48,19 @@ final database.
      - The pin file (``flow/demod.pins``).
 
 ``make handoff-check`` reads the views back as the chip does and writes a
-report per view into ``views/readback/``. ``make clock-report`` writes the
-clock figures of this document.
+report per view into ``views/readback/``. On run 22 the LEF, the netlist and
+the GDS passed it and both Liberty views failed (see *Port timing*).
+``make clock-report`` writes the clock figures of this document.
 
 Outline and pins
 ----------------
 
 The die is 1475.52 x 2354.94 um and the core lies 10.08 um inside it on the
-west and east edges and 11.34 um on the south and north. The block is placed
-in R0. A mirrored or rotated placement would move the buses off the west edge
-or reverse their order, which the chip's spine does not allow.
+west and east edges and 11.34 um on the south and north. Run 22's LEF has
+this outline and all 222 signal pins where the pin file puts them, as
+``make handoff-check`` read it back. The block is placed in R0. A mirrored or
+rotated placement would move the buses off the west edge or reverse their
+order, which the chip's spine does not allow.
 
 Every signal pin is a 0.20 x 0.72 um shape that touches the die edge. The
 three AXI4-Stream buses use the west edge on Metal3, each LSB first from the
@@ -113,11 +118,16 @@ corner to the first pin of the group.
      - Metal2
      - ``scan_en``, ``test_mode``, ``scan_in[0:7]``, ``scan_out[0:7]``
 
-The LLR group sits between 142.0 and 198.2 um below the north edge, in the
-mouth of the channel between the two LLR SRAMs. The LEF obstructs Metal1 to
-TopMetal1 from the west edge to x = 1465.44 um over the full height, so the
-chip routes to each pin from outside the outline. The 10.08 um strip along
-the east edge is left free in the LEF, and TopMetal2 is free everywhere.
+The LLR group sits between 142.0 and 198.2 um below the north edge, level
+with the channel between the two LLR SRAMs. The north-west stack of SRAMs
+(``u_llr_ram0``, ``u_llr_ram1`` and ``u_hist_ram``) stands 120.42 um east of
+the core's west edge on run 22 (``make check-final``). The corridor between
+the stack and the edge is kept free of cells beside the SRAMs and stays open
+beside the channel, so the LLR output register can sit close to its pins.
+Run 22's LEF obstructs Metal1 to TopMetal1 from the west edge to
+x = 1465.59 um over the full height, so the chip routes to each pin from
+outside the outline. The 9.93 um strip along the east edge is left free in
+the LEF, and TopMetal2 is free everywhere.
 
 Power grid
 ----------
@@ -156,13 +166,14 @@ strap through TopVia2. The Metal1 rails reach TopMetal1 through via stacks at
 every strap, and the SRAMs through their Metal5 straps, so the block has no
 supply path of its own between straps other than the thin rails.
 
-Sign-off's static IR drop on run 12 was 0.152% on ``VDD`` (1.83 mV) and
-0.138% on ``VSS`` (1.66 mV) against the specification's 3% per rail, with
-112.6 mW from the bench workload. That run feeds each net at all of its
-TopMetal1 pin shapes, along the whole length of every strap, as an ideal
-supply. The chip's TopMetal2 feeds each strap only where it crosses, so the
-drop inside the block will be higher, and the chip's own drop adds to it.
-Both must be computed at the chip with its real feed points.
+Sign-off's static IR drop on run 22 (check ``ir``) was 0.166% on ``VDD``
+(1.99 mV) and 0.151% on ``VSS`` (1.81 mV) against the specification's 3% per
+rail, with 114.0 mW from the bench workload at the typical corner (check
+``power``). That check feeds each net at all of its TopMetal1 pin shapes,
+along the whole length of every strap, as an ideal supply. The chip's
+TopMetal2 feeds each strap only where it crosses, so the drop inside the
+block will be higher, and the chip's own drop adds to it. Both must be
+computed at the chip with its real feed points.
 
 Clocks
 ------
@@ -178,7 +189,7 @@ clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock
 pins of the flip-flops (SRAMs left out), midway between the early and late
 arrival under the 5% derates. The skew is the spread of those latencies.
 
-.. list-table:: Insertion delay and skew, run 12 r1, ``make clock-report`` (flow's extraction, nominal RC)
+.. list-table:: Insertion delay and skew, run 22, ``make clock-report`` (flow's extraction, nominal RC)
    :header-rows: 1
 
    * - Clock
@@ -190,45 +201,46 @@ arrival under the 5% derates. The skew is the spread of those latencies.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 7,287
-     - 2.175
-     - 2.409
-     - 2.723
-     - 0.548
+     - 7,362
+     - 2.149
+     - 2.479
+     - 2.730
+     - 0.581
    * - ``clk_core``
      - fast
-     - 7,287
-     - 1.063
-     - 1.177
-     - 1.434
-     - 0.370
+     - 7,362
+     - 1.051
+     - 1.211
+     - 1.386
+     - 0.335
    * - ``clk_cfg``
      - slow
      - 96
-     - 0.438
-     - 0.449
-     - 0.459
-     - 0.022
+     - 0.451
+     - 0.464
+     - 0.471
+     - 0.020
    * - ``clk_cfg``
      - fast
      - 96
-     - 0.187
-     - 0.201
+     - 0.196
      - 0.210
-     - 0.023
+     - 0.217
+     - 0.020
 
 With its own parasitics, 12% more capacitance at the slow corner and 12% less
-at the fast one, sign-off measured a mean of 2.478 and 1.141 ns for
-``clk_core`` and 0.457 and 0.198 ns for ``clk_cfg``. The Liberty views carry
-the spread as minimum and maximum clock tree paths of each clock pin, which a
-chip tree builder uses as the block's insertion delay (2.22 to 2.85 ns for
-``clk_core`` at the slow corner, written from run 12 r1's database with the
-corrected ``flow/scripts/views.tcl``).
+at the fast one, sign-off measured a mean of 2.545 and 1.177 ns for
+``clk_core`` and 0.473 and 0.206 ns for ``clk_cfg`` on run 22 (check
+``clocks``). The Liberty views carry the spread as minimum and maximum clock
+tree paths of each clock pin, which a chip tree builder uses as the block's
+insertion delay. Run 22's slow view gives 2.02 to 2.72 ns for ``clk_core``
+and 0.36 to 0.40 ns for ``clk_cfg``.
 
-The port budgets count from the mean arrival at the port registers, and the
-registers of every interface lie close to it:
+The port budgets count from the clock's mean arrival, taken at the register
+nearest to it, and the port registers of every interface lie close to that
+mean:
 
-.. list-table:: Port registers, run 12 r1, ``make clock-report``
+.. list-table:: Port registers, run 22, ``make clock-report``
    :header-rows: 1
 
    * - Interface
@@ -240,27 +252,31 @@ registers of every interface lie close to it:
    * - symbol input
      - ``clk_core``
      - 34
-     - 2.369
-     - -0.040
-     - -0.011
+     - 2.524
+     - +0.045
+     - +0.030
    * - own-symbol input
      - ``clk_core``
      - 29
-     - 2.360
-     - -0.049
-     - -0.016
+     - 2.507
+     - +0.028
+     - +0.020
    * - LLR output
      - ``clk_core``
-     - 145
-     - 2.440
-     - +0.030
-     - +0.050
+     - 90
+     - 2.506
+     - +0.027
+     - +0.022
    * - register port
      - ``clk_cfg``
      - 80
-     - 0.448
-     - -0.001
-     - -0.001
+     - 0.466
+     - +0.002
+     - +0.002
+
+With sign-off's parasitics every one of the 153 ``clk_core`` port registers
+lies within 0.119 ns of the mean at the slow corner, and the 80 ``clk_cfg``
+port registers within 0.013 ns (run 22, check ``clocks``).
 
 The chip's tree should therefore bring the block's clock pins about one mean
 insertion delay ahead of the neighbours' flip-flops, so that the budgets
@@ -334,36 +350,38 @@ OCV.
      - 3.0 / 0
      - 3.0 / 0
      - timing recovery, next to the block
-     - +1.903
-     - +0.172
+     - +1.910
+     - +0.148
    * - own symbol
      - ``clk_core``
      - 3.7 / 0
      - 3.7 / 0
      - delay-line controller, across the die
-     - +0.732
-     - +0.133
+     - +0.851
+     - +0.179
    * - LLR
      - ``clk_core``
      - 3.3 / 0
      - 3.3 / 0
      - LDPC decoder
-     - -0.563
-     - +0.353
+     - +0.528
+     - +0.120
    * - register port
      - ``clk_cfg``
      - 10.0 / 0
      - 10.0 / 0
      - register host
-     - +8.826
-     - +0.095
+     - +7.119
+     - +0.060
 
-The slacks are sign-off's, per interface at its worst port, on run 12 r1
-(``views/readback/flat_slow.txt`` and ``flat_fast.txt``). The LLR figure is
-``m_llr_tdata[26]``, whose path in run 12 passes logic after the output
-flip-flops, and it is open in ``signoff/pending``. The LLR figures will change
-with the output stage. The cycles at the LLR port are given in the *Interface*
-document (sections *LLR stream* and *Latency*).
+The slacks are sign-off's on run 22 (check ``slack`` and its timing of the
+``func`` mode), per interface at its worst port. That port is ``s_sym_tvalid``
+for the symbol bus and ``s_own_tvalid`` for the own-symbol bus. For the
+register port it is ``cfg_wdata[1]`` in setup and ``cfg_req`` in hold. The
+LLR figures are those of ``m_llr_tready``. The LLR outputs are driven straight
+from the output register and have +2.189 ns of setup (``m_llr_tdata[49]``)
+and +0.167 ns of hold (``m_llr_tdata[5]``). The cycles at the LLR port are
+given in the *Interface* document (sections *LLR stream* and *Latency*).
 
 The budgets assume this of the neighbours:
 
@@ -383,40 +401,62 @@ The budgets assume this of the neighbours:
   the clock edge at the block's port registers plus their hold time. With the
   clocks balanced as above, any flip-flop output does that.
 
-The Liberty views model the ports for the chip's timer. On run 12 r1 they
-were read back at a top that gives each clock pin the reference register's
-arrival as a negative latency, under the project's SDC. With the corrected
-views the remaining differences from sign-off were these:
+The Liberty views model the ports for the chip's timer. Run 22's views were
+written from its final database with the functional SDC less its
+``set_driving_cell`` line (commit 843f715), because ``write_timing_model``
+counts the port's driver into every arc and the chip's own drivers come on
+top. ``make handoff-check`` reads each view at a top that gives each clock
+pin the reference register's arrival as a negative latency, under the
+project's SDC. It compares every port's slack there with the slack of the
+block timed flat with sign-off's parasitics, and allows 20 ps. Both views of
+run 22 failed. The slow view had 143 failed items among its 200 ports, with
+the largest difference +0.1595 ns, and the fast view had 166, with the
+largest +0.1314 ns. The differences, view minus flat, were these:
 
-.. list-table:: Liberty readback against sign-off, run 12 r1, corrected views
+.. list-table:: Liberty readback against the flat block, run 22, ``make handoff-check``
    :header-rows: 1
    :widths: 30 35 35
 
    * - Ports
      - Setup, slow (ns)
      - Hold, fast (ns)
-   * - ``clk_core`` inputs
-     - +0.161 to +0.263 (view optimistic)
-     - +0.068 to +0.082
-   * - ``clk_cfg`` inputs
-     - +0.027 to +0.043
-     - +0.016 to +0.022
-   * - outputs of one flip-flop
-     - -0.048 to -0.050 (view pessimistic)
-     - +0.016
-   * - ``m_llr_*`` outputs
-     - -0.035 to -0.067
-     - +0.281 to +0.715 (view optimistic)
+   * - ``s_sym_tdata``, ``s_sym_tvalid`` (33)
+     - -0.004 to +0.024
+     - +0.123 to +0.131 (view optimistic)
+   * - ``s_own_tdata``, ``s_own_tvalid`` (17)
+     - -0.007 to +0.042
+     - +0.124 to +0.128
+   * - ``m_llr_tready``
+     - +0.083
+     - +0.118
+   * - register port inputs (46)
+     - -0.049 to +0.048
+     - +0.039 to +0.067
+   * - ``s_sym_tready``, ``s_own_tready``
+     - +0.158 to +0.159
+     - -0.036 to -0.035
+   * - ``m_llr_*`` outputs (67)
+     - +0.149 to +0.160 (view optimistic)
+     - -0.036 to -0.033 (view pessimistic)
+   * - register port outputs (34)
+     - +0.050 to +0.055
+     - -0.015 to -0.012
 
-``write_timing_model`` leaves the 5% derates out, so the setup and hold arcs
-of the inputs miss the block's own variation. Until the views carry it, the
-chip adds margin at the inputs when it times with them, on run 12 r1 0.27 ns
-of setup and 0.08 ns of hold at the ``clk_core`` inputs and 0.05 and 0.03 ns
-at the ``clk_cfg`` inputs. The outputs of one flip-flop read about 0.05 ns
-pessimistic at the slow corner, most likely from the clock port's driver,
-which ``write_timing_model`` counts into every arc. A view has one arc per
-output, its longest path, so hold at the LLR outputs must be taken from
-sign-off's figure above and not from the view.
+``write_timing_model`` leaves the 5% derates out of the views. At the slow
+corner this shows at the ``clk_core`` outputs, whose path from the clock pin
+through the tree and the output register to the pin takes about 3.2 ns, so
+the view misses about 0.16 ns of it. At the fast corner it shows in the hold
+arcs of the inputs, which miss the block's own variation. The flat reference
+gave sign-off's port slacks within 0.0001 ns at the fast corner. At the slow
+corner it differed from them by up to 0.017 ns, and the slow report counts
+that as one of its failed items.
+
+Until the views carry the derates, the chip adds margin when it times with
+them. From run 22's readback that is 0.16 ns of setup at the ``clk_core``
+outputs and 0.06 ns at the register port outputs, 0.09 ns of setup at the
+``clk_core`` inputs and 0.05 ns at the register port inputs, and 0.14 ns of
+hold at the ``clk_core`` inputs and 0.07 ns at the register port inputs. The
+outputs read up to 0.036 ns pessimistic for hold and need no margin.
 
 Scan
 ----
@@ -424,17 +464,21 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, and no chain mixes
 the clocks. The SRAMs are not on the chains.
 
-.. list-table:: Chains, run 12 r1 (``make check-scan``)
+.. list-table:: Chains, run 22 (``make check-scan``)
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops each
      - Pins
-   * - 0 to 6
+   * - 0 to 5
      - ``clk_core``
-     - 1,041
-     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - 1,052
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+   * - 6
+     - ``clk_core``
+     - 1,050
+     - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_cfg``
      - 96
@@ -445,8 +489,10 @@ gate. ``test_mode`` takes the flip-flop resets from the reset pins. The
 ``shift`` mode holds both at 1 and runs both clocks at 25 MHz, and in
 functional use both are held at 0. The scan ports are bounded by the 40 ns
 shift period, and their delays of 3.0 ns (maximum) and 0 (minimum) against
-their chain's clock stay for the hold check. Each chain shifted bit for bit at gate level on run 12 r1's
-final database. Capture and the ``test_mode`` reset path were not simulated.
+their chain's clock stay for the hold check. On run 22's final database
+``make check-scan`` shifted every chain bit for bit at gate level, 7,458
+flip-flops in all, with no bit wrong. Capture and the ``test_mode`` reset
+path were not simulated.
 
 The SRAMs are tested through the register port. Their BIST inputs are tied
 inactive in the wrappers, and while CTRL.RUN is 0 the memory test window
@@ -461,10 +507,10 @@ These were not checked in the block and fall to the chip's sign-off:
 - Metal fill and density. The block's GDS holds filler cells but no metal
   fill, and sign-off's DRC did not check density.
 - The kit's extra DRC rules. The block's configuration leaves them out, as a
-  release over 10,000 cells does, so only the 590 rules of the main deck ran.
+  release over 10,000 cells does, so on run 22 only the 590 rules of the main
+  deck ran (sign-off ``drc``).
 - Static and dynamic IR drop with the chip's real TopMetal2 feed points, and
   the share of the 3% budget that the chip's own grid takes.
 - The SRAM cells themselves, which were black boxes in the block's DRC and
   LVS.
-- The block's Liberty margins above, and hold at the LLR outputs, in the
-  chip's timing.
+- The Liberty margins above, in the chip's timing.
