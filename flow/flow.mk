@@ -83,7 +83,7 @@ $(DEMOD_BUILD)/5_2_route.spef: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/extract
 	test -s $@
 
 # ECO on the routed database
-eco: $(DEMOD_BUILD)/5_4_eco.odb
+eco: $(DEMOD_BUILD)/5_5_eco.odb
 $(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
 
@@ -91,12 +91,20 @@ $(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_rout
 $(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
 
+# Third ECO round
+# Run 24's second round buffered a fanout miss on u_llr/window_source_valid
+# with sg13g2_buf_1 cells, which its placement estimate passed and its route
+# left at 264 fF: slow setup went from +0.218 to -0.367 ns at mem_rdata[14].
+# The third round sees those wires extracted.
+$(DEMOD_BUILD)/5_5_eco.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_5_eco.log flow/scripts/eco.tcl
+
 # Final database and GDS
 # The GDS merge is ORFS's, run on a copy of the final DEF in its results
 # folder, because the layer file finds the LEFs relative to the DEF.
 final: $(DEMOD_BUILD)/6_final.odb
 gds: $(DEMOD_BUILD)/6_final.gds
-$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_5_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
 
 $(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk
