@@ -91,13 +91,14 @@ $(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_rout
 $(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
 
-# Third ECO round
+# Third ECO round, sizing only
 # Run 24's second round buffered a fanout miss on u_llr/window_source_valid
 # with sg13g2_buf_1 cells, which its placement estimate passed and its route
 # left at 264 fF: slow setup went from +0.218 to -0.367 ns at mem_rdata[14].
-# The third round sees those wires extracted.
+# A full third round on that database buffered the same cone again and ended
+# at -0.666 ns, so the last round only resizes, on extracted wires.
 $(DEMOD_BUILD)/5_5_eco.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_5_eco.log flow/scripts/eco.tcl
+	ECO_SIZING_ONLY=1 ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_5_eco.log flow/scripts/eco.tcl
 
 # Final database and GDS
 # The GDS merge is ORFS's, run on a copy of the final DEF in its results

@@ -2,9 +2,12 @@
 
 set ::clock_tree_built 1
 # A round reads ECO_FROM and writes ECO_TO: the first round 5_2_route to
-# 5_3_eco, the second 5_3_eco to 5_4_eco.
+# 5_3_eco, the second 5_3_eco to 5_4_eco. ECO_SIZING_ONLY=1 makes a round
+# that only resizes cells and mends true hold misses, and adds no buffer for
+# slew, capacitance or fanout.
 set stage_input 5_2_route
 set stage_output 5_3_eco
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 if {[info exists ::env(ECO_FROM)]} {
   set stage_input $::env(ECO_FROM)
   set stage_output $::env(ECO_TO)
@@ -55,8 +58,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-buffer_far_clock_sinks $block 200
-buffer_sram_pins $block 150
+if {!$sizing_only} {
+  buffer_far_clock_sinks $block 200
+  buffer_sram_pins $block 150
+}
 
 # Parasitics from the routed wires
 # They come from a session of their own (extract.tcl), because
@@ -114,13 +119,19 @@ foreach net $diode_nets {
 # final database sign-off's own slew and capacitance on the worst 20 pins to
 # 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
 # nets that this stage changes and routes again.
-repair_design -slew_margin 5 -cap_margin 5
+if {!$sizing_only} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 # On the same parasitics, sign-off's setup and hold slack on the worst 20
 # endpoints of run 12 equal this stage's to 0.1 ps. The setup margin of
 # 0.05 ns covers the placement estimates on the nets that this stage changes.
 repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.05
-repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
-buffer_sram_delay_cells $block
+if {$sizing_only} {
+  repair_timing -hold -hold_margin 0.0 -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+  buffer_sram_delay_cells $block
+}
 # Hold buffers come after repair_design, and run 12 ended with three of its
 # seven capacitance misses on hold buffers in u_llr, so the nets over a limit
 # are buffered here. A second repair_design pass at this point changed no net
@@ -128,7 +139,9 @@ buffer_sram_delay_cells $block
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
-buffer_electrical_violators $block sg13g2_buf_4
+if {!$sizing_only} {
+  buffer_electrical_violators $block sg13g2_buf_4
+}
 join_region $block
 
 # Legalization moves only new and resized cells: every other placed cell is
