@@ -157,3 +157,43 @@ every six of them, at their centroid, well under the kit's fanout limit of
 8. On run 22's placed database that removes 4,507 of the 6,009 ``tiehi`` and
 539 of the 673 ``tielo`` cells, about 36,600 um², 1.1 points of the core.
 Run 24 is a clean ``make signoff`` of 41c99c3.
+
+Run 24: shared tie cells, and a second ECO round that lost setup
+-----------------------------------------------------------------
+
+Run 24 is a clean ``make signoff`` of 41c99c3 from an empty build folder
+(2 h 40 min, 8.8 GB at most). Placement shared the tie cells as planned::
+
+    shared sg13g2_tiehi: 6009 cells, 4517 removed, at most 6 loads each within 40 um bins
+    shared sg13g2_tielo: 681 cells, 539 removed, at most 6 loads each within 40 um bins
+
+Its first global route had no overflow, and its global-route repair ended at
+-0.317 ns (TNS -2.2 ns). Detailed route ended with 0 violations. After ECO
+round 1 the flow read slow setup +0.218 ns and fast hold +0.054 ns. Round 2
+found 2 fanout and 5 capacitance misses on round 1's extraction, within its
+5% margins, and ``repair_design`` buffered them, among them
+``u_llr/window_source_valid``, a long net from the LLR channel into the
+``u_cfg_regs`` read multiplexers. Its timing repair saw +0.218 ns on the
+new buffers' placement estimates; after the route the flow read -0.367 ns
+(TNS -0.64 ns), and sign-off agreed to the picosecond::
+
+    FAIL  slack        38 of 39 items passed, 639 s
+            fail setup/func/slow_1p08V_125C: -0.36718 ns (at least 0), u_llr/window_source_valid$_DFFE_PN0P_/Q to u_cfg_regs/mem_rdata[14]$_DFF_PN0_/D; 3 of 15461 endpoints miss, by 0.6364 ns in all
+    SIGNOFF FAIL demod (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The routed path shows where the estimate went wrong. The new
+``sg13g2_buf_1`` cells drive the routed net at 264 fF with a 1.67 ns slew,
+and ``u_llr/_3345_`` (``sg13g2_a21oi_1``) drives 168 fF with a 2.14 ns slew.
+The net crosses the north-west SRAM stack, so its route detours round the
+stack while the placement estimate runs straight over it.
+
+Every other check passed, and so did every own check. ``make check-final``
+now reads 52.5% of the core (``utilisation_pct`` 52.49), with 1,376,045 um²
+of cells against run 22's 1,412,926.
+
+A third round of the same kind, tried on a copy of run 24's build folder,
+buffered the same cone again and routed to -0.666 ns (TNS -17.01 ns), 36
+``mem_rdata`` endpoints missing. From de43502 the third round resizes cells
+and mends true hold misses only (``ECO_SIZING_ONLY`` in
+``flow/scripts/eco.tcl``), on the second round's extracted wires, and adds
+no buffer. Rounds 1 and 2 are unchanged.
