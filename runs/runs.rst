@@ -430,13 +430,13 @@ estimate of each stage unless the row says sign-off.
      - *The north-west corridor and run 22*
    * - 22
      - dd0fa86
-     - global route; clean make signoff under way
-     - -0.234 (global-route repair)
-     - -1.9 (global-route repair)
-     - +0.109, +0.030 (tree)
+     - sign-off (clean make signoff): SIGNOFF PASS, check-final failed at 53.6%
+     - +0.152 (sign-off)
+     - 0.00 (sign-off)
+     - +0.198, +0.035 (sign-off)
      - 0
-     - under way
-     - 1,403,450 (global-route repair)
+     - 0
+     - 1,412,926 (sign-off)
      - *The north-west corridor and run 22*
    * - 23
      - dd0fa86, corridor 160 um
@@ -447,4 +447,24 @@ estimate of each stage unless the row says sign-off.
      - 0
      - not run
      - 1,416,608 (global-route repair)
+     - *The north-west corridor and run 22*
+   * - 24
+     - 41c99c3
+     - sign-off (clean make signoff): SIGNOFF FAIL at slack after ECO round 2
+     - -0.367 (sign-off)
+     - -0.64 (sign-off)
+     - +0.191, +0.053 (sign-off)
+     - 0
+     - 0
+     - 1,376,045 (sign-off)
+     - *The north-west corridor and run 22*
+   * - 24 r3
+     - 0ee97ed
+     - third full ECO round on run 24's round-2 database (trial, stopped after its route)
+     - -0.666 (ECO)
+     - -17.01 (ECO)
+     - +0.191, +0.053 (ECO)
+     - 0
+     - 0
+     -
      - *The north-west corridor and run 22*
