@@ -197,3 +197,95 @@ buffered the same cone again and routed to -0.666 ns (TNS -17.01 ns), 36
 and mends true hold misses only (``ECO_SIZING_ONLY`` in
 ``flow/scripts/eco.tcl``), on the second round's extracted wires, and adds
 no buffer. Rounds 1 and 2 are unchanged.
+
+Run 25: run 24 with the sizing round, signed off
+------------------------------------------------
+
+Run 25 is ``make signoff`` of d56d7cd (flow of de43502) in a fresh clone,
+resumed in a copy of run 24's build folder. Synthesis, floorplan, placement,
+tree, both routes and ECO rounds 1 and 2 were taken over from run 24, since
+their scripts and inputs are the same in content (the round-1 and round-2
+path of ``flow/scripts/eco.tcl`` is unchanged), and make ran the sizing
+round, the final stage, the GDS, the views, sign-off and every own check.
+It is not a run from an empty build folder; that run of this commit is still
+to be made.
+
+The sizing round resized three cells on the ``window_source_valid`` cone and
+rerouted 12 changed nets and the 994 nets on SRAM and block pins::
+
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    ECO: 12 nets to route again
+    ECO: 994 nets on SRAM and block pins routed afresh
+      slow: setup WNS 0.067 ns, TNS 0.00 ns, hold WNS 0.191 ns, TNS 0.00 ns
+      fast: setup WNS 2.445 ns, TNS 0.00 ns, hold WNS 0.054 ns, TNS 0.00 ns
+
+``signoff run`` (``--record``) and the own checks ended::
+
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    ok   utilization  52.5% of the core (53% at most, on the final design)
+    FLOORPLAN CHECK PASS
+    all sign-off checks passed
+
+``signoff run signoff/demod.toml --release`` on the same build, with
+``signoff/pending`` empty, ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures, run 12 (last full run before), run 22, run 24 and run 25
+   :header-rows: 1
+
+   * - Figure
+     - Run 12 after ECO 1
+     - Run 22
+     - Run 24
+     - Run 25
+   * - Verdict
+     - OPEN (rtl, slack, electrical)
+     - PASS
+     - FAIL (slack)
+     - PASS
+   * - Setup, slow (ns)
+     - -0.563
+     - +0.152
+     - -0.367
+     - +0.067
+   * - Hold, fast (ns)
+     - +0.042
+     - +0.035
+     - +0.053
+     - +0.054
+   * - Slew and capacitance misses
+     - 12 and 8
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+   * - Utilization (own check, at most 53%)
+     - 53.0%
+     - 53.6% (fails)
+     - 52.5%
+     - 52.5%
+   * - Cells placed, cell area (um²)
+     - 103,005, 1,391,719
+     - 104,872, 1,412,926
+     - 99,863, 1,376,045
+     - 99,863, 1,376,061
+   * - Static IR drop, VDD
+     - 0.152%
+     - 0.166%
+     - 0.161%
+     - 0.161%
+   * - Clock slew at typical, port skew (slow)
+     - 73.5 ps, 0.324 ns
+     - 68.2 ps, 0.119 ns
+     - 93.8 ps, 0.162 ns
+     - 93.8 ps, 0.162 ns
+
+The worst setup path of run 25 is still the ``window_source_valid`` cone
+into ``u_cfg_regs/mem_rdata`` (+0.067 ns), a register-port read path of
+the SRAM test that crosses the north-west stack. The weakness behind runs 24
+and 25 stays in the flow: an ECO round's new buffers are timed on placement
+estimates that run straight over the SRAMs, and nothing before the route
+checks them. The sizing round is the last round, so it catches what the
+second round breaks, but a full clean run of d56d7cd has not shown that it
+always will.
