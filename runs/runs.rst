@@ -468,3 +468,13 @@ estimate of each stage unless the row says sign-off.
      - 0
      -
      - *The north-west corridor and run 22*
+   * - 25
+     - d56d7cd
+     - sign-off (make signoff resumed from run 24's second ECO round, sizing-only third round): SIGNOFF PASS, every own check passes; --release passes
+     - +0.067 (sign-off)
+     - 0.00 (sign-off)
+     - +0.191, +0.054 (sign-off)
+     - 0
+     - 0
+     - 1,376,061 (sign-off)
+     - *The north-west corridor and run 22*
