@@ -10,35 +10,35 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 **The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Three have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs) and da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check).
 
-The design is **not signed off**: sign-off passes, one own check does not. Run 22, a clean `make signoff` of dd0fa86 from an empty build folder, ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and the table comes from it unless a row says otherwise (runs: *The north-west corridor and run 22*; its figures are in `runs/signoff.csv`). Of the own checks, scan shift, four-state reset, tracker loop, latency and reset domains passed, and `make check-final` failed on utilization: 53.6% of the core against 53%. The cause is 6,682 one-load tie cells (48,495 um²); from 41c99c3 placement shares them, which removed 1.1 points on run 22's placed database, and run 24, a clean `make signoff` of 41c99c3, is under way. `signoff/pending` is empty.
+The design **passes sign-off and every own check on run 25** (commit d56d7cd), but it is not yet released: run 25 is `make signoff` resumed in a copy of run 24's build folder from the end of its second ECO round, not a run from an empty build folder (runs: *The north-west corridor and run 22*). It ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), scan shift, four-state reset, tracker loop, latency, reset domains and `make check-final` passed, and `signoff run signoff/demod.toml --release` on the same build ended SIGNOFF PASS with 30 checks. The table comes from run 25 and `runs/signoff.csv` holds its figures. `signoff/pending` is empty. Run 24, the clean `make signoff` of 41c99c3 before the sizing-only third ECO round, ended SIGNOFF FAIL at -0.367 ns, and run 22 (dd0fa86) ended SIGNOFF PASS with `make check-final` at 53.6%.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | +0.152 ns (`u_rf/select_q[4]` to `u_lane[0]/operand_point[12]`); LLR outputs +2.189 ns from the output register; typical +1.828 ns; `shift` +2.434 ns | sign-off `slack`, run 22 |
-| Hold, slow and fast | met | met at every corner and mode, +0.035 ns at worst (fast), +0.198 ns slow | the same run |
-| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | sign-off `bench`, run 22 |
-| Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, run 22 |
-| Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, run 22 |
-| Cells | about 32,000 planned | 87,888 synthesized (81,797 logic cells by sign-off's count); 104,872 placed | sign-off `size`, `placement`, run 22 |
-| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; **53.6%** of the core (fails) | specification, *RTL freeze*; `make check-final`, run 22 |
-| Register file region, operand registers within 200 um | by script | every `u_rf` cell in the fence, farthest operand register 57.6 um | `make check-final`, run 22 |
-| Macros | as drawn, with 2.4 um between `u_hist_ram` and `u_llr_ram1` | as drawn, the north-west stack 120.42 um off the west edge, 2.40 um apart | `make check-final`, sign-off `macros`, run 22 |
-| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 22 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5, 0 nets above Metal5 | `make check-final`, sign-off `routing`, run 22 |
-| Congestion | no overflow | 0 overflow at the first global route (13 overflow iterations), 0 router violations after detailed route; map committed | runs: *The north-west corridor and run 22* |
-| Scan | eight chains, none mixing clocks | 7 x 1,050 to 1,052 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on the final database | `make check-scan`, run 22 |
-| Resets | no clear across domains | every flip-flop cleared only from its own domain's reset | `make check-reset-domains`, run 22 |
-| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence, crossings, `rtl` (7 of 7) and the gate-level bench pass | sign-off, run 22 |
-| Electrical | Liberty and SDC limits | 0 misses; worst slew 0.482 ns of 0.595, capacitance 295.1 fF of 300, fanout 8 of 8 | sign-off `electrical`, run 22 |
-| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 68.2 ps slew at most, port registers within 0.119 ns of the mean | sign-off `clocks`, run 22 |
-| DRC and LVS | clean | DRC 0 markers (590 rules; the kit's extra rules left out, as at a release over 10,000 cells, and density not checked); LVS 0 opens, 0 shorts; SRAMs are black boxes in both | sign-off, run 22 |
-| Static IR drop | 3% per rail | 0.166% (1.99 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, run 22 |
-| Power | no target | 114.0 mW on the bench workload, 52.2 mW of it in the clock | sign-off `power`, run 22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | run 22, `runs/signoff.csv` |
+| Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | +0.067 ns (`u_llr/window_source_valid` to `u_cfg_regs/mem_rdata[52]`); LLR outputs +2.134 ns from the output register; typical +1.827 ns; `shift` +1.733 ns | sign-off `slack`, run 25 |
+| Hold, slow and fast | met | met at every corner and mode, +0.054 ns at worst (fast), +0.191 ns slow | the same run |
+| 16APSK throughput | at most 8.0 cycles a symbol | 8.000 (`FIGURE cycles_per_symbol`) | sign-off `bench`, run 25 |
+| Latency, acceptance to LLR buffer write | at most 32 cycles | 25 (16APSK), 17 (8PSK), 14 (QPSK) | `make check-latency`, run 25 |
+| Tracker loop, decision to refreshed bank | at most 20 cycles | 18 at every block end | `make check-loop`, run 25 |
+| Cells | about 32,000 planned | 87,888 synthesized (81,797 logic cells by sign-off's count); 99,863 placed | sign-off `size`, `placement`, run 25 |
+| Outline | 1.6:1, 53% utilization on the routed database | frozen: core 1455.36 x 2332.26 um, die 1475.52 x 2354.94 um; 52.5% of the core | specification, *RTL freeze*; `make check-final`, run 25 |
+| Register file region, operand registers within 200 um | by script | every `u_rf` cell in the fence, farthest operand register 57.6 um | `make check-final`, run 25 |
+| Macros | as drawn, with 2.4 um between `u_hist_ram` and `u_llr_ram1` | as drawn, the north-west stack 120.42 um off the west edge, 2.40 um apart | `make check-final`, sign-off `macros`, run 25 |
+| Pins | west: symbol, own, LLR, LSB first from the south; rest south | all 222 pins in place | `make check-final`, run 25 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as set; routing on Metal2 to Metal5, 0 nets above Metal5 | `make check-final`, sign-off `routing`, run 25 |
+| Congestion | no overflow | 0 overflow at the first global route, 0 router violations after detailed route and each ECO round | runs: *The north-west corridor and run 22* |
+| Scan | eight chains, none mixing clocks | 7 x 1,050 to 1,052 `clk_core`, 96 `clk_cfg` flip-flops; every chain shifts bit for bit on the final database | `make check-scan`, run 25 |
+| Resets | no clear across domains | every flip-flop cleared only from its own domain's reset | `make check-reset-domains`, run 25 |
+| Logic | equal to the RTL, no bad structure, crossings listed | size, structure, equivalence, crossings, `rtl` (7 of 7) and the gate-level bench pass | sign-off, run 25 |
+| Electrical | Liberty and SDC limits | 0 misses; worst slew 0.471 ns of 0.595, capacitance 294.2 fF of 300, fanout 4 of 8 | sign-off `electrical`, run 25 |
+| Clocks | built tree, 150 ps slew at typical, port registers near the mean | pass; 93.8 ps slew at most, port registers within 0.162 ns of the mean | sign-off `clocks`, run 25 |
+| DRC and LVS | clean | DRC 0 markers (590 rules; the kit's extra rules left out, as at a release over 10,000 cells, and density not checked); LVS 0 opens, 0 shorts; SRAMs are black boxes in both | sign-off, run 25 |
+| Static IR drop | 3% per rail | 0.161% (1.93 mV), static, fed at all TopMetal1 pin shapes, not at the chip's real feed points | sign-off `ir`, run 25 |
+| Power | no target | 114.2 mW on the bench workload, 52.5 mW of it in the clock | sign-off `power`, run 25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed); with `--release` SIGNOFF PASS (30 passed) | run 25, `runs/signoff.csv` |
 
-Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.44% of lines and 98.87% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop and reset domains; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); the north-west corridor, with which the current RTL routes (runs 21 to 23); sign-off of run 22 (SIGNOFF PASS).
+Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.44% of lines and 98.87% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains and the final floorplan; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); the north-west corridor, with which the current RTL routes (runs 21 to 23); shared tie cells, which brought the final design under 53% (run 24); sign-off with `--release` on run 25.
 
-Open: `make check-final` on run 22 (53.6% utilization against 53%), with run 24 (shared tie cells) under way; then the hand-off views of the signed-off run read back, and release 1.0 with `signoff run --release`. The Liberty readback failed on run 12 r1 (runs: *Hand-off readback on run 12*), because `write_timing_model` leaves the 5% derates out of the input arcs (up to 0.26 ns optimistic at the slow corner) and gives each output one arc (LLR hold up to 0.72 ns optimistic); from 843f715 the views are written without the SDC's driving cell, which the model counted into every arc. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
+Open: release 1.0, which waits for one `make signoff` of d56d7cd or later from an empty build folder that repeats run 25's result. Run 25 reused run 24's stages up to the second ECO round, and the second ECO round of run 24 lost 0.585 ns on buffers that it had timed on placement estimates running straight over the SRAMs; the sizing-only third round mended that, but no full run has yet shown that it always will. The Liberty readback still fails its 20 ps (runs: *The north-west corridor and run 22*, and *Hand-off readback on run 12*): `write_timing_model` leaves the 5% derates out, which on run 22 made the LLR outputs 0.160 ns optimistic at the slow corner and the inputs' hold 0.13 ns optimistic at the fast one, and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at ccde1cf in 819 s (and at b47fcf5 in 1,366 s), with its flow and bench lanes side by side on at most 12 cores.
 
