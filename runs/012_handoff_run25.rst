@@ -11,7 +11,8 @@ the clock port's ``sg13g2_buf_4`` added 20 ps to clock-to-output in
 took that away. We read the views back in the same build folder with
 sign-off's output of run 25 as ``READBACK_SIGNOFF``::
 
-   make handoff-check clock-report final-image readback-lef-bad
+   make handoff-check
+   make clock-report final-image readback-lef-bad
 
 LEF, netlist and GDS
 --------------------
@@ -27,8 +28,12 @@ and the GDS are the files that sign-off judged::
    ok   netlist      gatesim: 12 of 12 bench runs on it pass (passes from seed1, seed2, seed3, ones)
    ok   gds          build/demod/views/demod.gds is the GDS that sign-off judged (drc pass, lvs pass)
 
-``make readback-lef-bad`` ran in the same call and must fail on its swapped
-pins.
+``make readback-lef-bad``, which swaps ``s_sym_tdata[0]`` and
+``s_sym_tdata[1]`` in a copy of the LEF, failed as it must::
+
+   FAIL pins         west group from s_sym_tdata[0], 34 pins on Metal3, 2 off their place, edge or layer (s_sym_tdata[0] on Metal3 at 0.360, 162.120, s_sym_tdata[1] on Metal3 at 0.360, 160.020)
+   FAIL order        120 pins on the west edge, 2 out of the pin file's order (s_sym_tdata[1], s_sym_tdata[0])
+   LEF READBACK FAIL: 2 items
 
 Liberty
 -------

@@ -2,7 +2,7 @@
 
 `demod` is the interference-aware soft demodulator of our satellite modem ASIC. Its transponder channel carries the far terminal's carrier and the echo of our own uplink on top of each other. For every received symbol it scores all joint hypotheses of desired point and own-signal replica in eight metric lanes, keeps the max-log minima per bit, and sends four 8-bit LLRs per symbol to the LDPC decoder over AXI4-Stream. A decision-directed tracker refreshes the phases, the own amplitude and the LLR scale once per 256-symbol block. The block is hardened flat in IHP SG13G2 at 135 MHz with six single-port SRAMs.
 
-<img src="runs/images/022_final.png" width="240" alt="routed demod, run 22: LLR and history SRAMs on the north edge 120 um off the west edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
+<img src="runs/images/025_final.png" width="240" alt="routed demod, run 25: LLR and history SRAMs on the north edge 120 um off the west edge, receive and own-window SRAMs on the south edge, register-file fence in the centre">
 
 The documents are in `doc/`: the specification (*Paired-carrier soft demodulator*), the *Interface*, *Verification*, the *Integration notes* for placing the block in the chip and the *Design review* table. The run records are in `runs/`.
 
@@ -40,7 +40,7 @@ Closed: the specification, interface and bit-exact model; the whole RTL with `cf
 
 Open: release 1.0, which waits for one `make signoff` of d56d7cd or later from an empty build folder that repeats run 25's result. Run 25 reused run 24's stages up to the second ECO round, and the second ECO round of run 24 lost 0.585 ns on buffers that it had timed on placement estimates running straight over the SRAMs; the sizing-only third round mended that, but no full run has yet shown that it always will. The Liberty readback still fails its 20 ps (runs: *The north-west corridor and run 22*, and *Hand-off readback on run 12*): `write_timing_model` leaves the 5% derates out, which on run 22 made the LLR outputs 0.160 ns optimistic at the slow corner and the inputs' hold 0.13 ns optimistic at the fast one, and the *Integration notes* give the chip its margins. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at ccde1cf in 819 s (and at b47fcf5 in 1,366 s), with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 591112c in 623 s (and at ccde1cf in 819 s), with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
