@@ -10,12 +10,15 @@ What the block does at its ports is given in the *Interface* document, and the
 plan with its floorplan and clocking in the specification (*Paired-carrier
 soft demodulator*).
 
-The figures come from run 22, a clean ``make signoff`` of commit dd0fa86,
-whose sign-off ended SIGNOFF PASS with 29 checks passed (runs: *The
-north-west corridor and run 22*). One of the project's own checks failed on
-it. ``make check-final`` found 53.6% utilization against 53% at most, so the
-block is not signed off yet. The outline, pins and grid below do not depend
-on that figure.
+The figures come from run 25, a ``make signoff`` of commit d56d7cd. It took
+over run 24's database after the second ECO round and ran the sizing-only
+third round, the final stage, the views, sign-off and the project's own
+checks (runs: *The north-west corridor and run 22*, section *Run 25: run 24
+with the sizing round, signed off*). Sign-off ended SIGNOFF PASS with 29
+checks passed, every own check passed (``make check-final`` at 52.5%
+utilization), and ``signoff run --release`` on the same build ended SIGNOFF
+PASS with 30 checks. The block is not released yet. Release 1.0 waits for a
+run of d56d7cd from an empty build folder.
 
 Views
 -----
@@ -48,15 +51,16 @@ final database.
      - The pin file (``flow/demod.pins``).
 
 ``make handoff-check`` reads the views back as the chip does and writes a
-report per view into ``views/readback/``. On run 22 the LEF, the netlist and
-the GDS passed it and both Liberty views failed (see *Port timing*).
+report per view into ``views/readback/``. On run 25 the LEF, the netlist and
+the GDS passed it and both Liberty views failed (see *Port timing*, and runs:
+*Hand-off views of run 25*).
 ``make clock-report`` writes the clock figures of this document.
 
 Outline and pins
 ----------------
 
 The die is 1475.52 x 2354.94 um and the core lies 10.08 um inside it on the
-west and east edges and 11.34 um on the south and north. Run 22's LEF has
+west and east edges and 11.34 um on the south and north. Run 25's LEF has
 this outline and all 222 signal pins where the pin file puts them, as
 ``make handoff-check`` read it back. The block is placed in R0. A mirrored or
 rotated placement would move the buses off the west edge or reverse their
@@ -121,13 +125,13 @@ corner to the first pin of the group.
 The LLR group sits between 142.0 and 198.2 um below the north edge, level
 with the channel between the two LLR SRAMs. The north-west stack of SRAMs
 (``u_llr_ram0``, ``u_llr_ram1`` and ``u_hist_ram``) stands 120.42 um east of
-the core's west edge on run 22 (``make check-final``). The corridor between
-the stack and the edge is kept free of cells beside the SRAMs and stays open
-beside the channel, so the LLR output register can sit close to its pins.
-Run 22's LEF obstructs Metal1 to TopMetal1 from the west edge to
-x = 1465.59 um over the full height, so the chip routes to each pin from
-outside the outline. The 9.93 um strip along the east edge is left free in
-the LEF, and TopMetal2 is free everywhere.
+the core's west edge on run 25, as on run 22 (``make check-final``). The
+corridor between the stack and the edge is kept free of cells beside the
+SRAMs and stays open beside the channel, so the LLR output register can sit
+close to its pins. Run 25's LEF obstructs Metal1 to TopMetal1 from the west
+edge to x = 1466.07 um over the full height (``make handoff-check``), so the
+chip routes to each pin from outside the outline. The 9.45 um strip along
+the east edge is left free in the LEF, and TopMetal2 is free everywhere.
 
 Power grid
 ----------
@@ -166,9 +170,9 @@ strap through TopVia2. The Metal1 rails reach TopMetal1 through via stacks at
 every strap, and the SRAMs through their Metal5 straps, so the block has no
 supply path of its own between straps other than the thin rails.
 
-Sign-off's static IR drop on run 22 (check ``ir``) was 0.166% on ``VDD``
-(1.99 mV) and 0.151% on ``VSS`` (1.81 mV) against the specification's 3% per
-rail, with 114.0 mW from the bench workload at the typical corner (check
+Sign-off's static IR drop on run 25 (check ``ir``) was 0.161% on ``VDD``
+(1.93 mV) and 0.147% on ``VSS`` (1.76 mV) against the specification's 3% per
+rail, with 114.2 mW from the bench workload at the typical corner (check
 ``power``). That check feeds each net at all of its TopMetal1 pin shapes,
 along the whole length of every strap, as an ideal supply. The chip's
 TopMetal2 feeds each strap only where it crosses, so the drop inside the
@@ -189,7 +193,7 @@ clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock
 pins of the flip-flops (SRAMs left out), midway between the early and late
 arrival under the 5% derates. The skew is the spread of those latencies.
 
-.. list-table:: Insertion delay and skew, run 22, ``make clock-report`` (flow's extraction, nominal RC)
+.. list-table:: Insertion delay and skew, run 25, ``make clock-report`` (flow's extraction, nominal RC)
    :header-rows: 1
 
    * - Clock
@@ -202,45 +206,45 @@ arrival under the 5% derates. The skew is the spread of those latencies.
    * - ``clk_core``
      - slow
      - 7,362
-     - 2.149
-     - 2.479
-     - 2.730
-     - 0.581
+     - 2.109
+     - 2.483
+     - 2.712
+     - 0.603
    * - ``clk_core``
      - fast
      - 7,362
-     - 1.051
-     - 1.211
-     - 1.386
-     - 0.335
+     - 1.031
+     - 1.205
+     - 1.364
+     - 0.333
    * - ``clk_cfg``
      - slow
      - 96
-     - 0.451
-     - 0.464
-     - 0.471
-     - 0.020
+     - 0.449
+     - 0.455
+     - 0.462
+     - 0.013
    * - ``clk_cfg``
      - fast
      - 96
      - 0.196
-     - 0.210
-     - 0.217
-     - 0.020
+     - 0.201
+     - 0.207
+     - 0.011
 
 With its own parasitics, 12% more capacitance at the slow corner and 12% less
-at the fast one, sign-off measured a mean of 2.545 and 1.177 ns for
-``clk_core`` and 0.473 and 0.206 ns for ``clk_cfg`` on run 22 (check
+at the fast one, sign-off measured a mean of 2.543 and 1.175 ns for
+``clk_core`` and 0.463 and 0.198 ns for ``clk_cfg`` on run 25 (check
 ``clocks``). The Liberty views carry the spread as minimum and maximum clock
 tree paths of each clock pin, which a chip tree builder uses as the block's
-insertion delay. Run 22's slow view gives 2.02 to 2.72 ns for ``clk_core``
-and 0.36 to 0.40 ns for ``clk_cfg``.
+insertion delay. Run 25's slow view (``make handoff``) gives 1.98 to 2.70 ns
+for ``clk_core`` and 0.36 to 0.39 ns for ``clk_cfg``.
 
 The port budgets count from the clock's mean arrival, taken at the register
 nearest to it, and the port registers of every interface lie close to that
 mean:
 
-.. list-table:: Port registers, run 22, ``make clock-report``
+.. list-table:: Port registers, run 25, ``make clock-report``
    :header-rows: 1
 
    * - Interface
@@ -252,31 +256,31 @@ mean:
    * - symbol input
      - ``clk_core``
      - 34
-     - 2.524
-     - +0.045
-     - +0.030
+     - 2.477
+     - -0.006
+     - +0.009
    * - own-symbol input
      - ``clk_core``
      - 29
-     - 2.507
-     - +0.028
-     - +0.020
+     - 2.459
+     - -0.023
+     - -0.001
    * - LLR output
      - ``clk_core``
      - 90
-     - 2.506
-     - +0.027
-     - +0.022
+     - 2.479
+     - -0.004
+     - +0.014
    * - register port
      - ``clk_cfg``
      - 80
-     - 0.466
-     - +0.002
-     - +0.002
+     - 0.455
+     - 0.000
+     - 0.000
 
 With sign-off's parasitics every one of the 153 ``clk_core`` port registers
-lies within 0.119 ns of the mean at the slow corner, and the 80 ``clk_cfg``
-port registers within 0.013 ns (run 22, check ``clocks``).
+lies within 0.162 ns of the mean at the slow corner, and the 80 ``clk_cfg``
+port registers within 0.008 ns (run 25, check ``clocks``).
 
 The chip's tree should therefore bring the block's clock pins about one mean
 insertion delay ahead of the neighbours' flip-flops, so that the budgets
@@ -350,37 +354,38 @@ OCV.
      - 3.0 / 0
      - 3.0 / 0
      - timing recovery, next to the block
-     - +1.910
-     - +0.148
+     - +1.834
+     - +0.071
    * - own symbol
      - ``clk_core``
      - 3.7 / 0
      - 3.7 / 0
      - delay-line controller, across the die
-     - +0.851
-     - +0.179
+     - +0.778
+     - +0.061
    * - LLR
      - ``clk_core``
      - 3.3 / 0
      - 3.3 / 0
      - LDPC decoder
-     - +0.528
-     - +0.120
+     - +0.568
+     - +0.156
    * - register port
      - ``clk_cfg``
      - 10.0 / 0
      - 10.0 / 0
      - register host
-     - +7.119
-     - +0.060
+     - +7.164
+     - +0.067
 
-The slacks are sign-off's on run 22 (check ``slack`` and its timing of the
-``func`` mode), per interface at its worst port. That port is ``s_sym_tvalid``
-for the symbol bus and ``s_own_tvalid`` for the own-symbol bus. For the
-register port it is ``cfg_wdata[1]`` in setup and ``cfg_req`` in hold. The
+The slacks are sign-off's on run 25 (check ``slack`` and its timing of the
+``func`` mode), per interface at its worst port. In setup that port is
+``s_sym_tvalid`` for the symbol bus and ``s_own_tvalid`` for the own-symbol
+bus, and in hold it is ``s_sym_tdata[22]`` and ``s_own_tdata[4]``. For the
+register port it is ``cfg_wdata[2]`` in setup and ``cfg_req`` in hold. The
 LLR figures are those of ``m_llr_tready``. The LLR outputs are driven straight
-from the output register and have +2.189 ns of setup (``m_llr_tdata[49]``)
-and +0.167 ns of hold (``m_llr_tdata[5]``). The cycles at the LLR port are
+from the output register and have +2.134 ns of setup (``m_llr_tdata[3]``)
+and +0.158 ns of hold (``m_llr_tdata[5]``). The cycles at the LLR port are
 given in the *Interface* document (sections *LLR stream* and *Latency*).
 
 The budgets assume this of the neighbours:
@@ -401,7 +406,7 @@ The budgets assume this of the neighbours:
   the clock edge at the block's port registers plus their hold time. With the
   clocks balanced as above, any flip-flop output does that.
 
-The Liberty views model the ports for the chip's timer. Run 22's views were
+The Liberty views model the ports for the chip's timer. Run 25's views were
 written from its final database with the functional SDC less its
 ``set_driving_cell`` line (commit 843f715), because ``write_timing_model``
 counts the port's driver into every arc and the chip's own drivers come on
@@ -409,11 +414,11 @@ top. ``make handoff-check`` reads each view at a top that gives each clock
 pin the reference register's arrival as a negative latency, under the
 project's SDC. It compares every port's slack there with the slack of the
 block timed flat with sign-off's parasitics, and allows 20 ps. Both views of
-run 22 failed. The slow view had 143 failed items among its 200 ports, with
-the largest difference +0.1595 ns, and the fast view had 166, with the
-largest +0.1314 ns. The differences, view minus flat, were these:
+run 25 failed. The slow view had 166 failed items among its 200 ports, with
+the largest difference +0.1486 ns, and the fast view had 167, with the
+largest +0.1287 ns. The differences, view minus flat, were these:
 
-.. list-table:: Liberty readback against the flat block, run 22, ``make handoff-check``
+.. list-table:: Liberty readback against the flat block, run 25, ``make handoff-check``
    :header-rows: 1
    :widths: 30 35 35
 
@@ -421,40 +426,46 @@ largest +0.1314 ns. The differences, view minus flat, were these:
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - ``s_sym_tdata``, ``s_sym_tvalid`` (33)
-     - -0.004 to +0.024
-     - +0.123 to +0.131 (view optimistic)
+     - -0.027 to +0.033
+     - +0.116 to +0.129 (view optimistic)
    * - ``s_own_tdata``, ``s_own_tvalid`` (17)
-     - -0.007 to +0.042
-     - +0.124 to +0.128
+     - -0.033 to +0.051
+     - +0.113 to +0.127
    * - ``m_llr_tready``
-     - +0.083
+     - +0.070
      - +0.118
    * - register port inputs (46)
-     - -0.049 to +0.048
-     - +0.039 to +0.067
+     - -0.047 to +0.050
+     - +0.038 to +0.064
    * - ``s_sym_tready``, ``s_own_tready``
-     - +0.158 to +0.159
-     - -0.036 to -0.035
+     - +0.147 to +0.148
+     - -0.036
    * - ``m_llr_*`` outputs (67)
-     - +0.149 to +0.160 (view optimistic)
+     - +0.137 to +0.149 (view optimistic)
      - -0.036 to -0.033 (view pessimistic)
    * - register port outputs (34)
-     - +0.050 to +0.055
-     - -0.015 to -0.012
+     - +0.046 to +0.051
+     - -0.013 to -0.012
 
 ``write_timing_model`` leaves the 5% derates out of the views. At the slow
 corner this shows at the ``clk_core`` outputs, whose path from the clock pin
-through the tree and the output register to the pin takes about 3.2 ns, so
-the view misses about 0.16 ns of it. At the fast corner it shows in the hold
-arcs of the inputs, which miss the block's own variation. The flat reference
-gave sign-off's port slacks within 0.0001 ns at the fast corner. At the slow
-corner it differed from them by up to 0.017 ns, and the slow report counts
-that as one of its failed items.
+through the tree and the output register to the pin takes about 3 ns, so
+the view misses up to 0.149 ns of it. At the fast corner it shows in the hold
+arcs of the inputs, which miss the block's own variation.
+
+On run 25 the flat reference itself did not match sign-off's per-port slacks
+at ``s_sym_tvalid``. It read 1.775 ns of setup at the slow corner against
+sign-off's 1.834 ns, and 0.177 ns of hold at the fast corner against
+sign-off's 0.299 ns, a difference of 0.059 and 0.122 ns. Every other port
+that sign-off lists agreed within 0.0001 ns. On run 22 the largest such
+difference was 0.017 ns. Each report counts the mismatch as one of its
+failed items, and the differences in the table above are taken against the
+flat reference.
 
 Until the views carry the derates, the chip adds margin when it times with
-them. From run 22's readback that is 0.16 ns of setup at the ``clk_core``
-outputs and 0.06 ns at the register port outputs, 0.09 ns of setup at the
-``clk_core`` inputs and 0.05 ns at the register port inputs, and 0.14 ns of
+them. From run 25's readback that is 0.15 ns of setup at the ``clk_core``
+outputs and 0.06 ns at the register port outputs, 0.07 ns of setup at the
+``clk_core`` inputs and 0.05 ns at the register port inputs, and 0.13 ns of
 hold at the ``clk_core`` inputs and 0.07 ns at the register port inputs. The
 outputs read up to 0.036 ns pessimistic for hold and need no margin.
 
@@ -464,7 +475,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, and no chain mixes
 the clocks. The SRAMs are not on the chains.
 
-.. list-table:: Chains, run 22 (``make check-scan``)
+.. list-table:: Chains, run 25 (``make check-scan``)
    :header-rows: 1
 
    * - Chains
@@ -489,7 +500,7 @@ gate. ``test_mode`` takes the flip-flop resets from the reset pins. The
 ``shift`` mode holds both at 1 and runs both clocks at 25 MHz, and in
 functional use both are held at 0. The scan ports are bounded by the 40 ns
 shift period, and their delays of 3.0 ns (maximum) and 0 (minimum) against
-their chain's clock stay for the hold check. On run 22's final database
+their chain's clock stay for the hold check. On run 25's final database
 ``make check-scan`` shifted every chain bit for bit at gate level, 7,458
 flip-flops in all, with no bit wrong. Capture and the ``test_mode`` reset
 path were not simulated.
@@ -507,7 +518,7 @@ These were not checked in the block and fall to the chip's sign-off:
 - Metal fill and density. The block's GDS holds filler cells but no metal
   fill, and sign-off's DRC did not check density.
 - The kit's extra DRC rules. The block's configuration leaves them out, as a
-  release over 10,000 cells does, so on run 22 only the 590 rules of the main
+  release over 10,000 cells does, so on run 25 only the 590 rules of the main
   deck ran (sign-off ``drc``).
 - Static and dynamic IR drop with the chip's real TopMetal2 feed points, and
   the share of the 3% budget that the chip's own grid takes.

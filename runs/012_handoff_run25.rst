@@ -77,10 +77,11 @@ about 3 ns that the model leaves out, and the fast inputs' hold 0.11 to
 slack than the block has, so the *Integration notes* give the chip these
 margins.
 
-The readback's own flat reference also missed sign-off's per-port lines on
-this run, by up to 0.059 ns at the slow corner and 0.122 ns at the fast one
-(0.017 ns on run 22), so the comparison above carries that much doubt as
-well. Its cause was not traced.
+The readback's own flat reference also missed sign-off's line for one port,
+``s_sym_tvalid``: 1.775 against 1.834 ns at the slow corner and 0.177
+against 0.299 ns at the fast one. Every other port that sign-off lists
+agrees within 0.1 ps (on run 22 the largest difference was 0.017 ns). Its
+cause was not traced.
 
 Not read back: the SPEF views (the Liberty readback uses sign-off's own
 parasitics), the SDC views (the top reads the project's constraints), a
