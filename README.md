@@ -40,7 +40,7 @@ Closed: the specification, interface and bit-exact model; the whole RTL with `cf
 
 Open: release 1.0, which waits for one `make signoff` of d56d7cd or later from an empty build folder that repeats run 25's result. Run 25 reused run 24's stages up to the second ECO round, and the second ECO round of run 24 lost 0.585 ns on buffers that it had timed on placement estimates running straight over the SRAMs; the sizing-only third round mended that, but no full run has yet shown that it always will. The Liberty readback still fails its 20 ps (runs: *Hand-off views of run 25*): `write_timing_model` leaves the 5% derates out, which on run 25 made the LLR outputs up to 0.149 ns optimistic at the slow corner and the inputs' hold up to 0.129 ns optimistic at the fast one, and the *Integration notes* give the chip its margins; the LEF, netlist and GDS read back as intended. Also open: the kit's extra DRC rules and density, which the configuration leaves out; IR drop with the chip's real feed points; the cell count, 2.75 times the plan's estimate (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 591112c in 623 s (and at ccde1cf in 819 s), with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 9fdc85b in 649 s (and at 591112c in 623 s), with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
