@@ -122,10 +122,16 @@ VIEWS := $(DEMOD_BUILD)/views
 HANDOFF := $(VIEWS)/demod_slow.lib $(VIEWS)/demod_fast.lib $(VIEWS)/demod_func.sdc $(VIEWS)/demod_shift.sdc \
   $(VIEWS)/demod.gds $(VIEWS)/demod.pins
 handoff: $(HANDOFF)
-$(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl $(SDC_FILES)
+# The model's setup and hold arcs then get the block's derates in a session
+# of their own (view_margins.tcl), which writes demod_CORNER.lib.
+$(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl flow/scripts/view_margins.tcl $(SDC_FILES)
 	mkdir -p $(VIEWS)
+	rm -f $@
 	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	  -log $(VIEWS)/views_$*.log flow/scripts/views.tcl
+	test -s $(VIEWS)/demod_$*_model.lib
+	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(VIEWS)/view_margins_$*.log flow/scripts/view_margins.tcl
 	test -s $@
 
 $(VIEWS)/demod_func.sdc $(VIEWS)/demod_shift.sdc: $(VIEWS)/demod_%.sdc: $(DEMOD_BUILD)/6_final.odb flow/scripts/sdc_view.tcl $(SDC_FILES)
@@ -152,7 +158,7 @@ check-final: $(DEMOD_BUILD)/6_final.odb
 READBACK_THREADS ?= 4
 READBACK := $(VIEWS)/readback
 READBACK_SIGNOFF ?= $(BUILD)/signoff/demod
-.PHONY: clock-report handoff-check readback-lef readback-lef-bad readback-lib
+.PHONY: clock-report handoff-check readback-lef readback-lef-bad readback-lib view-margins-bad
 
 # Parasitics of the final database, from a session of its own
 $(DEMOD_BUILD)/6_final.spef: flow/scripts/extract.tcl
@@ -192,6 +198,18 @@ readback-lef-bad:
 	DEMOD_BUILD=$(DEMOD_BUILD) READBACK_LEF=$(READBACK)/demod_swapped.lef READBACK_REPORT=$(READBACK)/lef_swapped.rpt \
 	  openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
 
+# Must fail: the slow model with one setup value of s_sym_tdata[27] moved by
+# 10 ps, which the nominal recomputation in view_margins.tcl must catch
+view-margins-bad:
+	mkdir -p $(READBACK)
+	$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); \
+	  m=re.search(r'pin\(\"s_sym_tdata\[27\]\"\).*?setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(\"([-0-9.]+)', t, re.S); \
+	  open(sys.argv[2],'w').write(t[:m.start(1)] + '%.5f' % (float(m.group(1)) + 0.010) + t[m.end(1):])" \
+	  $(VIEWS)/demod_slow_model.lib $(READBACK)/demod_slow_model_moved.lib
+	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=slow VIEW_MODEL=$(READBACK)/demod_slow_model_moved.lib \
+	  VIEW_OUTPUT=$(READBACK)/demod_slow_moved.lib VIEW_REPORT=$(READBACK)/view_margins_moved.rpt openroad -no_init -no_splash -threads $(READBACK_THREADS) -exit \
+	  -log $(READBACK)/view_margins_moved.log flow/scripts/view_margins.tcl
+
 # Liberty of each corner at a chip-level top, against the flat port slacks
 readback-lib: $(READBACK)/flat_slow.txt $(READBACK)/flat_fast.txt
 	failed=""; \
@@ -201,9 +219,16 @@ readback-lib: $(READBACK)/flat_slow.txt $(READBACK)/flat_fast.txt
 	done; \
 	if [ -n "$$failed" ]; then echo "Liberty readback failed:$$failed"; exit 1; fi
 
-# Flat port slacks with sign-off's layout and parasitics
+# Flat port slacks with sign-off's layout and parasitics,
+# then the clock arrivals at the same reference registers with an ideal edge
+# at the clock ports, as the view's arcs start
 $(READBACK)/flat_%.txt: $(READBACK_SIGNOFF)/report.json flow/scripts/readback_flat.tcl $(SDC_FILES)
 	mkdir -p $(READBACK)
+	rm -f $@ $(READBACK)/flat_$*_ideal.txt
+	test -s $(VIEWS)/demod_func_model.sdc
 	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* READBACK_SIGNOFF=$(READBACK_SIGNOFF) openroad -no_init -no_splash \
 	  -threads $(READBACK_THREADS) -exit -log $(READBACK)/flat_$*.log flow/scripts/readback_flat.tcl
 	test -s $@
+	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* READBACK_SIGNOFF=$(READBACK_SIGNOFF) READBACK_EDGE=ideal openroad -no_init -no_splash \
+	  -threads $(READBACK_THREADS) -exit -log $(READBACK)/flat_$*_ideal.log flow/scripts/readback_flat.tcl
+	test -s $(READBACK)/flat_$*_ideal.txt

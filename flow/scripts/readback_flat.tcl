@@ -30,13 +30,48 @@ read_spef $spef
 sta::set_path_divider /
 
 # Functional constraints
+# With READBACK_EDGE=ideal the session reads the copy of the functional SDC
+# that the views are written from, whose clock ports have no driving cell,
+# and writes only the clock arrivals at the reference registers that the
+# sign-off session found. The timing model's arcs start at its clock pin with
+# such an edge.
+set ideal [expr {[info exists ::env(READBACK_EDGE)] && $::env(READBACK_EDGE) eq "ideal"}]
 set ::env(SIGNOFF_MODE) func
-read_sdc flow/constraints/demod_func.sdc
+if {$ideal} {
+  read_sdc $build/views/demod_func_model.sdc
+} else {
+  read_sdc flow/constraints/demod_func.sdc
+}
 read_sdc flow/constraints/demod_scan.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 file mkdir $build/views/readback
+if {$ideal} {
+  set flat [open $build/views/readback/flat_$corner.txt]
+  set pins {}
+  while {[gets $flat line] >= 0} {
+    if {[lindex $line 0] eq "reference"} {
+      dict set pins [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $flat
+  if {[dict size $pins] != 2} {
+    error "flat_$corner.txt names [dict size $pins] reference registers, not 2"
+  }
+  sta::worst_slack_cmd max
+  set out [open $build/views/readback/flat_${corner}_ideal.txt w]
+  puts $out "# [file tail $build] flat, clock ports with an ideal edge, parasitics [file tail $spef] of [file tail $signoff]"
+  dict for {clock name} $pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set early [dict values [::clock_arrival::edges $vertex rise min]]
+    set late [dict values [::clock_arrival::edges $vertex rise max]]
+    puts $out [format "reference %s %s %.4f %.4f" $clock $name \
+      [expr {[tcl::mathfunc::min {*}$early] * 1e9}] [expr {[tcl::mathfunc::max {*}$late] * 1e9}]]
+  }
+  close $out
+  exit 0
+}
 set out [open $build/views/readback/flat_$corner.txt w]
 puts $out "# [file tail $build] flat, $side paths, parasitics [file tail $spef] of [file tail $signoff]"
 
@@ -53,9 +88,18 @@ foreach clock {clk_core clk_cfg} {
 # Worst path of each port with a budget
 set inputs [get_ports {s_sym_tdata[*] s_sym_tvalid s_own_tdata[*] s_own_tvalid m_llr_tready cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set outputs [get_ports {s_sym_tready s_own_tready m_llr_tdata[*] m_llr_tuser[*] m_llr_tvalid cfg_ack cfg_err cfg_rdata[*]}]
+# An input's worst path is listed by sign-off only where it is also the
+# worst path of its endpoint ("own"); otherwise ("shared") sign-off lists the
+# port, if at all, with a path of more slack.
 foreach port $inputs {
   set paths [find_timing_paths -from $port -path_delay $side -sort_by_slack]
-  puts $out [format "port %s input %.4f" [get_full_name $port] [expr {[[lindex $paths 0] slack] * 1e9}]]
+  set slack [expr {[[lindex $paths 0] slack] * 1e9}]
+  set end [[lindex $paths 0] pin]
+  # A later search frees the earlier one's paths: read each first.
+  set worst [lindex [find_timing_paths -to $end -path_delay $side -sort_by_slack] 0]
+  set start [get_full_name [lindex [[$worst path] pins] end]]
+  set owner [expr {$start eq [get_full_name $port] ? "own" : "shared"}]
+  puts $out [format "port %s input %.4f %s" [get_full_name $port] $slack $owner]
 }
 foreach port $outputs {
   set paths [find_timing_paths -to $port -path_delay $side -sort_by_slack]

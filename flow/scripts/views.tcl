@@ -43,26 +43,34 @@ read_spef $views/demod_$corner.spef
 
 # Timing model in functional mode
 # The model is written from a copy of the functional SDC without its
-# set_driving_cell line. write_timing_model counts the port's driving cell
-# into every arc, the clock port's too (20 ps of clock-to-output on a single
-# flip-flop at the slow corner, measured with sta), and the chip's own
-# drivers come on top of that at the chip level; set_drive and
-# set_input_transition after it do not take it away.
+# set_driving_cell and set_load lines, which stand for the chip around the
+# block. write_timing_model counts the port's driving cell into every arc, the
+# clock port's too (20 ps of clock-to-output on a single flip-flop at the slow
+# corner, measured with sta), and set_drive and set_input_transition after it
+# do not take it away. The output load stays in the measured delay as well:
+# with set_load 0.010 on the outputs, m_llr_tdata[0] read 3.334 ns at 1 fF
+# (run 25's views) against 3.284 ns without it, and the chip's load comes on
+# top of either at the chip level.
 set ::env(SIGNOFF_MODE) func
 set sdc [open flow/constraints/demod_func.sdc]
 set lines [split [read $sdc] "\n"]
 close $sdc
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-if {[llength $lines] - [llength $kept] != 1} {
-  error "expected one set_driving_cell line in demod_func.sdc, found [expr {[llength $lines] - [llength $kept]}]"
+foreach command {set_driving_cell set_load} {
+  set kept [lsearch -all -inline -not -regexp $lines "^\\s*$command\\M"]
+  if {[llength $lines] - [llength $kept] != 1} {
+    error "expected one $command line in demod_func.sdc, found [expr {[llength $lines] - [llength $kept]}]"
+  }
+  set lines $kept
 }
 set sdc [open $views/demod_func_model.sdc w]
-puts -nonewline $sdc [join $kept "\n"]
+puts -nonewline $sdc [join $lines "\n"]
 close $sdc
 read_sdc $views/demod_func_model.sdc
 read_sdc flow/constraints/demod_scan.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name demod_$corner $views/demod_$corner.lib
+# The model's setup and hold arcs are nominal: view_margins.tcl gives them
+# the block's derates and writes demod_$corner.lib.
+write_timing_model -library_name demod_$corner $views/demod_${corner}_model.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/demod.lef
