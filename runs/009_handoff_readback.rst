@@ -3,7 +3,7 @@ Hand-off readback on run 12
 
 Run 12 r1 is the final database that sign-off judged in full at f807810
 (runs: *Run 12 routed*), with the views that ``make handoff`` wrote from it.
-We read those views back as the chip will, with the readback of 53d5af9 and
+Those views were read back as the chip will read them, with the readback of 53d5af9 and
 the clock report of ef277c5, in a copy of the build folder with sign-off's
 output of that run as ``READBACK_SIGNOFF``.
 

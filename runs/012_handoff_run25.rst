@@ -8,7 +8,7 @@ the Liberty models are written from a copy of the functional SDC without its
 driving cell into every arc. On one ``sg13g2_dfrbp_1`` at the slow corner
 the clock port's ``sg13g2_buf_4`` added 20 ps to clock-to-output in
 ``sta``, and neither ``set_drive 0`` nor ``set_input_transition 0`` after it
-took that away. We read the views back in the same build folder with
+took that away. The views were read back in the same build folder with
 sign-off's output of run 25 as ``READBACK_SIGNOFF``::
 
    make handoff-check
