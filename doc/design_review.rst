@@ -138,7 +138,8 @@ finding and where it stands; a status names the run that gave it.
        (corridors of 80, 120 and 160 um) had no overflow on any layer; run
        22's map committed; runs 22, 24 and 25 ended detailed routing and
        every ECO round with no marker (runs, *The north-west corridor and
-       run 22*)
+       run 22*), and so did run 26, the clean run of the release (runs,
+       *Run 26 and release 1.0*)
    * - R12
      - medium
      - ``u_llr_ram1`` and ``u_hist_ram`` back to back walled off the north
@@ -175,7 +176,8 @@ finding and where it stands; a status names the run that gave it.
        round 53.0%, and the check passes (runs, *Run 12 routed*). Fails on
        run 22 (RTL of 508e636 and later) at 53.6%, with a tie cell for
        every tied pin; from 41c99c3 placement shares tie cells, and runs 24
-       and 25 read 52.5% (runs, *The north-west corridor and run 22*)
+       and 25 read 52.5% (runs, *The north-west corridor and run 22*), as
+       does run 26 (runs, *Run 26 and release 1.0*)
    * - R14
      - low
      - About 1,400 repair buffers of the register file landed outside its
@@ -192,8 +194,8 @@ finding and where it stands; a status names the run that gave it.
        ``u_rf`` cell in the fence, farthest operand register 73.9 um, cells
        filling 61% of the fence; on run 12's final database after one ECO
        round, farthest operand register 41.3 um, cells filling 60% of the
-       fence; on run 25's final database every ``u_rf`` cell in the fence,
-       farthest operand register 57.6 um
+       fence; on the final databases of runs 25 and 26 (the same DEF) every
+       ``u_rf`` cell in the fence, farthest operand register 57.6 um
    * - R15
      - high
      - A register-port reset while the core's write strobe for OFFSET (0x0FF

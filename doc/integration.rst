@@ -10,15 +10,16 @@ What the block does at its ports is given in the *Interface* document, and the
 plan with its floorplan and clocking in the specification (*Paired-carrier
 soft demodulator*).
 
-The figures come from run 25, a ``make signoff`` of commit d56d7cd. It took
-over run 24's database after the second ECO round and ran the sizing-only
-third round, the final stage, the views, sign-off and the project's own
-checks (runs: *The north-west corridor and run 22*, section *Run 25: run 24
-with the sizing round, signed off*). Sign-off ended SIGNOFF PASS with 29
-checks passed, every own check passed (``make check-final`` at 52.5%
-utilization), and ``signoff run --release`` on the same build ended SIGNOFF
-PASS with 30 checks. The block is not released yet. Release 1.0 waits for a
-run of d56d7cd from an empty build folder.
+The figures come from run 26, a ``make signoff`` of commit cee4c8e in a
+fresh clone with an empty build folder (runs: *Run 26 and release 1.0*).
+Sign-off ended SIGNOFF PASS with 29 checks passed, every own check passed
+(``make check-final`` at 52.5% utilization), and ``signoff run --release``
+on the same build ended SIGNOFF PASS with 30 checks. Its final DEF is the
+same file, byte for byte, as that of run 25, which had taken over run 24's
+stages, and all 87 sign-off figures but one run time are the same. This is
+release 1.0. The views were written from that database by ``make handoff``
+of commit 6ecdeef, whose flow differs from cee4c8e only in the scripts that
+write and read back the views.
 
 Views
 -----
@@ -39,7 +40,8 @@ final database.
      - Abstract: outline, pins, supply pins and obstructions.
    * - ``demod_slow.lib``, ``demod_fast.lib``
      - OpenSTA timing models of the ``func`` mode at 1.08 V, 125 C and
-       1.32 V, -40 C.
+       1.32 V, -40 C; input setup and hold arcs with the block's derates
+       (see *Port timing*).
    * - ``demod.v``
      - Netlist without fill cells, the one that sign-off's gate-level bench
        simulated.
@@ -51,16 +53,16 @@ final database.
      - The pin file (``flow/demod.pins``).
 
 ``make handoff-check`` reads the views back as the chip does and writes a
-report per view into ``views/readback/``. On run 25 the LEF, the netlist and
-the GDS passed it and both Liberty views failed (see *Port timing*, and runs:
-*Hand-off views of run 25*).
-``make clock-report`` writes the clock figures of this document.
+report per view into ``views/readback/``. On run 26 the LEF, both Liberty
+views, the netlist and the GDS passed it (see *Port timing*, and runs: *Run
+26 and release 1.0*). ``make clock-report`` writes the clock figures of this
+document.
 
 Outline and pins
 ----------------
 
 The die is 1475.52 x 2354.94 um and the core lies 10.08 um inside it on the
-west and east edges and 11.34 um on the south and north. Run 25's LEF has
+west and east edges and 11.34 um on the south and north. Run 26's LEF has
 this outline and all 222 signal pins where the pin file puts them, as
 ``make handoff-check`` read it back. The block is placed in R0. A mirrored or
 rotated placement would move the buses off the west edge or reverse their
@@ -125,10 +127,10 @@ corner to the first pin of the group.
 The LLR group sits between 142.0 and 198.2 um below the north edge, level
 with the channel between the two LLR SRAMs. The north-west stack of SRAMs
 (``u_llr_ram0``, ``u_llr_ram1`` and ``u_hist_ram``) stands 120.42 um east of
-the core's west edge on run 25, as on run 22 (``make check-final``). The
+the core's west edge on run 26, as on run 22 (``make check-final``). The
 corridor between the stack and the edge is kept free of cells beside the
 SRAMs and stays open beside the channel, so the LLR output register can sit
-close to its pins. Run 25's LEF obstructs Metal1 to TopMetal1 from the west
+close to its pins. Run 26's LEF obstructs Metal1 to TopMetal1 from the west
 edge to x = 1466.07 um over the full height (``make handoff-check``), so the
 chip routes to each pin from outside the outline. The 9.45 um strip along
 the east edge is left free in the LEF, and TopMetal2 is free everywhere.
@@ -170,7 +172,7 @@ strap through TopVia2. The Metal1 rails reach TopMetal1 through via stacks at
 every strap, and the SRAMs through their Metal5 straps, so the block has no
 supply path of its own between straps other than the thin rails.
 
-Sign-off's static IR drop on run 25 (check ``ir``) was 0.161% on ``VDD``
+Sign-off's static IR drop on run 26 (check ``ir``) was 0.161% on ``VDD``
 (1.93 mV) and 0.147% on ``VSS`` (1.76 mV) against the specification's 3% per
 rail, with 114.2 mW from the bench workload at the typical corner (check
 ``power``). That check feeds each net at all of its TopMetal1 pin shapes,
@@ -193,7 +195,7 @@ clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock
 pins of the flip-flops (SRAMs left out), midway between the early and late
 arrival under the 5% derates. The skew is the spread of those latencies.
 
-.. list-table:: Insertion delay and skew, run 25, ``make clock-report`` (flow's extraction, nominal RC)
+.. list-table:: Insertion delay and skew, run 26, ``make clock-report`` (flow's extraction, nominal RC)
    :header-rows: 1
 
    * - Clock
@@ -234,17 +236,17 @@ arrival under the 5% derates. The skew is the spread of those latencies.
 
 With its own parasitics, 12% more capacitance at the slow corner and 12% less
 at the fast one, sign-off measured a mean of 2.543 and 1.175 ns for
-``clk_core`` and 0.463 and 0.198 ns for ``clk_cfg`` on run 25 (check
+``clk_core`` and 0.463 and 0.198 ns for ``clk_cfg`` on run 26 (check
 ``clocks``). The Liberty views carry the spread as minimum and maximum clock
 tree paths of each clock pin, which a chip tree builder uses as the block's
-insertion delay. Run 25's slow view (``make handoff``) gives 1.98 to 2.70 ns
+insertion delay. Run 26's slow view (``make handoff``) gives 1.98 to 2.70 ns
 for ``clk_core`` and 0.36 to 0.39 ns for ``clk_cfg``.
 
 The port budgets count from the clock's mean arrival, taken at the register
 nearest to it, and the port registers of every interface lie close to that
 mean:
 
-.. list-table:: Port registers, run 25, ``make clock-report``
+.. list-table:: Port registers, run 26, ``make clock-report``
    :header-rows: 1
 
    * - Interface
@@ -280,7 +282,7 @@ mean:
 
 With sign-off's parasitics every one of the 153 ``clk_core`` port registers
 lies within 0.162 ns of the mean at the slow corner, and the 80 ``clk_cfg``
-port registers within 0.008 ns (run 25, check ``clocks``).
+port registers within 0.008 ns (run 26, check ``clocks``).
 
 The chip's tree should therefore bring the block's clock pins about one mean
 insertion delay ahead of the neighbours' flip-flops, so that the budgets
@@ -378,7 +380,7 @@ OCV.
      - +7.164
      - +0.067
 
-The slacks are sign-off's on run 25 (check ``slack`` and its timing of the
+The slacks are sign-off's on run 26 (check ``slack`` and its timing of the
 ``func`` mode), per interface at its worst port. In setup that port is
 ``s_sym_tvalid`` for the symbol bus and ``s_own_tvalid`` for the own-symbol
 bus, and in hold it is ``s_sym_tdata[22]`` and ``s_own_tdata[4]``. For the
@@ -406,68 +408,82 @@ The budgets assume this of the neighbours:
   the clock edge at the block's port registers plus their hold time. With the
   clocks balanced as above, any flip-flop output does that.
 
-The Liberty views model the ports for the chip's timer. Run 25's views were
-written from its final database with the functional SDC less its
-``set_driving_cell`` line (commit 843f715), because ``write_timing_model``
-counts the port's driver into every arc and the chip's own drivers come on
-top. ``make handoff-check`` reads each view at a top that gives each clock
-pin the reference register's arrival as a negative latency, under the
-project's SDC. It compares every port's slack there with the slack of the
-block timed flat with sign-off's parasitics, and allows 20 ps. Both views of
-run 25 failed. The slow view had 166 failed items among its 200 ports, with
-the largest difference +0.1486 ns, and the fast view had 167, with the
-largest +0.1287 ns. The differences, view minus flat, were these:
+The Liberty views model the ports for the chip's timer. They are written
+in the ``func`` mode, each corner in an OpenSTA session of its own, from a
+copy of the functional SDC without its ``set_driving_cell`` and ``set_load``
+lines, since ``write_timing_model`` counts both into the arcs and the chip's
+own drivers and loads come on top. The model writer measures every arc
+without derates. The delay arcs (clock to output) stay nominal, and the chip
+derates them as any cell's. The setup and hold arcs of the inputs are
+measured again in a session of their own (``view_margins.tcl``): with the
+block's 5% derates and the SDC's ``sg13g2_buf_4`` on the inputs, less that
+driver's own delay, after a nominal pass that must give the model's own
+values within 2 ps. On run 26 those values are up to 0.261 ns above the
+nominal ones at the slow corner and 0.109 ns at the fast one. So the chip:
 
-.. list-table:: Liberty readback against the flat block, run 25, ``make handoff-check``
+- applies ``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, as
+  the block's SDC does, and no ``-cell_check`` derate, which would count the
+  block's own derates twice;
+- drives the inputs with edges no slower than an ``sg13g2_buf_4`` gives at the
+  pin's capacitance, because a scalar check cannot follow the input slew (the
+  slower edge of that driver against an ideal one moved the slow-corner arcs
+  by -0.029 to +0.032 ns);
+- takes the block's own tree from the views' ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs, which are nominal.
+
+``make handoff-check`` reads each view at a top under the project's SDC,
+with the block as a macro and every port wired to a top port. Each clock pin
+gets the reference register's arrival of the flat block, late for setup
+paths and early for hold paths, as a negative latency, less the share of the
+SDC's driver on the clock port, which the views' arcs do not contain (a
+second flat session times the reference registers from an ideal edge). The
+check compares every port's slack there with the slack of the block timed
+flat with sign-off's parasitics, and allows 20 ps. Both views of run 26
+passed:
+
+.. list-table:: Liberty readback against the flat block, run 26, ``make handoff-check``
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
    * - Ports
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - ``s_sym_tdata``, ``s_sym_tvalid`` (33)
-     - -0.027 to +0.033
-     - +0.116 to +0.129 (view optimistic)
+     - -0.0001 to +0.0002
+     - -0.0002 to -0.0000
    * - ``s_own_tdata``, ``s_own_tvalid`` (17)
-     - -0.033 to +0.051
-     - +0.113 to +0.127
+     - -0.0001 to +0.0001
+     - -0.0002 to -0.0000
    * - ``m_llr_tready``
-     - +0.070
-     - +0.118
+     - -0.0001
+     - -0.0001
    * - register port inputs (46)
-     - -0.047 to +0.050
-     - +0.038 to +0.064
+     - -0.0003 to +0.0001
+     - -0.0002 to -0.0000
    * - ``s_sym_tready``, ``s_own_tready``
-     - +0.147 to +0.148
-     - -0.036
+     - -0.0001 to +0.0001
+     - -0.0001
    * - ``m_llr_*`` outputs (67)
-     - +0.137 to +0.149 (view optimistic)
-     - -0.036 to -0.033 (view pessimistic)
+     - -0.0001 to +0.0005
+     - -0.0003 to +0.0001
    * - register port outputs (34)
-     - +0.046 to +0.051
-     - -0.013 to -0.012
+     - +0.0002 to +0.0010
+     - -0.0009 to -0.0001
 
-``write_timing_model`` leaves the 5% derates out of the views. At the slow
-corner this shows at the ``clk_core`` outputs, whose path from the clock pin
-through the tree and the output register to the pin takes about 3 ns, so
-the view misses up to 0.149 ns of it. At the fast corner it shows in the hold
-arcs of the inputs, which miss the block's own variation.
+The figures are view minus flat, so a positive one is the view's optimism.
+The flat session matches sign-off's own line for every port that sign-off
+lists as an endpoint's worst path (0.0000 ns apart at the slow corner, 0.0001
+ns at the fast one). Where an input's worst path ends at a register whose
+worst path starts elsewhere, as ``s_sym_tvalid``'s does, sign-off lists the
+input only with a path of more slack, and the check asks only that the flat
+figure be no higher. The views of run 25, written before the derates and
+the driver were measured into the checks, had read the LLR outputs up to
+0.149 ns and the input holds up to 0.129 ns optimistic (runs: *Liberty views
+that match the flat block*).
 
-On run 25 the flat reference itself did not match sign-off's per-port slacks
-at ``s_sym_tvalid``. It read 1.775 ns of setup at the slow corner against
-sign-off's 1.834 ns, and 0.177 ns of hold at the fast corner against
-sign-off's 0.299 ns, a difference of 0.059 and 0.122 ns. Every other port
-that sign-off lists agreed within 0.0001 ns. On run 22 the largest such
-difference was 0.017 ns. Each report counts the mismatch as one of its
-failed items, and the differences in the table above are taken against the
-flat reference.
-
-Until the views carry the derates, the chip adds margin when it times with
-them. From run 25's readback that is 0.15 ns of setup at the ``clk_core``
-outputs and 0.06 ns at the register port outputs, 0.07 ns of setup at the
-``clk_core`` inputs and 0.05 ns at the register port inputs, and 0.13 ns of
-hold at the ``clk_core`` inputs and 0.07 ns at the register port inputs. The
-outputs read up to 0.036 ns pessimistic for hold and need no margin.
+The scan ports and the reset pins have no port budget, only their
+``set_max_delay`` bounds, and are not compared. The ``shift`` mode has no
+view.
 
 Scan
 ----
@@ -475,7 +491,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, and no chain mixes
 the clocks. The SRAMs are not on the chains.
 
-.. list-table:: Chains, run 25 (``make check-scan``)
+.. list-table:: Chains, run 26 (``make check-scan``)
    :header-rows: 1
 
    * - Chains
@@ -500,7 +516,7 @@ gate. ``test_mode`` takes the flip-flop resets from the reset pins. The
 ``shift`` mode holds both at 1 and runs both clocks at 25 MHz, and in
 functional use both are held at 0. The scan ports are bounded by the 40 ns
 shift period, and their delays of 3.0 ns (maximum) and 0 (minimum) against
-their chain's clock stay for the hold check. On run 25's final database
+their chain's clock stay for the hold check. On run 26's final database
 ``make check-scan`` shifted every chain bit for bit at gate level, 7,458
 flip-flops in all, with no bit wrong. Capture and the ``test_mode`` reset
 path were not simulated.
@@ -518,10 +534,9 @@ These were not checked in the block and fall to the chip's sign-off:
 - Metal fill and density. The block's GDS holds filler cells but no metal
   fill, and sign-off's DRC did not check density.
 - The kit's extra DRC rules. The block's configuration leaves them out, as a
-  release over 10,000 cells does, so on run 25 only the 590 rules of the main
+  release over 10,000 cells does, so on run 26 only the 590 rules of the main
   deck ran (sign-off ``drc``).
 - Static and dynamic IR drop with the chip's real TopMetal2 feed points, and
   the share of the 3% budget that the chip's own grid takes.
 - The SRAM cells themselves, which were black boxes in the block's DRC and
   LVS.
-- The Liberty margins above, in the chip's timing.

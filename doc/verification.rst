@@ -833,8 +833,12 @@ Mutants and coverage
 ``signoff run --only mutants`` caught 27 of 30 drawn mutants (one more proved
 equivalent) and 20 of 20 in control logic with the bench and RTL of commit
 0a0eb44, and ``--only coverage`` measured 99.43% of lines and 98.85% of
-branches on the same commit. Three survivors remain, and no test at the ports
-can catch them:
+branches on the same commit. In run 26, the release's full sign-off of
+commit cee4c8e, the ``mutants`` check caught 27 of 30 (two more proved
+equivalent) and 20 of 20 in control logic (one proved equivalent, one set
+aside by rule), and ``coverage`` measured 99.44% of lines (1,409 of 1,417)
+and 98.87% of branches (703 of 711). The same three survivors remain, and no
+test at the ports can catch them:
 
 - ``rtl/point_multiplier.sv``: bit 5 of the negative saturation constant
   (``12'h800``). Over every amplitude up to 2047, every sine-table phase and

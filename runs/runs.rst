@@ -478,3 +478,23 @@ estimate of each stage unless the row says sign-off.
      - 0
      - 1,376,061 (sign-off)
      - *The north-west corridor and run 22*
+   * - 25 views
+     - bcd1cb8
+     - hand-off views of run 25's database written again (check arcs with the block's derates and drive, no set_load) and read back: both Liberty readbacks pass within 1 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Liberty views that match the flat block*
+   * - 26
+     - cee4c8e
+     - sign-off (clean make signoff from an empty build folder, 2 h 14 min): SIGNOFF PASS, every own check passes; final DEF identical to run 25's; --release passes (30); views of 6ecdeef pass make handoff-check; release 1.0
+     - +0.067 (sign-off)
+     - 0.00 (sign-off)
+     - +0.191, +0.054 (sign-off)
+     - 0
+     - 0
+     - 1,376,061 (sign-off)
+     - *Run 26 and release 1.0*
