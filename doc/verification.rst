@@ -843,7 +843,14 @@ test at the ports can catch them:
 - ``rtl/point_multiplier.sv``: bit 5 of the negative saturation constant
   (``12'h800``). Over every amplitude up to 2047, every sine-table phase and
   every unit point, the largest component of a point product is 2043 in
-  magnitude, so the negative saturation arm is never reached.
+  magnitude, so the negative saturation arm is never reached. The unit bench
+  ``point_multiplier_tb`` (``make unit``, in CI) checks the unit against the
+  specification's pt(P, c) over its whole input range, every combination of
+  extreme values and 200,000 random inputs, 7,479 components saturating high
+  and 7,271 low. ``make unit`` also builds it on a copy of the unit with this
+  mutant and requires it to fail, which it does with 7,271 of 201,296
+  products wrong. Sign-off's ``mutants`` check still counts the survivor,
+  since it runs only the top-level bench.
 - ``u_gen.phasors_ready`` inverted in ``rtl/hyp_gen.sv``. The replica phasors
   are ready 8 cycles after a capture and the earliest replica switch comes 9
   cycles after it, so the interlock never acts. It guards a margin of one

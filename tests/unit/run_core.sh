@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lint and unit benches of the datapath core: slot_seq, hyp_gen, hyp_rf, metric_lane, maxlog, tracker
+# Lint and unit benches of the datapath core: slot_seq, hyp_gen, point_multiplier, hyp_rf, metric_lane, maxlog, tracker
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -89,6 +89,38 @@ else
   tail -20 "$out/hyp_rf_collide.log"
   echo "FAIL hyp_rf_tb +collide: the collision went unreported"
   status=1
+fi
+
+# Point multiplier over its whole input range, then the mutant that sign-off's
+# mutants check draws and the top-level bench cannot catch (bit 5 of the
+# negative saturation value inverted), which must fail
+build_bench point_multiplier_tb rtl/point_multiplier.sv
+if ! "$out/point_multiplier_tb/Vpoint_multiplier_tb" > "$out/point_multiplier_tb.log" 2>&1 \
+    || ! grep -q "^PASS point_multiplier_tb" "$out/point_multiplier_tb.log"; then
+  tail -20 "$out/point_multiplier_tb.log"
+  echo "FAIL point_multiplier_tb"
+  status=1
+else
+  grep "^PASS point_multiplier_tb" "$out/point_multiplier_tb.log"
+fi
+mutant=$out/point_multiplier_mutant.sv
+sed "s/return 12'h800;/return 12'h820;/" rtl/point_multiplier.sv > "$mutant"
+if cmp -s rtl/point_multiplier.sv "$mutant"; then
+  echo "FAIL point_multiplier_tb mutant: the negative saturation value was not found"
+  status=1
+else
+  rm -rf "$out/point_multiplier_mutant"
+  verilator --binary --timing --timescale 1ns/1ps -j 3 --top-module point_multiplier_tb -Mdir "$out/point_multiplier_mutant" \
+    -Wno-fatal "$mutant" tests/unit/point_multiplier_tb.sv > "$out/point_multiplier_mutant.build.log" 2>&1 \
+    || { tail -20 "$out/point_multiplier_mutant.build.log"; echo "FAIL point_multiplier_tb mutant: build"; status=1; }
+  "$out/point_multiplier_mutant/Vpoint_multiplier_tb" > "$out/point_multiplier_mutant.log" 2>&1 || true
+  if grep -q "^FAIL point_multiplier_tb: [1-9][0-9]* of" "$out/point_multiplier_mutant.log"; then
+    echo "PASS point_multiplier_tb mutant: $(grep '^FAIL point_multiplier_tb' "$out/point_multiplier_mutant.log" | sed 's/^FAIL point_multiplier_tb: //')"
+  else
+    tail -20 "$out/point_multiplier_mutant.log"
+    echo "FAIL point_multiplier_tb mutant: the negative saturation mutant went unseen"
+    status=1
+  fi
 fi
 
 # Core against the model: full rate, random gaps and stalls, lagging own symbols
