@@ -41,7 +41,7 @@ Closed: the specification, interface and bit-exact model; the whole RTL with `cf
 
 Open at the release, each written down with its reason: ECO round 2 still times its new buffers on placement estimates that run straight over the SRAMs and loses 0.585 ns, which the sizing-only round 3 wins back on this layout (runs 24 to 26); the setup margin is +0.067 ns, on a register-port read path of the SRAM test window; the kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points; the cell count, 99,863 placed against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM. `signoff/pending` holds no row.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 9fdc85b in 649 s (and at 591112c in 623 s), with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at f741526 in 444 s and at the release commit 72a997e in 441 s, with its flow and bench lanes side by side on at most 12 cores.
 
 ## Running it
 
