@@ -39,7 +39,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.44% of lines and 98.87% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains and the final floorplan; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); the north-west corridor, with which the current RTL routes (runs 21 to 23); shared tie cells, which brought the final design under 53% (run 24); a clean `make signoff` with SIGNOFF PASS and every own check passing, and `--release` on it (run 26); hand-off views that read back as intended, with Liberty check arcs that carry the block's derates and the specification's input drive (runs: *Liberty views that match the flat block*); the *Integration notes* from run 26.
 
-Open at the release, each written down with its reason: ECO round 2 still times its new buffers on placement estimates that run straight over the SRAMs and loses 0.585 ns, which the sizing-only round 3 wins back on this layout (runs 24 to 26); the setup margin is +0.067 ns, on a register-port read path of the SRAM test window; the kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points; the cell count, 99,863 placed against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM. `signoff/pending` holds no row.
+Open at the release, each written down with its reason: ECO round 2 still times its new fanout buffers on placement estimates that run straight over the SRAMs and loses 0.585 ns on `sg13g2_buf_1` cells, which the sizing-only round 3 wins back on this layout (runs 24 to 26); after the release, a trial on run 26's database with that cell barred from round 2 signed off at +0.217 ns, while barring `sg13g2_buf_2` too gave delay cells and -0.340 ns, so the fix at the cause (timing a round's changed nets on their global route) is still to be made (runs: *ECO round 2's fanout buffers, traced on run 26*); the setup margin is +0.067 ns, on a register-port read path of the SRAM test window; the kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points; the cell count, 99,863 placed against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*); three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM. `signoff/pending` holds no row.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at f741526 in 444 s and at the release commit 72a997e in 441 s, with its flow and bench lanes side by side on at most 12 cores.
 
