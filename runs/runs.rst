@@ -499,7 +499,7 @@ estimate of each stage unless the row says sign-off.
      - 1,376,061 (sign-off)
      - *Run 26 and release 1.0*
    * - 26 t1
-     - 72a997e + trial
+     - e134e86 + trial
      - ECO round 2 again on run 26's round-1 database with sg13g2_buf_1 barred; then round 3, final, views and make signoff in a copy of run 26's build: SIGNOFF PASS, every own check passes (resumed, not from an empty folder)
      - +0.217 (sign-off)
      - 0.00 (sign-off)
@@ -509,7 +509,7 @@ estimate of each stage unless the row says sign-off.
      - 1,376,046 (sign-off)
      - *ECO round 2's fanout buffers, traced on run 26*
    * - 26 t2
-     - 72a997e + trial
+     - e134e86 + trial
      - ECO round 2 again with sg13g2_buf_1 and sg13g2_buf_2 barred: the resizer takes sg13g2_dlygate4sd3_1 as the fanout buffer
      - -0.340 (flow, after round 2)
      - -3.49
