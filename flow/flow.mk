@@ -39,7 +39,7 @@ $(DEMOD_BUILD)/3_place.odb: $(DEMOD_BUILD)/2_floorplan.odb flow/scripts/place.tc
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/3_place.log flow/scripts/place.tcl
 
 # Clock tree, hold and timing repair
-$(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/gate_split.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/4_cts.log flow/scripts/cts.tcl
 
 # Global route, antennas and repair on the route estimate
@@ -83,29 +83,26 @@ $(DEMOD_BUILD)/5_2_route.spef: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/extract
 	test -s $@
 
 # ECO on the routed database
-eco: $(DEMOD_BUILD)/5_5_eco.odb
+# Two rounds. The first repairs slew, capacitance, fanout, setup and hold on
+# the extracted route, and times the nets that it changes on placement
+# estimates. The second times those nets on their own extraction and only
+# resizes and mends hold. Runs 24 to 28 had a second round that buffered
+# again on placement estimates: on run 26 its sg13g2_buf_1 fanout chain
+# drove a detour round the SRAMs and lost 0.585 ns, and a sizing-only third
+# round won it back (runs, *ECO round 2's fanout buffers, traced on run 26*).
+eco: $(DEMOD_BUILD)/5_4_eco.odb
 $(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
 
-# Second ECO round, on the first round's database and parasitics
 $(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
-
-# Third ECO round, sizing only
-# Run 24's second round buffered a fanout miss on u_llr/window_source_valid
-# with sg13g2_buf_1 cells, which its placement estimate passed and its route
-# left at 264 fF: slow setup went from +0.218 to -0.367 ns at mem_rdata[14].
-# A full third round on that database buffered the same cone again and ended
-# at -0.666 ns, so the last round only resizes, on extracted wires.
-$(DEMOD_BUILD)/5_5_eco.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	ECO_SIZING_ONLY=1 ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_5_eco.log flow/scripts/eco.tcl
+	ECO_SIZING_ONLY=1 ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
 
 # Final database and GDS
 # The GDS merge is ORFS's, run on a copy of the final DEF in its results
 # folder, because the layer file finds the LEFs relative to the DEF.
 final: $(DEMOD_BUILD)/6_final.odb
 gds: $(DEMOD_BUILD)/6_final.gds
-$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_5_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
 
 $(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk

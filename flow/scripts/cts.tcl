@@ -5,6 +5,7 @@ source flow/scripts/load.tcl
 source flow/scripts/region.tcl
 source flow/scripts/repair.tcl
 source flow/scripts/spares.tcl
+source flow/scripts/gate_split.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -41,11 +42,27 @@ foreach inst [$block getInsts] {
 }
 puts "disconnected [llength $sram_clocks] SRAM clock pins"
 
+# Clock gates at their sinks
+# A gate whose sinks span a lane or the tracker drove them through a tree of
+# its own, and the register tree was padded to match its delay (runs, *Clock
+# network of run 26, before the planned tree*). Each gate is copied for every
+# group of at most gate_sinks flip-flops and stands at the group's centre.
+set gate_sinks 4
+split_clock_gates $block $gate_sinks
+join_region $block
+detailed_placement
+
 # Clock tree
 # The library's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most 8 sinks.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
+# take at most 8 sinks. Only the two port nets are built: a gated net keeps
+# its gate as its only driver, with no buffer below it. Buffers stand 500 um
+# apart on the trunk, where a segment's wire adds about 45 ps to a stage of
+# 120 to 200 ps (specification, *Clock tree*).
+clock_tree_synthesis -clk_nets {clk_core clk_cfg} \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
+  -distance_between_buffers 500 -repair_clock_nets
 
 # SRAM clocks on the register tree
 # Leaf buffers are those of the clk_core register tree that drive a register

@@ -4,7 +4,8 @@ set ::clock_tree_built 1
 # A round reads ECO_FROM and writes ECO_TO: the first round 5_2_route to
 # 5_3_eco, the second 5_3_eco to 5_4_eco. ECO_SIZING_ONLY=1 makes a round
 # that only resizes cells and mends true hold misses, and adds no buffer for
-# slew, capacitance or fanout.
+# slew, capacitance or fanout. A round that ends with less slow setup or
+# fast hold slack than it began with, on the flow's extraction, fails.
 set stage_input 5_2_route
 set stage_output 5_3_eco
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
@@ -79,6 +80,8 @@ if {!$sizing_only} {
 estimate_parasitics -placement
 read_corner_spef $build/$stage_input.spef
 report_stage "routed, extracted"
+set start_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set start_hold [sta::worst_slack_scene [sta::find_scene fast] min]
 
 # A net with a slew or capacitance miss, or over 0.255 pF (85% of the cells'
 # 300 fF limit), is left to repair_design all the same: sign-off counts the
@@ -120,8 +123,15 @@ foreach net $diode_nets {
 # final database sign-off's own slew and capacitance on the worst 20 pins to
 # 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
 # nets that this stage changes and routes again.
+# Delay cells are barred from the buffers of this repair: on run 26's first
+# round repair_design took sg13g2_dlygate4sd3_1 as its cheapest buffer when
+# the small buffers were barred, and the chain cost 3.3 ns (runs, *ECO round
+# 2's fanout buffers, traced on run 26*). Hold repair may still use them.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
 if {!$sizing_only} {
+  set_dont_use $delay_cells
   repair_design -slew_margin 5 -cap_margin 5
+  unset_dont_use $delay_cells
 }
 # On the same parasitics, sign-off's setup and hold slack on the worst 20
 # endpoints of run 12 equal this stage's to 0.1 ps. The setup margin of
@@ -253,6 +263,28 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# A round that loses slack fails
+# Slack above the margin that the round repairs to counts as that margin, so
+# a setup fix that takes a little from a hold path well above its margin is
+# no loss. The round's database and views are renamed to *_failed, so that
+# make does not take them for the round's output.
+set setup_goal 0.05e-9
+set hold_goal [expr {$sizing_only ? 0.0 : 0.06e-9}]
+set end_setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set end_hold [sta::worst_slack_scene [sta::find_scene fast] min]
+puts [format "ECO round %s: slow setup %.3f to %.3f ns, fast hold %.3f to %.3f ns" $stage_output \
+  [expr {1e9 * $start_setup}] [expr {1e9 * $end_setup}] [expr {1e9 * $start_hold}] [expr {1e9 * $end_hold}]]
+if {min($end_setup, $setup_goal) < min($start_setup, $setup_goal) - 1e-12} {
+  lappend problems [format "slow setup fell from %.3f to %.3f ns" [expr {1e9 * $start_setup}] [expr {1e9 * $end_setup}]]
+}
+if {min($end_hold, $hold_goal) < min($start_hold, $hold_goal) - 1e-12} {
+  lappend problems [format "fast hold fell from %.3f to %.3f ns" [expr {1e9 * $start_hold}] [expr {1e9 * $end_hold}]]
+}
 if {[llength $problems]} {
+  foreach suffix {odb sdc spef} {
+    if {[file exists $build/${stage_output}.$suffix]} {
+      file rename -force $build/${stage_output}.$suffix $build/${stage_output}_failed.$suffix
+    }
+  }
   error [join $problems "; "]
 }
