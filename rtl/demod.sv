@@ -232,6 +232,7 @@ module demod #(
   ) u_seq (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .run               (run),
     .modcod            (modcod),
     .own_mod           (own_mod),
@@ -290,6 +291,7 @@ module demod #(
   hyp_gen u_gen (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .refresh_start     (estimates_ready),
     .phase_d           (phase_d),
     .phase_o           (phase_o),
@@ -367,6 +369,7 @@ module demod #(
   ) u_maxlog (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .read_valid       (read_valid),
     .read_cycle       (read_cycle),
     .read_last        (read_last),

@@ -7,6 +7,7 @@
 module hyp_gen (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Refresh
   input  logic             refresh_start,
@@ -46,6 +47,7 @@ module hyp_gen (
   logic [15:0] lookup_phase;
   logic        lookup_enable;
   logic [2:0]  lookup_tag;
+  logic        replica_phase_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,20 +62,27 @@ module hyp_gen (
     end
   end
 
-  // Replica phase accumulator, no reset
-  // The steps are even, so bit 0 keeps its first value, and the table never
-  // reads it. The accumulator holds bits 15 to 1 only.
-  always_ff @(posedge clk) begin
-    if (refresh_start) begin
-      replica_phase <= 15'((phase_o - 16'(3 * spacing)) >> 1);
-    end else if (sequence_busy) begin
-      replica_phase <= replica_phase + {3'd0, spacing};
-    end
-  end
-
   assign lookup_enable = refresh_start || sequence_busy;
   assign lookup_phase = refresh_start ? phase_d : {replica_phase, 1'b0};
   assign lookup_tag = refresh_start ? 3'd0 : sequence_step;
+
+  clock_gate u_replica_phase_gate (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (scan_en),
+    .gated_clk   (replica_phase_clk)
+  );
+
+  // Replica phase accumulator, no reset
+  // The steps are even, so bit 0 keeps its first value, and the table never
+  // reads it. The accumulator holds bits 15 to 1 only.
+  always_ff @(posedge replica_phase_clk) begin
+    if (refresh_start) begin
+      replica_phase <= 15'((phase_o - 16'(3 * spacing)) >> 1);
+    end else begin
+      replica_phase <= replica_phase + {3'd0, spacing};
+    end
+  end
 
   // Quarter-wave table
   logic [6:0] table_index;
@@ -181,18 +190,36 @@ module hyp_gen (
   assign phasor = {rounded_sine[12:1], rounded_cosine[12:1]};
 
   // Phasors, no reset
-  always_ff @(posedge clk) begin
-    if (round_valid && round_tag == 3'd0) begin
+  logic phasor_clk;
+  logic replica_current_clk;
+
+  clock_gate u_phasor_gate (
+    .clk         (clk),
+    .enable      (round_valid),
+    .test_enable (scan_en),
+    .gated_clk   (phasor_clk)
+  );
+
+  clock_gate u_replica_current_gate (
+    .clk         (clk),
+    .enable      (replica_switch),
+    .test_enable (scan_en),
+    .gated_clk   (replica_current_clk)
+  );
+
+  always_ff @(posedge phasor_clk) begin
+    if (round_tag == 3'd0) begin
       desired_phasor <= phasor;
     end
     for (int k = 0; k < 4; k++) begin
-      if (round_valid && round_tag == 3'(k + 1)) begin
+      if (round_tag == 3'(k + 1)) begin
         replica_next[k] <= phasor;
       end
     end
-    if (replica_switch) begin
-      replica_current <= replica_next;
-    end
+  end
+
+  always_ff @(posedge replica_current_clk) begin
+    replica_current <= replica_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,24 +290,34 @@ module hyp_gen (
   logic        multiply_valid;
   logic [19:0] multiply_point;
   write_plan_t multiply_plan;
+  logic        plan_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
-      multiply_plan <= '0;
     end else begin
       multiply_valid <= plan_enable;
-      if (plan_enable) begin
-        multiply_plan <= write_plan(modcod, plan_step);
-      end
+    end
+  end
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan_enable),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_plan <= '0;
+    end else begin
+      multiply_plan <= write_plan(modcod, plan_step);
     end
   end
 
   // Base point, no reset
-  always_ff @(posedge clk) begin
-    if (plan_enable) begin
-      multiply_point <= {base_q, base_i};
-    end
+  always_ff @(posedge plan_clk) begin
+    multiply_point <= {base_q, base_i};
   end
 
   // Bank products
@@ -294,6 +331,7 @@ module hyp_gen (
   logic signed [21:0] bank_qi;
   logic               derive_valid;
   write_plan_t        derive_plan;
+  logic               multiply_clk;
 
   assign desired_i = desired_phasor[11:0];
   assign desired_q = desired_phasor[23:12];
@@ -303,23 +341,32 @@ module hyp_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       derive_valid <= 1'b0;
-      derive_plan <= '0;
     end else begin
       derive_valid <= multiply_valid;
-      if (multiply_valid) begin
-        derive_plan <= multiply_plan;
-      end
+    end
+  end
+
+  clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_valid),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      derive_plan <= '0;
+    end else begin
+      derive_plan <= multiply_plan;
     end
   end
 
   // Products, no reset
-  always_ff @(posedge clk) begin
-    if (multiply_valid) begin
-      bank_ii <= desired_i * unit_i;
-      bank_qq <= desired_q * unit_q;
-      bank_iq <= desired_i * unit_q;
-      bank_qi <= desired_q * unit_i;
-    end
+  always_ff @(posedge multiply_clk) begin
+    bank_ii <= desired_i * unit_i;
+    bank_qq <= desired_q * unit_q;
+    bank_iq <= desired_i * unit_q;
+    bank_qi <= desired_q * unit_i;
   end
 
   // Derived points
@@ -342,6 +389,7 @@ module hyp_gen (
   // The ports share the enable and the address bits of bank and half.
   logic       write_enable;
   logic [2:0] write_label_b;
+  logic       derive_clk;
 
   assign write_enable_a = write_enable;
   assign write_enable_b = write_enable;
@@ -350,26 +398,37 @@ module hyp_gen (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
-      write_address_a <= '0;
-      write_label_b <= '0;
-      write_data_a <= '0;
-      write_data_b <= '0;
       write_last <= 1'b0;
       bank_ready <= 1'b0;
     end else begin
       write_enable <= derive_valid;
       write_last <= derive_valid && !multiply_valid;
-      if (derive_valid) begin
-        write_address_a <= {~bank_active, derive_plan.label_a};
-        write_label_b <= derive_plan.label_b;
-        write_data_a <= derive_plan.zero ? 24'd0 : bank_point[0];
-        write_data_b <= derive_plan.zero ? 24'd0 : bank_point[1];
-      end
       if (write_enable && write_last) begin
         bank_ready <= 1'b1;
       end else if (bank_taken) begin
         bank_ready <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_derive_gate (
+    .clk         (clk),
+    .enable      (derive_valid),
+    .test_enable (scan_en),
+    .gated_clk   (derive_clk)
+  );
+
+  always_ff @(posedge derive_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address_a <= '0;
+      write_label_b <= '0;
+      write_data_a <= '0;
+      write_data_b <= '0;
+    end else begin
+      write_address_a <= {~bank_active, derive_plan.label_a};
+      write_label_b <= derive_plan.label_b;
+      write_data_a <= derive_plan.zero ? 24'd0 : bank_point[0];
+      write_data_b <= derive_plan.zero ? 24'd0 : bank_point[1];
     end
   end
 
@@ -420,12 +479,22 @@ module hyp_gen (
   end
 
   // Cloud, no reset
-  always_ff @(posedge clk) begin
-    if (cloud_sum_valid && !cloud_sum_high) begin
+  // Both halves share one gate, because Verilator takes two clocks on parts
+  // of one variable as a multiple driver.
+  logic cloud_clk;
+
+  clock_gate u_cloud_gate (
+    .clk         (clk),
+    .enable      (cloud_sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cloud_clk)
+  );
+
+  always_ff @(posedge cloud_clk) begin
+    if (!cloud_sum_high) begin
       cloud[0] <= cloud_product[0];
       cloud[1] <= cloud_product[1];
-    end
-    if (cloud_sum_valid && cloud_sum_high) begin
+    end else begin
       cloud[2] <= cloud_product[0];
       cloud[3] <= cloud_product[1];
     end

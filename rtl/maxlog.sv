@@ -11,6 +11,7 @@ module maxlog #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Slot context in the read cycle
   input  logic                   read_valid,
@@ -318,31 +319,41 @@ module maxlog #(
   logic        scale_frame;
   logic [11:0] scale;
   logic [3:0][16:0] difference;
+  logic        difference_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= final_valid;
+    end
+  end
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (final_valid),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scale_modcod <= '0;
       scale_frame <= 1'b0;
       scale <= '0;
     end else begin
-      scale_valid <= final_valid;
-      if (final_valid) begin
-        scale_modcod <= final_modcod;
-        scale_frame <= final_frame;
-      end
-      if (final_valid && final_epoch_start) begin
+      scale_modcod <= final_modcod;
+      scale_frame <= final_frame;
+      if (final_epoch_start) begin
         scale <= scale_next;
       end
     end
   end
 
   // Differences, no reset
-  always_ff @(posedge clk) begin
-    if (final_valid) begin
-      for (int b = 0; b < 4; b++) begin
-        difference[b] <= {1'b0, running_one[b]} - {1'b0, running_zero[b]};
-      end
+  always_ff @(posedge difference_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      difference[b] <= {1'b0, running_one[b]} - {1'b0, running_zero[b]};
     end
   end
 
@@ -356,6 +367,7 @@ module maxlog #(
   logic [3:0][22:0] product_high;
   logic [3:0][22:0] scaled_low;
   logic [3:0][22:0] scaled_high;
+  logic             product_clk;
 
   for (genvar b = 0; b < 4; b++) begin : g_scale
     assign scaled_low[b] = $signed(difference[b]) * $signed({1'b0, scale[5:0]});
@@ -365,25 +377,34 @@ module maxlog #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid <= 1'b0;
+    end else begin
+      round_valid <= scale_valid;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (scale_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       round_modcod <= '0;
       round_frame <= 1'b0;
     end else begin
-      round_valid <= scale_valid;
-      if (scale_valid) begin
-        round_modcod <= scale_modcod;
-        round_frame <= scale_frame;
-      end
+      round_modcod <= scale_modcod;
+      round_frame <= scale_frame;
     end
   end
 
   // Partial products, no reset
   // Bits 5 to 0 of the low product are alone in their columns of the rounding
   // sum and never reach the LLR, so they are not registered.
-  always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      product_low <= {scaled_low[3][22:6], scaled_low[2][22:6], scaled_low[1][22:6], scaled_low[0][22:6]};
-      product_high <= scaled_high;
-    end
+  always_ff @(posedge product_clk) begin
+    product_low <= {scaled_low[3][22:6], scaled_low[2][22:6], scaled_low[1][22:6], scaled_low[0][22:6]};
+    product_high <= scaled_high;
   end
 
   // Round half up and saturate
@@ -409,13 +430,27 @@ module maxlog #(
     if (!rst_n) begin
       llr_valid <= 1'b0;
       llr_frame <= 1'b0;
-      llr_data <= '0;
     end else begin
       llr_valid <= round_valid;
       llr_frame <= round_valid && round_frame;
-      if (round_valid) begin
-        llr_data <= half_word;
-      end
+    end
+  end
+
+  // LLR word
+  logic llr_clk;
+
+  clock_gate u_llr_gate (
+    .clk         (clk),
+    .enable      (round_valid),
+    .test_enable (scan_en),
+    .gated_clk   (llr_clk)
+  );
+
+  always_ff @(posedge llr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_data <= '0;
+    end else begin
+      llr_data <= half_word;
     end
   end
 

@@ -10,6 +10,7 @@ module slot_seq #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Configuration
   input  logic                  run,
@@ -104,30 +105,54 @@ module slot_seq #(
   logic        next_for_slot;
   logic        fetch_crossing;
   logic        slot_crossing;
+  logic        capture_clk;
+  logic        next_clk;
 
   // A block capture comes with the estimate update, after the step sizes
   // were read and one cycle before the generator reads DES_AMP and SPACING.
   assign capture = start_load || estimates_update;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (capture_taken),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_epoch <= '0;
-      capture_taken <= 1'b0;
+    end else begin
+      capture_epoch <= capture_epoch + 16'd1;
+    end
+  end
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
       modcod_next <= '0;
       own_mod_next <= '0;
       offset_next <= '0;
+    end else begin
+      modcod_next <= modcod;
+      own_mod_next <= own_mod;
+      offset_next <= offset;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_taken <= 1'b0;
       next_for_fetch <= 1'b0;
       next_for_slot <= 1'b0;
     end else begin
       capture_taken <= capture;
-      if (capture) begin
-        capture_epoch <= capture_epoch + 16'd1;
-      end
-      if (capture_taken) begin
-        modcod_next <= modcod;
-        own_mod_next <= own_mod;
-        offset_next <= offset;
-      end
       next_for_fetch <= capture_taken || (next_for_fetch && !fetch_crossing);
       next_for_slot <= capture_taken || (next_for_slot && !slot_crossing);
     end
@@ -162,6 +187,8 @@ module slot_seq #(
   logic        fetch;
   logic [2:0]  queue_count;
   logic [2:0]  flight_count;
+  logic        fetch_clk;
+  logic        fetch_crossing_clk;
 
   assign own_lead = own_count - fetch_own_symbol;
   assign fetch_available = fetch_zero || (fetched_last ? own_ahead_two : own_ahead_one);
@@ -171,18 +198,7 @@ module slot_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_symbol <= '0;
-      fetch_own_symbol <= '0;
-      fetch_zero <= 1'b0;
-      fetch_epoch_start <= 1'b1;
-      fetch_switched <= 1'b0;
       fetch_settled <= 1'b0;
-      fetch_block_pending <= 1'b0;
-      fetch_past_window <= 1'b0;
-      fetch_modcod <= '0;
-      fetch_own_mod <= '0;
-      fetch_offset <= '0;
-      fetch_offset_last <= '0;
       own_ahead_one <= 1'b0;
       own_ahead_two <= 1'b0;
       own_read <= 1'b0;
@@ -193,31 +209,66 @@ module slot_seq #(
       fetch_settled <= !fetch_crossing;
       own_read <= fetch && !fetch_zero;
       own_position <= fetch_own_symbol[11:0];
+    end
+  end
 
-      if (fetch_crossing) begin
-        fetch_switched <= 1'b1;
-        fetch_modcod <= modcod_next;
-        fetch_own_mod <= own_mod_next;
-        fetch_offset <= offset_next;
-        fetch_offset_last <= offset_next - 12'd1;
-        fetch_zero <= !fetch_past_window && (fetch_symbol < offset_next);
-        fetch_own_symbol <= fetch_own_symbol + 32'($signed({1'b0, fetch_offset}) - $signed({1'b0, offset_next}));
-      end else if (fetch) begin
-        fetch_symbol <= fetch_symbol + 12'd1;
-        fetch_own_symbol <= fetch_own_symbol + 32'd1;
-        fetch_switched <= 1'b0;
-        fetch_zero <= fetch_zero && (fetch_symbol != fetch_offset_last);
-        fetch_epoch_start <= fetch_block_pending && !fetch_epoch_start
-                          && (fetch_symbol[7:0] == switch_index(fetch_modcod) - 8'd1);
-        if (fetch_symbol[7:0] == 8'd255) begin
-          fetch_block_pending <= 1'b1;
-        end else if (fetch_epoch_start) begin
-          fetch_block_pending <= 1'b0;
-        end
-        if (fetch_symbol == 12'd4095) begin
-          fetch_past_window <= 1'b1;
-        end
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch || fetch_crossing),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  clock_gate u_fetch_crossing_gate (
+    .clk         (clk),
+    .enable      (fetch_crossing),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_crossing_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_symbol <= '0;
+      fetch_own_symbol <= '0;
+      fetch_zero <= 1'b0;
+      fetch_epoch_start <= 1'b1;
+      fetch_switched <= 1'b0;
+      fetch_block_pending <= 1'b0;
+      fetch_past_window <= 1'b0;
+    end else if (fetch_crossing) begin
+      fetch_switched <= 1'b1;
+      fetch_zero <= !fetch_past_window && (fetch_symbol < offset_next);
+      fetch_own_symbol <= fetch_own_symbol + 32'($signed({1'b0, fetch_offset}) - $signed({1'b0, offset_next}));
+    end else begin
+      fetch_symbol <= fetch_symbol + 12'd1;
+      fetch_own_symbol <= fetch_own_symbol + 32'd1;
+      fetch_switched <= 1'b0;
+      fetch_zero <= fetch_zero && (fetch_symbol != fetch_offset_last);
+      fetch_epoch_start <= fetch_block_pending && !fetch_epoch_start
+                        && (fetch_symbol[7:0] == switch_index(fetch_modcod) - 8'd1);
+      if (fetch_symbol[7:0] == 8'd255) begin
+        fetch_block_pending <= 1'b1;
+      end else if (fetch_epoch_start) begin
+        fetch_block_pending <= 1'b0;
       end
+      if (fetch_symbol == 12'd4095) begin
+        fetch_past_window <= 1'b1;
+      end
+    end
+  end
+
+  // Settings of the new epoch
+  always_ff @(posedge fetch_crossing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_modcod <= '0;
+      fetch_own_mod <= '0;
+      fetch_offset <= '0;
+      fetch_offset_last <= '0;
+    end else begin
+      fetch_modcod <= modcod_next;
+      fetch_own_mod <= own_mod_next;
+      fetch_offset <= offset_next;
+      fetch_offset_last <= offset_next - 12'd1;
     end
   end
 
@@ -267,6 +318,7 @@ module slot_seq #(
   logic [QUEUE_DEPTH-1:0][20:0] queue_entry;
   logic             queue_head_first;
   logic             pop;
+  logic             queue_clk;
 
   assign {queue_head_first, cloud_point} = queue_entry[0];
 
@@ -278,8 +330,15 @@ module slot_seq #(
     end
   end
 
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push || pop),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   // Queue entries, no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (push && entry == int'(queue_count) - int'(pop)) begin
         queue_entry[entry] <= push_entry;
@@ -341,6 +400,8 @@ module slot_seq #(
   logic [1:0]  slot_modcod_used;
   logic        slot_bank;
   logic        slot_busy;
+  logic        head_clk;
+  logic        slot_crossing_clk;
 
   assign slot_epoch_start = slot_first
                          || (slot_block_pending && slot_symbol_count == switch_index(slot_modcod));
@@ -354,30 +415,52 @@ module slot_seq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_symbol_count <= '0;
-      slot_block_pending <= 1'b0;
-      slot_first <= 1'b1;
-      slot_modcod <= '0;
-      bank_active <= 1'b0;
-      epoch_current <= '0;
       mismatch_event <= 1'b0;
     end else begin
       mismatch_event <= head_pop && (head_data[25:24] != slot_modcod_used);
-      if (head_pop) begin
-        slot_symbol_count <= slot_symbol_count + 8'd1;
-        slot_first <= 1'b0;
-        if (slot_symbol_count == 8'd255) begin
-          slot_block_pending <= 1'b1;
-        end else if (slot_epoch_start) begin
-          slot_block_pending <= 1'b0;
-        end
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_pop),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_slot_crossing_gate (
+    .clk         (clk),
+    .enable      (slot_crossing),
+    .test_enable (scan_en),
+    .gated_clk   (slot_crossing_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_symbol_count <= '0;
+      slot_block_pending <= 1'b0;
+      slot_first <= 1'b1;
+    end else begin
+      slot_symbol_count <= slot_symbol_count + 8'd1;
+      slot_first <= 1'b0;
+      if (slot_symbol_count == 8'd255) begin
+        slot_block_pending <= 1'b1;
+      end else if (slot_epoch_start) begin
+        slot_block_pending <= 1'b0;
       end
-      if (slot_crossing) begin
-        slot_modcod <= modcod_next;
-        bank_active <= !bank_active;
-        if (!slot_first) begin
-          epoch_current <= epoch_current + 16'd1;
-        end
+    end
+  end
+
+  always_ff @(posedge slot_crossing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_modcod <= '0;
+      bank_active <= 1'b0;
+      epoch_current <= '0;
+    end else begin
+      slot_modcod <= modcod_next;
+      bank_active <= !bank_active;
+      if (!slot_first) begin
+        epoch_current <= epoch_current + 16'd1;
       end
     end
   end
@@ -404,21 +487,23 @@ module slot_seq #(
     if (!rst_n) begin
       slot_busy <= 1'b0;
       next_cycle <= '0;
+    end else if (issue) begin
+      slot_busy <= !issue_last;
+      next_cycle <= issue_cycle + 3'd1;
+    end
+  end
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_modcod <= '0;
       slot_frame <= 1'b0;
       slot_block_end <= 1'b0;
       slot_switch <= 1'b0;
     end else begin
-      if (issue) begin
-        slot_busy <= !issue_last;
-        next_cycle <= issue_cycle + 3'd1;
-      end
-      if (head_pop) begin
-        current_modcod <= slot_modcod_used;
-        slot_frame <= head_data[31];
-        slot_block_end <= (slot_symbol_count == 8'd255);
-        slot_switch <= slot_epoch_start;
-      end
+      current_modcod <= slot_modcod_used;
+      slot_frame <= head_data[31];
+      slot_block_end <= (slot_symbol_count == 8'd255);
+      slot_switch <= slot_epoch_start;
     end
   end
 
@@ -478,21 +563,28 @@ module slot_seq #(
   // so the lanes of the previous slot never see the next symbol's values.
   logic [23:0]      symbol;
   logic [3:0][25:0] subtracted;
+  logic             slot_symbol_clk;
 
   for (genvar k = 0; k < 4; k++) begin : g_subtract
     assign subtracted[k][12:0] = 13'($signed(symbol[11:0])) - 13'($signed(cloud[k][11:0]));
     assign subtracted[k][25:13] = 13'($signed(symbol[23:12])) - 13'($signed(cloud[k][23:12]));
   end
 
+  clock_gate u_slot_symbol_gate (
+    .clk         (clk),
+    .enable      (read_valid && read_cycle == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (slot_symbol_clk)
+  );
+
   // Symbol registers, no reset
-  always_ff @(posedge clk) begin
-    if (head_pop) begin
-      symbol <= head_data[23:0];
-    end
-    if (read_valid && read_cycle == 3'd0) begin
-      slot_symbol <= symbol;
-      replica_symbol <= subtracted;
-    end
+  always_ff @(posedge head_clk) begin
+    symbol <= head_data[23:0];
+  end
+
+  always_ff @(posedge slot_symbol_clk) begin
+    slot_symbol <= symbol;
+    replica_symbol <= subtracted;
   end
 
   function automatic logic [7:0] switch_index(input logic [1:0] code);

@@ -124,7 +124,7 @@ module core_tb;
 
   // Core, connected as in demod
   slot_seq #(.LANES(LANES)) u_seq (
-    .clk(clk), .rst_n(rst_n), .run(run), .modcod(modcod), .own_mod(own_mod), .offset(offset),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .run(run), .modcod(modcod), .own_mod(own_mod), .offset(offset),
     .capture(capture), .capture_epoch(capture_epoch), .mismatch_event(mismatch_event),
     .epoch_current(epoch_current), .accept_enable(accept_enable), .slots_stopped(slots_stopped),
     .head_valid(head_valid), .head_data(head_data), .head_pop(head_pop), .own_read(own_read),
@@ -138,7 +138,7 @@ module core_tb;
     .read_replica(read_replica), .slot_symbol(slot_symbol), .replica_symbol(replica_symbol));
 
   hyp_gen u_gen (
-    .clk(clk), .rst_n(rst_n), .refresh_start(estimates_ready), .phase_d(phase_d), .phase_o(phase_o),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .refresh_start(estimates_ready), .phase_d(phase_d), .phase_o(phase_o),
     .amplitude(amplitude), .modcod(modcod), .des_amp(des_amp), .spacing(spacing),
     .bank_active(bank_active), .bank_taken(bank_taken), .bank_ready(bank_ready),
     .phasors_ready(phasors_ready), .write_enable_a(write_enable_a), .write_address_a(write_address_a),
@@ -161,7 +161,7 @@ module core_tb;
   end
 
   maxlog #(.LANES(LANES)) u_maxlog (
-    .clk(clk), .rst_n(rst_n), .read_valid(read_valid), .read_cycle(read_cycle), .read_last(read_last),
+    .clk(clk), .rst_n(rst_n), .scan_en(scan_en), .read_valid(read_valid), .read_cycle(read_cycle), .read_last(read_last),
     .read_modcod(read_modcod), .read_frame(read_frame), .read_block_end(read_block_end),
     .read_epoch_start(read_epoch_start), .read_replica(read_replica), .slot_symbol(slot_symbol),
     .replica_symbol(replica_symbol), .metric(metric), .residual(residual), .point(point),
@@ -400,10 +400,21 @@ module core_tb;
     llr_room = 1'b1;
     {noise_target, des_amp, spacing, mu_n, mu_a, mu_o, mu_d, offset, own_mod, modcod} = '0;
 
+    // Reset is applied twice. A reset that is low from the start gives no
+    // falling edge, so a gated register with an asynchronous reset would
+    // keep its start value until its gate first opens.
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    rst_n <= 1'b0;
     repeat (4) @(posedge clk);
-    run <= 1'b1;
+    rst_n <= 1'b1;
+    // RUN rises 1 ns after the edge. Verilator runs a non-blocking assignment
+    // in an initial block as a blocking one, so the flip-flops would see it at
+    // this edge and the clock gates, whose latches are closed, only at the next.
+    repeat (4) @(posedge clk);
+    #1.0;
+    run = 1'b1;
 
     fork
       wait (llr_count == symbol_total && history_count == history_total);
