@@ -6,6 +6,7 @@
 module align (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] s_sym_tdata,
   input  logic        s_sym_tvalid,
   output logic        s_sym_tready,
@@ -64,6 +65,7 @@ module align (
   logic [8:0] backlog_after_pop;
   logic ready_if_accepted;
   logic ready_if_idle;
+  logic symbol_count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,17 +76,27 @@ module align (
   end
 
   // Input register, no reset
+  // The input registers have no clock gate. Their enables come straight from
+  // s_sym_tvalid and s_own_tvalid, and a gate there would end a port path at
+  // a cell that sits earlier in the tree than the port registers.
   always_ff @(posedge clk) begin
     if (symbol_accept) begin
       input_data <= s_sym_tdata;
     end
   end
 
+  clock_gate u_symbol_count_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_count_clk)
+  );
+
   // Counted from the input register, off the s_sym_tvalid path
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
-    end else if (input_valid) begin
+    end else begin
       symbol_count <= symbol_count + 32'd1;
     end
   end
@@ -132,6 +144,9 @@ module align (
   logic fifo_write;
   logic [2:0] occupancy;
   logic fifo_read;
+  logic rx_access_clk;
+  logic return_clk;
+  logic head_clk;
 
   assign pop_head_register = head_taken && head_register_valid;
   assign pop_return = head_taken && !head_register_valid;
@@ -182,15 +197,22 @@ module align (
     end
   end
 
+  clock_gate u_rx_access_gate (
+    .clk         (clk),
+    .enable      (fifo_write || window_rx || fifo_read),
+    .test_enable (scan_en),
+    .gated_clk   (rx_access_clk)
+  );
+
   // SRAM address and data, no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rx_access_clk) begin
     if (fifo_write) begin
       rx_address <= write_pointer;
       rx_write_data <= input_data;
     end else if (window_rx) begin
       rx_address <= mem_address;
       rx_write_data <= mem_write_data[31:0];
-    end else if (fifo_read) begin
+    end else begin
       rx_address <= read_pointer;
     end
   end
@@ -205,12 +227,17 @@ module align (
     .read_data  (rx_read_data)
   );
 
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (fifo_read_returning || (rx_window_read_returning && !return_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
   // Returned word, no reset. A test read lands here only while the register
   // holds no FIFO entry.
-  always_ff @(posedge clk) begin
-    if (fifo_read_returning || (rx_window_read_returning && !return_valid)) begin
-      return_data <= rx_read_data;
-    end
+  always_ff @(posedge return_clk) begin
+    return_data <= rx_read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,11 +260,18 @@ module align (
     end
   end
 
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (bypass || refill_head),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
   // Head register, no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
     if (bypass) begin
       head_register <= input_data;
-    end else if (refill_head) begin
+    end else begin
       head_register <= return_data;
     end
   end
@@ -262,6 +296,8 @@ module align (
   logic [1:0] replica_read;
   logic own_write_blocked;
   logic own_write;
+  logic own_pending_clk;
+  logic own_count_clk;
 
   // A transfer is numbered by its first label m as m[11:2]. Label m lives in
   // word m[11:3], which is in u_own_ram1 when m[3] is set, at address m[11:4],
@@ -311,16 +347,24 @@ module align (
     end
   end
 
+  clock_gate u_own_pending_gate (
+    .clk         (clk),
+    .enable      (own_input_valid && (!own_pending_valid || !own_write_blocked)),
+    .test_enable (scan_en),
+    .gated_clk   (own_pending_clk)
+  );
+
   // Own input and pending registers, no reset
   always_ff @(posedge clk) begin
     if (own_accept) begin
       own_input_data <= s_own_tdata;
       own_input_slot <= own_next_slot;
     end
-    if (own_input_valid && (!own_pending_valid || !own_write_blocked)) begin
-      own_pending_data <= own_input_data;
-      own_pending_slot <= own_input_slot;
-    end
+  end
+
+  always_ff @(posedge own_pending_clk) begin
+    own_pending_data <= own_input_data;
+    own_pending_slot <= own_input_slot;
   end
 
   // Own count advances at the SRAM write of a transfer, so that no label is
@@ -330,12 +374,23 @@ module align (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_write_issued <= 1'b0;
-      own_count <= '0;
     end else begin
       own_write_issued <= own_write;
-      if (own_write_issued) begin
-        own_count <= own_count + 32'd4;
-      end
+    end
+  end
+
+  clock_gate u_own_count_gate (
+    .clk         (clk),
+    .enable      (own_write_issued),
+    .test_enable (scan_en),
+    .gated_clk   (own_count_clk)
+  );
+
+  always_ff @(posedge own_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_count <= '0;
+    end else begin
+      own_count <= own_count + 32'd4;
     end
   end
 
@@ -378,6 +433,8 @@ module align (
   logic [2:0] field_issued;
   logic [2:0] field_returning;
   logic [1:0] own_stream_write;
+  logic own_address_clk;
+  logic own_write_data_clk;
 
   assign own_stream_write[0] = own_write && !candidate_sram;
   assign own_stream_write[1] = own_write && candidate_sram;
@@ -409,8 +466,24 @@ module align (
     end
   end
 
+  // The two address registers share a gate, because Verilator takes two
+  // clocks on parts of one variable as a multiple driver.
+  clock_gate u_own_address_gate (
+    .clk         (clk),
+    .enable      (own_read || window_own != 2'b00 || own_write),
+    .test_enable (scan_en),
+    .gated_clk   (own_address_clk)
+  );
+
+  clock_gate u_own_write_data_gate (
+    .clk         (clk),
+    .enable      (own_write || window_own != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (own_write_data_clk)
+  );
+
   // SRAM address and data, no reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge own_address_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (replica_read[k]) begin
         own_address[k] <= own_position[11:4];
@@ -420,11 +493,18 @@ module align (
         own_address[k] <= candidate_slot[9:2];
       end
     end
+  end
+
+  always_ff @(posedge own_write_data_clk) begin
     if (own_write) begin
       own_write_data <= {candidate_data, candidate_data};
-    end else if (window_own[0] || window_own[1]) begin
+    end else begin
       own_write_data <= mem_write_data[31:0];
     end
+  end
+
+  // Label field delay, no reset
+  always_ff @(posedge clk) begin
     field_issued <= own_position[2:0];
     field_returning <= field_issued;
   end
@@ -453,8 +533,16 @@ module align (
 
   // Returned words, no reset
   logic [31:0] own_word [2];
+  logic own_word_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_own_word_gate (
+    .clk         (clk),
+    .enable      (replica_returning != 2'b00 || own_window_returning != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (own_word_clk)
+  );
+
+  always_ff @(posedge own_word_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (replica_returning[k] || own_window_returning[k]) begin
         own_word[k] <= own_read_data[k];

@@ -176,6 +176,7 @@ module demod #(
   align u_align (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .s_sym_tdata    (s_sym_tdata),
     .s_sym_tvalid   (s_sym_tvalid),
     .s_sym_tready   (s_sym_tready),
@@ -439,6 +440,7 @@ module demod #(
   llr_out u_llr (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .llr_valid      (llr_valid),
     .llr_data       (llr_data),
     .llr_frame      (llr_frame),

@@ -8,6 +8,7 @@
 module llr_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        llr_valid,
   input  logic [31:0] llr_data,
   input  logic        llr_frame,
@@ -74,15 +75,21 @@ module llr_out (
   logic [4:0] marker_count;
   logic marker_push;
   logic marker_pop;
+  logic marker_clk;
 
   assign marker_push = llr_valid && llr_frame;
 
+  clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (marker_push),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
   // Marker entries, no reset
-  always_ff @(posedge clk) begin
-    if (marker_push) begin
-      marker_word[marker_tail] <= target_word;
-      marker_closed[marker_tail] <= frame_close;
-    end
+  always_ff @(posedge marker_clk) begin
+    marker_word[marker_tail] <= target_word;
+    marker_closed[marker_tail] <= frame_close;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,6 +181,8 @@ module llr_out (
   logic [1:0] bus_read_returning;
   logic [1:0] window_read_issued;
   logic [1:0] window_read_returning;
+  logic address_clk;
+  logic write_data_clk;
 
   // The write data register is shared, so a test write is dropped when the
   // buffer writes in the same cycle. A test read gives way to a buffer write
@@ -203,9 +212,24 @@ module llr_out (
     end
   end
 
-  // A lower half is written together with a zero upper half, so a word that a
-  // frame start closes needs no second write.
-  always_ff @(posedge clk) begin
+  // The two address registers share a gate, because Verilator takes two
+  // clocks on parts of one variable as a multiple driver.
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (llr_valid || window != 2'b00 || bus_read),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (llr_valid || window_write != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  // SRAM address and data, no reset
+  always_ff @(posedge address_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (llr_write[k]) begin
         llr_address[k] <= target_word[8:1];
@@ -215,9 +239,14 @@ module llr_out (
         llr_address[k] <= read_word[8:1];
       end
     end
+  end
+
+  // A lower half is written together with a zero upper half, so a word that a
+  // frame start closes needs no second write.
+  always_ff @(posedge write_data_clk) begin
     if (llr_valid) begin
       llr_write_data <= {upper_write ? llr_data : 32'd0, llr_data};
-    end else if (window_write != 2'b00) begin
+    end else begin
       llr_write_data <= mem_write_data;
     end
   end
@@ -250,12 +279,20 @@ module llr_out (
   logic [1:0] word_tuser [2];
   logic [1:0] word_valid;
   logic move_sram;
+  logic word_clk;
 
   assign move_sram = move_word[0];
 
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (bus_read_returning != 2'b00 || window_read_returning != 2'b00),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   // Read registers, no reset. A test read lands only in a register that holds
   // no word for the bus.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     for (int k = 0; k < 2; k++) begin
       if (bus_read_returning[k] || (window_read_returning[k] && !word_valid[k])) begin
         word_data[k] <= llr_read_data[k];
@@ -302,28 +339,40 @@ module llr_out (
   logic [1:0] output_tuser;
   logic output_valid;
   logic output_free;
+  logic output_clk;
 
   assign output_free = !output_valid || m_llr_tready;
   assign moved = word_valid[move_sram] && output_free;
 
+  // The gate opens on a waiting word alone and m_llr_tready stays on the
+  // registers' own select, so that no port path ends at the gate.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (word_valid[move_sram]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // Output data, no reset
-  always_ff @(posedge clk) begin
-    if (moved) begin
+  always_ff @(posedge output_clk) begin
+    if (output_free) begin
       output_data <= word_data[move_sram];
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_tuser <= '0;
+    end else if (output_free) begin
+      output_tuser <= word_tuser[move_sram];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      output_tuser <= '0;
-    end else begin
-      if (output_free) begin
-        output_valid <= word_valid[move_sram];
-      end
-      if (moved) begin
-        output_tuser <= word_tuser[move_sram];
-      end
+    end else if (output_free) begin
+      output_valid <= word_valid[move_sram];
     end
   end
 

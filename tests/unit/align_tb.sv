@@ -42,6 +42,7 @@ module align_tb;
   align u_align (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .s_sym_tdata    (s_sym_tdata),
     .s_sym_tvalid   (s_sym_tvalid),
     .s_sym_tready   (s_sym_tready),

@@ -34,6 +34,7 @@ module llr_out_tb;
   llr_out u_llr (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .llr_valid      (llr_valid),
     .llr_data       (llr_data),
     .llr_frame      (llr_frame),
