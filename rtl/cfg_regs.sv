@@ -133,10 +133,13 @@ module cfg_regs (
   );
 
   // Access sequence
+  logic access_start;
   logic register_write;
   logic memory_access;
   logic memory_done;
+  logic access_clk;
 
+  assign access_start = (state == IDLE) && cfg_running && request_seen;
   assign register_write = (state == DECODE) && access_write;
   assign memory_access = register_write && (access_address == ADDRESS_MEM_CTRL) && !run && (xfer_write_data[2:0] <= LAST_MEMORY);
   assign memory_done = (state == MEMORY) && (memory_cycle == READ_DATA_CYCLE);
@@ -149,8 +152,6 @@ module cfg_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RELEASE;
-      access_address <= '0;
-      access_write <= 1'b0;
       memory_cycle <= '0;
       mem_request <= 1'b0;
       xfer_ack <= 1'b0;
@@ -161,8 +162,6 @@ module cfg_regs (
           if (!cfg_running) begin
             state <= RELEASE;
           end else if (request_seen) begin
-            access_address <= xfer_address;
-            access_write <= xfer_write;
             state <= DECODE;
           end
         end
@@ -202,34 +201,58 @@ module cfg_regs (
     end
   end
 
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_address <= '0;
+      access_write <= 1'b0;
+    end else begin
+      access_address <= xfer_address;
+      access_write <= xfer_write;
+    end
+  end
+
   // Read data, no reset
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      xfer_read_data <= '0;
-      if (!access_write) begin
-        case (access_address)
-          ADDRESS_ID:           xfer_read_data <= BLOCK_ID;
-          ADDRESS_CTRL:         xfer_read_data <= {31'd0, run};
-          ADDRESS_MODE:         xfer_read_data <= {26'd0, shadow_own_mod, 2'd0, shadow_modcod};
-          ADDRESS_OFFSET:       xfer_read_data <= {20'd0, shadow_offset};
-          ADDRESS_STEP:         xfer_read_data <= shadow_step;
-          ADDRESS_SPACING:      xfer_read_data <= {20'd0, shadow_spacing};
-          ADDRESS_DES_AMP:      xfer_read_data <= {21'd0, shadow_des_amp};
-          ADDRESS_NOISE_TARGET: xfer_read_data <= {16'd0, shadow_noise_target};
-          ADDRESS_INIT_PHASE:   xfer_read_data <= {init_phase_o, init_phase_d};
-          ADDRESS_INIT_GAIN:    xfer_read_data <= {4'd0, init_scale, 5'd0, init_amp};
-          ADDRESS_STATUS:       xfer_read_data <= {30'd0, mem_err, modcod_mismatch};
-          ADDRESS_EPOCH:        xfer_read_data <= {epoch_current, epoch_applied};
-          ADDRESS_SYMBOLS:      xfer_read_data <= symbol_count;
-          ADDRESS_EST_PHASE:    xfer_read_data <= {est_phase_o, est_phase_d};
-          ADDRESS_EST_GAIN:     xfer_read_data <= {4'd0, est_scale, 5'd0, est_amp};
-          ADDRESS_MEM_WDATA_LO: xfer_read_data <= mem_wdata_low;
-          ADDRESS_MEM_WDATA_HI: xfer_read_data <= mem_wdata_high;
-          ADDRESS_MEM_RDATA_LO: xfer_read_data <= mem_rdata[31:0];
-          ADDRESS_MEM_RDATA_HI: xfer_read_data <= mem_rdata[63:32];
-          default:              xfer_read_data <= '0;
-        endcase
-      end
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    xfer_read_data <= '0;
+    if (!access_write) begin
+      case (access_address)
+        ADDRESS_ID:           xfer_read_data <= BLOCK_ID;
+        ADDRESS_CTRL:         xfer_read_data <= {31'd0, run};
+        ADDRESS_MODE:         xfer_read_data <= {26'd0, shadow_own_mod, 2'd0, shadow_modcod};
+        ADDRESS_OFFSET:       xfer_read_data <= {20'd0, shadow_offset};
+        ADDRESS_STEP:         xfer_read_data <= shadow_step;
+        ADDRESS_SPACING:      xfer_read_data <= {20'd0, shadow_spacing};
+        ADDRESS_DES_AMP:      xfer_read_data <= {21'd0, shadow_des_amp};
+        ADDRESS_NOISE_TARGET: xfer_read_data <= {16'd0, shadow_noise_target};
+        ADDRESS_INIT_PHASE:   xfer_read_data <= {init_phase_o, init_phase_d};
+        ADDRESS_INIT_GAIN:    xfer_read_data <= {4'd0, init_scale, 5'd0, init_amp};
+        ADDRESS_STATUS:       xfer_read_data <= {30'd0, mem_err, modcod_mismatch};
+        ADDRESS_EPOCH:        xfer_read_data <= {epoch_current, epoch_applied};
+        ADDRESS_SYMBOLS:      xfer_read_data <= symbol_count;
+        ADDRESS_EST_PHASE:    xfer_read_data <= {est_phase_o, est_phase_d};
+        ADDRESS_EST_GAIN:     xfer_read_data <= {4'd0, est_scale, 5'd0, est_amp};
+        ADDRESS_MEM_WDATA_LO: xfer_read_data <= mem_wdata_low;
+        ADDRESS_MEM_WDATA_HI: xfer_read_data <= mem_wdata_high;
+        ADDRESS_MEM_RDATA_LO: xfer_read_data <= mem_rdata[31:0];
+        ADDRESS_MEM_RDATA_HI: xfer_read_data <= mem_rdata[63:32];
+        default:              xfer_read_data <= '0;
+      endcase
     end
   end
 
@@ -428,16 +451,27 @@ module cfg_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_written <= 1'b0;
+    end else if (write_shadow) begin
+      shadow_written <= 1'b1;
+    end else if (capture) begin
+      shadow_written <= 1'b0;
+    end
+  end
+
+  logic epoch_applied_clk;
+
+  clock_gate u_epoch_applied_gate (
+    .clk         (clk),
+    .enable      (capture && shadow_written),
+    .test_enable (scan_en),
+    .gated_clk   (epoch_applied_clk)
+  );
+
+  always_ff @(posedge epoch_applied_clk or negedge rst_n) begin
+    if (!rst_n) begin
       epoch_applied <= '0;
     end else begin
-      if (write_shadow) begin
-        shadow_written <= 1'b1;
-      end else if (capture) begin
-        shadow_written <= 1'b0;
-      end
-      if (capture && shadow_written) begin
-        epoch_applied <= capture_epoch;
-      end
+      epoch_applied <= capture_epoch;
     end
   end
 
@@ -531,12 +565,21 @@ module cfg_regs (
 
   assign mem_write_data = {mem_wdata_high, mem_wdata_low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic mem_ctrl_clk;
+
+  clock_gate u_mem_ctrl_gate (
+    .clk         (clk),
+    .enable      (memory_access),
+    .test_enable (scan_en),
+    .gated_clk   (mem_ctrl_clk)
+  );
+
+  always_ff @(posedge mem_ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_write <= 1'b0;
       mem_select <= '0;
       mem_address <= '0;
-    end else if (memory_access) begin
+    end else begin
       mem_write <= xfer_write_data[16];
       mem_select <= xfer_write_data[2:0];
       mem_address <= xfer_write_data[15:8];

@@ -222,6 +222,7 @@ module tracker (
   logic [15:4]        noise_part_low;
   logic [7:0]         block_mu_n;
   logic [15:0]        block_noise_target;
+  logic               block_clk;
 
   assign scaled_d = correction_d * $signed({1'b0, mu_d});
   assign scaled_o = correction_o * $signed({1'b0, mu_o});
@@ -241,20 +242,29 @@ module tracker (
   assign estimates_update = update_valid;
 
   // Steps, no reset
-  // MU_N and NOISE_TARGET are kept here because the capture that follows
-  // replaces them before the noise loop reaches them. Bits 3 to 0 of the
-  // lowest noise part are alone in their column of the sum and never reach
-  // noise_full[27:8], so they are not registered.
+  // Bits 3 to 0 of the lowest noise part are alone in their column of the sum
+  // and never reach noise_full[27:8], so they are not registered.
   always_ff @(posedge clk) begin
     step_d <= scaled_d[23:8];
     step_o <= scaled_o[23:8];
     step_a <= scaled_r[23:8];
     noise_part <= noise_partial[3:1];
     noise_part_low <= noise_partial[0][15:4];
-    if (close_valid) begin
-      block_mu_n <= mu_n;
-      block_noise_target <= noise_target;
-    end
+  end
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (close_valid),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  // Noise settings of the block, no reset
+  // MU_N and NOISE_TARGET are kept here because the capture that follows
+  // replaces them before the noise loop reaches them.
+  always_ff @(posedge block_clk) begin
+    block_mu_n <= mu_n;
+    block_noise_target <= noise_target;
   end
 
   // Estimate update and LLR scale loop
@@ -270,6 +280,8 @@ module tracker (
   logic               noise_error_valid;
   logic               noise_step_valid;
   logic               scale_valid;
+  logic               update_clk;
+  logic               scale_clk;
 
   assign amplitude_sum = $signed({6'd0, amplitude}) + step_a;
   assign noise_full = {noise_part[3], 12'd0} + {4'd0, noise_part[2], 8'd0} + {8'd0, noise_part[1], 4'd0}
@@ -285,31 +297,52 @@ module tracker (
       noise_error_valid <= 1'b0;
       noise_step_valid <= 1'b0;
       scale_valid <= 1'b0;
-      phase_d <= '0;
-      phase_o <= '0;
-      amplitude <= '0;
-      scale <= '0;
     end else begin
       estimates_ready <= update_valid || start_load;
       noise_product_valid <= update_valid;
       noise_error_valid <= noise_product_valid;
       noise_step_valid <= noise_error_valid;
       scale_valid <= noise_step_valid;
-      if (start_load) begin
-        phase_d <= init_phase_d;
-        phase_o <= init_phase_o;
-        amplitude <= init_amp;
-        scale <= init_scale;
-      end else begin
-        if (update_valid) begin
-          phase_d <= phase_d + step_d;
-          phase_o <= phase_o + step_o;
-          amplitude <= clamp_amplitude(amplitude_sum);
-        end
-        if (noise_step_valid) begin
-          scale <= clamp_scale(scale_sum);
-        end
-      end
+    end
+  end
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (start_load || update_valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (start_load || noise_step_valid),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_d <= '0;
+      phase_o <= '0;
+      amplitude <= '0;
+    end else if (start_load) begin
+      phase_d <= init_phase_d;
+      phase_o <= init_phase_o;
+      amplitude <= init_amp;
+    end else begin
+      phase_d <= phase_d + step_d;
+      phase_o <= phase_o + step_o;
+      amplitude <= clamp_amplitude(amplitude_sum);
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale <= '0;
+    end else if (start_load) begin
+      scale <= init_scale;
+    end else begin
+      scale <= clamp_scale(scale_sum);
     end
   end
 
@@ -321,7 +354,16 @@ module tracker (
   end
 
   // Current-epoch estimates
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic estimate_clk;
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (start_load || epoch_switch),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       est_phase_d <= '0;
       est_phase_o <= '0;
@@ -332,7 +374,7 @@ module tracker (
       est_phase_o <= init_phase_o;
       est_amp <= init_amp;
       est_scale <= init_scale;
-    end else if (epoch_switch) begin
+    end else begin
       est_phase_d <= phase_d;
       est_phase_o <= phase_o;
       est_amp <= amplitude;
@@ -353,24 +395,28 @@ module tracker (
   logic [47:0] history_data;
   logic [47:0] history_read_data;
   logic [47:0] window_read_data;
+  logic        window_read_clk;
 
   assign history_access = history_pending && !window_access;
+
+  // The history epoch counts block updates, so it shares the update gate.
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_epoch <= '0;
+    end else if (start_load) begin
+      history_epoch <= '0;
+    end else begin
+      history_epoch <= history_epoch + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_pending <= 1'b0;
-      history_epoch <= '0;
       window_access <= 1'b0;
       window_write <= 1'b0;
       window_read_done <= 1'b0;
-      window_read_data <= '0;
     end else begin
-      if (start_load) begin
-        history_epoch <= '0;
-      end else if (update_valid) begin
-        history_epoch <= history_epoch + 8'd1;
-      end
-
       if (scale_valid) begin
         history_pending <= 1'b1;
       end else if (history_access) begin
@@ -380,9 +426,21 @@ module tracker (
       window_access <= mem_request && (mem_select == 3'd3);
       window_write <= mem_write;
       window_read_done <= window_access && !window_write;
-      if (window_read_done) begin
-        window_read_data <= history_read_data;
-      end
+    end
+  end
+
+  clock_gate u_window_read_gate (
+    .clk         (clk),
+    .enable      (window_read_done),
+    .test_enable (scan_en),
+    .gated_clk   (window_read_clk)
+  );
+
+  always_ff @(posedge window_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_read_data <= '0;
+    end else begin
+      window_read_data <= history_read_data;
     end
   end
 
