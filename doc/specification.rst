@@ -393,7 +393,14 @@ request low, and it is then performed but answered as cut.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable
 on ``scan_en``. They sit on each register-file row, on the lane pipeline, on
-the tracker accumulators and on the configuration registers.
+the tracker's products, terms and accumulators and on the configuration
+registers. Every other register group of 8 or more flip-flops whose load
+enable is asserted at most about once a symbol has a gate of its own as well,
+in ``maxlog``, ``hyp_gen``, ``slot_seq``, ``align``, ``llr_out``, ``tracker``
+and ``cfg_regs``. Registers that load on most cycles (the register-file read
+selects, the running minima and the read-cycle context) and the two input
+registers, whose enables come straight from ``s_sym_tvalid`` and
+``s_own_tvalid``, are not gated.
 
 Memories
 --------
@@ -574,6 +581,21 @@ Changes after the freeze:
        that synthesis had merged, and run 13's synthesis, which kept every
        register and had 38 flip-flops that drive nothing (runs, *Run 13:
        every RTL register kept*)
+   * - clock-gating
+     - Registers with a load enable that is asserted at most about once a
+       symbol get a clock gate of their own: the LLR differences, partial
+       products and word in ``maxlog``; the phasors, write plan, bank
+       products, write ports and cloud in ``hyp_gen``; the fetcher, own-point
+       queue, slot-start registers and z_k in ``slot_seq``; the SRAM access
+       and returned-word registers, head register and counts in ``align``;
+       the frame markers, SRAM access, read and output registers in
+       ``llr_out``; the estimates and history read data in ``tracker``; and
+       the access, read data, epoch and memory window registers in
+       ``cfg_regs``. 41 gates take 2,213 flip-flops off the free-running
+       clock. Every port sees the same values in every cycle as before.
+     - the census of run 26's clock network (runs, *Clock network of run 26,
+       before the planned tree*), which found 83 ungated enables worth an
+       estimated 14.2 mW
 
 Unit interfaces
 ---------------

@@ -864,6 +864,17 @@ out six sine-table entries (indices 48, 50, 61, 66, 77 and 79), which no case's
 phases reach, and the ``test_mode`` arm of ``reset_sync``, which only the scan
 runs drive.
 
+With the clock gates added after run 26 (specification, *RTL freeze*), the
+``mutants`` check again caught 27 of 30 (one more proved equivalent) and 20
+of 20 in control logic (four proved equivalent, one set aside by rule), with
+the same three survivors. ``coverage`` measured 99.45% of lines (1,445 of
+1,453) and 98.82% of branches (671 of 679). Besides the points above it
+reports the false arm of the ModCod test in ``write_plan`` of ``hyp_gen``
+(line 508) as not reached, although the QPSK and 16APSK cases write and
+check their banks through it. The core unit bench applies its reset twice,
+as the top-level bench does, because a gated register with an asynchronous
+reset sees no falling reset edge from a reset that is low from the start.
+
 Scan shift
 ~~~~~~~~~~
 
