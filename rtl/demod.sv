@@ -176,6 +176,7 @@ module demod #(
   align u_align (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .s_sym_tdata    (s_sym_tdata),
     .s_sym_tvalid   (s_sym_tvalid),
     .s_sym_tready   (s_sym_tready),
@@ -232,6 +233,7 @@ module demod #(
   ) u_seq (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .run               (run),
     .modcod            (modcod),
     .own_mod           (own_mod),
@@ -290,6 +292,7 @@ module demod #(
   hyp_gen u_gen (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .refresh_start     (estimates_ready),
     .phase_d           (phase_d),
     .phase_o           (phase_o),
@@ -367,6 +370,7 @@ module demod #(
   ) u_maxlog (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .read_valid       (read_valid),
     .read_cycle       (read_cycle),
     .read_last        (read_last),
@@ -436,6 +440,7 @@ module demod #(
   llr_out u_llr (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .llr_valid      (llr_valid),
     .llr_data       (llr_data),
     .llr_frame      (llr_frame),
