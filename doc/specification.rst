@@ -581,7 +581,7 @@ Changes after the freeze:
        that synthesis had merged, and run 13's synthesis, which kept every
        register and had 38 flip-flops that drive nothing (runs, *Run 13:
        every RTL register kept*)
-   * - clock-gating
+   * - 1ea7b82, 879572a, a11007f
      - Registers with a load enable that is asserted at most about once a
        symbol get a clock gate of their own: the LLR differences, partial
        products and word in ``maxlog``; the phasors, write plan, bank
