@@ -402,6 +402,59 @@ selects, the running minima and the read-cycle context) and the two input
 registers, whose enables come straight from ``s_sym_tvalid`` and
 ``s_own_tvalid``, are not gated.
 
+Clock tree
+----------
+
+The tree is built in the clock-tree stage on the placed design. Release 1.0
+used the tree builder's defaults with ``sg13g2_buf_16`` as the only buffer, a
+buffer every 100 um and dummy loads for balance. On the bench workload that
+tree drew 52.5 mW of the block's 114.2 mW, and its mean insertion delay was
+2.48 ns at the slow corner (runs, *Clock network of run 26, before the planned
+tree*). Release 1.1 builds it in three steps.
+
+Gates at their sinks
+  Before the tree is built, every clock gate with more than 4 flip-flops is
+  copied once for each group of at most 4 of them. The groups are cut by
+  halving the sinks' bounding box along its longer side, and each copy stands
+  at its group's centre and shares the gate's clock, enable and test enable.
+  A gate then drives its own few flip-flops over a few tens of microns, with
+  no buffer below it. ``sg13g2_slgcp_1`` is the library's only usable gate,
+  and with 8 flip-flops and their wire it took up to 0.64 ns at the slow
+  corner against 0.34 ns with 4 (trials tF and tG, runs, *Planned tree, gated
+  registers and release 1.1*).
+
+Tree builder
+  Only the two port nets are given to the builder, so the gated nets keep
+  their gate as the only driver. The gates are sinks of a tree of their own
+  under ``clk_core`` that the builder balances against the register tree
+  from the gate's own delay, without delay chains or dummy loads. Leaf
+  clusters hold at most 8 sinks within 60 um (the library's fanout limit) and
+  are driven by ``sg13g2_buf_4``, which carries 8 clock pins of 2.75 fF and
+  about 120 um of wire with a slew under 0.1 ns. The trunk uses
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` under a ``sg13g2_buf_16`` root.
+
+Repeater distance
+  The clock wire is estimated at 2.49 ohm and 0.145 fF per micron, a mix of
+  Metal2 and Metal3 (the platform's clock figures, scaled by 1.12 at the slow
+  corner). A 500 um segment then adds 0.5 r c L² = 45 ps and 72 fF, while a
+  trunk stage of ``sg13g2_buf_16`` takes 120 to 200 ps. At 100 um a segment
+  added 2 ps, so the tree's insertion delay was set by the number of buffers
+  and not by the wire, and the trunk buffers are now 500 um apart.
+
+The clock nets route on Metal2 to Metal5 like the signals, with no
+non-default rule: the route stage drops the tree's double spacing, which was
+behind every routing marker that outlived an iteration (runs, *Route markers
+in the register-file fence, and release 1.0.1*). Each SRAM clock pin hangs
+one level above a leaf buffer near it, on a buffer of its own. The SRAM is
+clocked one stage ahead of its neighbours, which the read path into its
+5.5 ns access time can take, and its pin's wire stays off the leaf nets: on
+run 6 a pin on a leaf net gave that leaf's registers a clock slew of 362 ps.
+
+The targets of release 1.1 are a clock power of at most 30 mW, a mean
+``clk_core`` insertion of at most 1.8 ns and a register spread of at most
+0.35 ns at the slow corner, on the final database with the flow's
+extraction. What was reached is in the README.
+
 Memories
 --------
 

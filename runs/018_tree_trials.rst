@@ -124,8 +124,10 @@ so that a gate becomes a leaf driver of the tree. 78 of the 79 gates were
 split, into 350 copies (428 gates), and the tree was built with T1's
 arguments. The trial started from run 29's placed database, which gives
 run 26's slack at the tree stage and at global route, with 4 threads
-(``flow/trials/gate_split.tcl``, and ``flow/trials/t6_cts.patch`` on the
-tree stage of 7c49830; neither is in the flow).
+(``gate_split.tcl``, then under ``flow/trials``, and
+``flow/trials/t6_cts.patch`` on the tree stage of 7c49830; neither was in
+the flow then. The split moved to ``flow/scripts/gate_split.tcl`` for
+release 1.1).
 
 .. list-table:: T6 against run 26 and T1 (flow's estimate)
    :header-rows: 1
