@@ -46,9 +46,11 @@ puts "disconnected [llength $sram_clocks] SRAM clock pins"
 # A gate whose sinks span a lane or the tracker drove them through a tree of
 # its own, and the register tree was padded to match its delay (runs, *Clock
 # network of run 26, before the planned tree*). Each gate is copied for every
-# group of at most gate_sinks flip-flops and stands at the group's centre.
-set gate_sinks 4
-split_clock_gates $block $gate_sinks
+# group of at most 8 flip-flops within 100 um and stands at the group's
+# centre: in run 30 a gate of 4 scattered flip-flops drove 0.19 pF in 0.92 ns.
+set gate_sinks 8
+set gate_span 100
+split_clock_gates $block $gate_sinks $gate_span
 join_region $block
 detailed_placement
 
@@ -205,6 +207,33 @@ proc split_clock_fanout {block} {
   puts "clock fanout: $count buffers inserted"
 }
 split_clock_fanout $block
+
+# Root buffer at the clk_core pin
+# The tree's root stands at the centre of its sinks, over 1 mm from the pin
+# on the south edge. Without a buffer beside the pin the port's driver
+# carries that wire (0.51 ns in run 30's tree stage).
+set units [$block getDbUnitsPerMicron]
+set port [$block findBTerm clk_core]
+set box [$port getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set far 0
+set loads {}
+foreach iterm [[$port getNet] getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > 100 * $units} {
+    set far 1
+  }
+  lappend loads [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+if {$far} {
+  set core [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($units)}]
+  set y [expr {min(max($pin_y, [$core yMin] + 5 * $units), [$core yMax] - 5 * $units) / double($units)}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets clk_core] -load_pins [get_pins $loads] \
+    -location [list $x $y] -buffer_name clock_root_buffer -net_name clock_root_net
+  puts [format "clk_core: root buffer at (%.1f, %.1f) um for %d loads" $x $y [llength $loads]]
+}
 
 # Registers far from their tree driver, and SRAM pins far from their nets
 # (flow/scripts/repair.tcl). The ECO stage mended both on run 10's routed

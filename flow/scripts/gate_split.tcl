@@ -1,28 +1,34 @@
 # Clock gates split to their sinks
-# Each clock gate whose gated net has more than max_sinks flip-flops is copied
-# once for every group of at most max_sinks sinks, the groups cut by halving
-# the sink box along its longer side. Every copy shares the gate's clock,
+# Each clock gate whose gated net has more than max_sinks flip-flops, or
+# whose sinks span more than max_span um (half perimeter of their box), is
+# copied once for every group of at most max_sinks sinks within that span,
+# the groups cut by halving the sink box along its longer side. Every copy shares the gate's clock,
 # enable and test-enable nets, stands at its group's centre, and drives its
 # group alone, so that a gate is a leaf driver of the tree.
-proc split_groups {points max_sinks} {
-  if {[llength $points] <= $max_sinks} {
-    return [list $points]
-  }
+proc split_groups {points max_sinks max_span} {
   set xs [lmap p $points {lindex $p 0}]
   set ys [lmap p $points {lindex $p 1}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $max_sinks && $dx + $dy <= $max_span)} {
+    return [list $points]
+  }
   set index [expr {$dx >= $dy ? 0 : 1}]
   set sorted [lsort -integer -index $index $points]
+
   # halves whose sizes are multiples of max_sinks where possible
   set n [llength $sorted]
   set groups [expr {($n + $max_sinks - 1) / $max_sinks}]
-  set left [expr {(($groups + 1) / 2) * $n / $groups}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $max_sinks] \
-                 [split_groups [lrange $sorted $left end] $max_sinks]]
+  if {$groups < 2} {
+    set left [expr {$n / 2}]
+  } else {
+    set left [expr {(($groups + 1) / 2) * $n / $groups}]
+  }
+  return [concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $max_sinks $max_span] \
+                 [split_groups [lrange $sorted $left end] $max_sinks $max_span]]
 }
 
-proc split_clock_gates {block max_sinks} {
+proc split_clock_gates {block max_sinks max_span} {
   set gates 0
   set copies 0
   foreach inst [$block getInsts] {
@@ -37,12 +43,13 @@ proc split_clock_gates {block max_sinks} {
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
       }
     }
-    if {[llength $points] <= $max_sinks} {
+    set groups [split_groups $points $max_sinks [expr {$max_span * [$block getDbUnitsPerMicron]}]]
+    if {[llength $groups] == 1} {
       continue
     }
     incr gates
     set k 0
-    foreach group [split_groups $points $max_sinks] {
+    foreach group $groups {
       set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
       set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
       if {$k == 0} {
@@ -68,5 +75,5 @@ proc split_clock_gates {block max_sinks} {
       incr k
     }
   }
-  puts "clock gates split: $gates gates, $copies copies, at most $max_sinks sinks each"
+  puts "clock gates split: $gates gates, $copies copies, at most $max_sinks sinks and $max_span um (half perimeter) each"
 }
