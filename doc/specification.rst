@@ -413,15 +413,16 @@ tree drew 52.5 mW of the block's 114.2 mW, and its mean insertion delay was
 tree*). Release 1.1 builds it in three steps.
 
 Gates at their sinks
-  Before the tree is built, every clock gate with more than 4 flip-flops is
-  copied once for each group of at most 4 of them. The groups are cut by
-  halving the sinks' bounding box along its longer side, and each copy stands
-  at its group's centre and shares the gate's clock, enable and test enable.
-  A gate then drives its own few flip-flops over a few tens of microns, with
-  no buffer below it. ``sg13g2_slgcp_1`` is the library's only usable gate,
-  and with 8 flip-flops and their wire it took up to 0.64 ns at the slow
-  corner against 0.34 ns with 4 (trials tF and tG, runs, *Planned tree, gated
-  registers and release 1.1*).
+  Before the tree is built, every clock gate is copied once for each group
+  of at most 8 of its flip-flops whose box spans at most 100 um (half
+  perimeter). The groups are cut by halving the sinks' box along its longer
+  side, and each copy stands at its group's centre and shares the gate's
+  clock, enable and test enable. A gate then drives its own few flip-flops
+  over a few tens of microns, with no buffer below it. ``sg13g2_slgcp_1`` is
+  the library's only usable gate. With 8 flip-flops spread over a lane it
+  drove 0.10 pF in 0.64 ns at the slow corner, and with 4 scattered ones
+  0.19 pF in 0.92 ns, where a gate with 6 flip-flops close by took 0.34 ns
+  (runs, *Planned tree, gated registers and release 1.1*).
 
 Tree builder
   Only the two port nets are given to the builder, so the gated nets keep
@@ -431,12 +432,16 @@ Tree builder
   clusters hold at most 8 sinks within 60 um (the library's fanout limit) and
   are driven by ``sg13g2_buf_4``, which carries 8 clock pins of 2.75 fF and
   about 120 um of wire with a slew under 0.1 ns. The trunk uses
-  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` under a ``sg13g2_buf_16`` root.
+  ``sg13g2_buf_8`` and ``sg13g2_buf_16`` under a ``sg13g2_buf_16`` root,
+  and a second ``sg13g2_buf_16`` beside the ``clk_core`` pin drives the
+  wire of over 1 mm from the south edge to that root, which the port's
+  driver took 0.51 ns to charge.
 
 Repeater distance
-  The clock wire is estimated at 2.49 ohm and 0.145 fF per micron, a mix of
-  Metal2 and Metal3 (the platform's clock figures, scaled by 1.12 at the slow
-  corner). A 500 um segment then adds 0.5 r c L² = 45 ps and 72 fF, while a
+  The clock wire is estimated at 2.49 ohm and 0.145 fF per micron at
+  nominal RC, a mix of Metal2 and Metal3 (the platform's clock figures, with
+  12% more capacitance at the slow corner). A 500 um segment then adds
+  0.5 r c L² = 45 ps and 72 fF, while a
   trunk stage of ``sg13g2_buf_16`` takes 120 to 200 ps. At 100 um a segment
   added 2 ps, so the tree's insertion delay was set by the number of buffers
   and not by the wire, and the trunk buffers are now 500 um apart.
