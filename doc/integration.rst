@@ -523,6 +523,29 @@ inactive in the wrappers, and while CTRL.RUN is 0 the memory test window
 (MEM_CTRL, MEM_WDATA and MEM_RDATA) reads and writes every word of the six
 SRAMs (*Interface*, section *Memory test window*).
 
+Spare cells
+-----------
+
+From release 1.1 the base layers hold 32 groups of spare logic cells for a
+later change in the metal layers alone. Each group has two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one each of
+``sg13g2_buf_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
+``sg13g2_a21oi_1``, and two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` that
+hold every input. Outputs are open. The groups stand on staggered rows 259 um
+apart with 485 um between the groups of a row, so that most of the logic lies
+within 250 um of one, and they keep clear of the SRAMs, their channels, the
+register-file fence, the lane bands and the 50 um next to the core edge.
+There is no spare flip-flop: one with its clock tied off is a register that
+no mode clocks, and the constraint checks fail it.
+
+The cells are named ``spare_NN_<cell>_K`` and are dont_touch in every stage
+of the flow, on no scan chain and in no timing path. ``make spare-list``
+writes ``6_final_spares.txt`` next to the final database, one row a cell with
+its group, type, place and whether it is free. A change uses a spare by
+cutting its inputs from the group's tie nets and wiring it in the metal
+layers. The specification (*Spare cells*) gives the reasons for the pitch
+and the mix.
+
 Left to the chip
 ----------------
 

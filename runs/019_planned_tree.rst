@@ -178,3 +178,93 @@ to ``u_cfg_regs/mem_rdata`` in every trial, through the placement stage's
 ``sg13g2_buf_1`` fanout buffer ``fanout29592`` at 0.34 pF (1.75 ns), so its
 slack moves with the clock arrivals at its two ends rather than with the
 tree's quality. tG was taken into the flow.
+
+Clock gates on load-enabled registers
+-------------------------------------
+
+The census of run 26 found 83 load enables behind no gate, on 2,590
+flip-flops, worth an estimated 14.2 mW of flip-flop clock power (runs:
+*Clock network of run 26, before the planned tree*). Commits 1ea7b82,
+879572a and a11007f give 41 of them a ``clock_gate`` of their own in
+``maxlog``, ``hyp_gen``, ``slot_seq``, ``align``, ``llr_out``, ``tracker``
+and ``cfg_regs``, which takes 2,213 flip-flops off the free-running clock
+(specification, *RTL freeze*). Synthesis then holds 120 gates against 79 and
+the same 7,458 flip-flops, with 1,480,392 um² of cells against 1,497,580 um².
+The model test, the case check, the unit benches, the loop, latency, reset
+and reset-domain checks and ``make bench`` (sign-off's lock, design, bench,
+mutants and coverage groups) pass on the merged RTL. The three mutant
+survivors are those listed for run 26. The input registers behind
+``s_sym_tvalid`` and ``s_own_tvalid`` were left ungated, because a gate
+there would end a port path at a cell that runs earlier than the port
+registers.
+
+Run 30, stopped in the tree stage
+---------------------------------
+
+Run 30 was a clean ``make signoff FLOW_THREADS=12 SIGNOFF_CORES=8`` of
+f2aec5c, the tree of tG with the gated RTL. With 2,213 more gated
+flip-flops the split made 1,276 copies of 119 gates, and the tree stage
+reported before its repair::
+
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 1396 sinks.
+   [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 1852 sinks.
+     slow: setup WNS -2.527 ns, TNS -112.96 ns, hold WNS -1.031 ns, TNS -71.45 ns
+      3.36 source latency u_lane[3]/square_q[16]$_DFF_P_/CLK ^
+     -1.94 target latency u_tracker/correction_d[4]$_SDFF_PN1_/CLK ^
+
+The run was stopped there and its placed database copied into trial folders
+(r1 to r5, 4 or 6 threads). r1 repeated the stage: after its repair it ends
+at -0.008 ns of slow setup, but the registers' arrivals run from 1.779 to
+3.206 ns. The latest register's path ends in
+``u_lane[3]/u_square_gate/u_cell_split11``, a copy with 4 flip-flops that
+lie far apart, which drives 0.19 pF in 0.92 ns, and the port's driver now
+carries the whole wire from the pin to the tree's root (0.51 ns), because
+this placement has no long-wire buffer on ``clk_core``.
+
+.. list-table:: Trials on run 30's placed database (tree stage after its repair, slow corner)
+   :header-rows: 1
+
+   * - Trial
+     - Change against run 30
+     - Gate copies
+     - Register arrival min to max, mean (ns)
+     - Setup after repair (ns)
+     - Hold buffers
+   * - r1
+     - none
+     - 1,276
+     - 1.779 to 3.206, 2.200
+     - -0.008
+     - 608
+   * - r2
+     - gates clustered by 8 within 60 um for their tree
+     - 1,276
+     - 1.780 to 2.840, 2.199
+     - -0.009
+     - 575
+   * - r3
+     - groups of 8
+     - 594
+     - 1.772 to 2.918, 2.196
+     - -0.020
+     - 623
+   * - r4
+     - groups of 4 within 100 um, root buffer at the pin
+     - 1,628
+     - 1.650 to 2.306, 2.034
+     - -0.075
+     - 444
+   * - r5
+     - groups of 8 within 100 um, root buffer at the pin
+     - 1,364
+     - 1.725 to 2.340, 2.083
+     - +0.003
+     - 426
+
+Limiting a group's span as well as its count removed the slow copies, and a
+``sg13g2_buf_16`` beside the pin took the wire off the port's driver. r5
+keeps 264 fewer copies than r4, ends the stage with positive setup and
+gives the smaller spread (0.615 against 0.656 ns), so its settings went into
+the flow (51a31de). At r5's global route the slow setup before repair was
+-0.859 ns (TNS -192.07), with -0.177 ns of slow hold and -0.198 ns of fast
+hold; the figures after its repair were not waited for.

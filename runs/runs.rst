@@ -578,3 +578,33 @@ estimate of each stage unless the row says sign-off.
      - 
      - 
      - *First trials of the planned tree, spare cells and ECO timing*
+   * - tA to tJ
+     - 05341df trials
+     - tree trials on one placement: gated nets left to their gates (``-clk_nets``), 500 um between trunk buffers, gates split to 4, 6 or 8 sinks; best tG, mean insertion 1.957 ns, spread 0.535 ns at the tree stage
+     - -0.158 to -0.869 (global route, tA, tE, tF, tG)
+     - -1.78 (tG)
+     - -0.109, -0.180 (tG)
+     - 
+     - 
+     - 
+     - *Planned tree, gated registers and release 1.1*
+   * - 30
+     - f2aec5c
+     - clean make signoff with the gated RTL and tG's tree; stopped in the tree stage at -2.527 ns before repair, register arrivals 1.779 to 3.206 ns (trial r1)
+     - -0.008 (tree stage, r1)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Planned tree, gated registers and release 1.1*
+   * - 30 r1 to r5
+     - f2aec5c trials
+     - gates split by count and span, root buffer at the clk_core pin; r5 1.725 to 2.340 ns, mean 2.083 ns at the tree stage
+     - -0.525 (global route, r5)
+     - -9.05
+     - -0.115, -0.212
+     - 
+     - 
+     - 
+     - *Planned tree, gated registers and release 1.1*
