@@ -49,9 +49,9 @@ Open, each written down with its reason:
 - The cell count, 99,822 placed (run 29) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The *Integration notes* give run 28's figures. Run 29's clock arrivals differ from them by at most 0.003 ns (`make clock-report`: slow 2.080, 2.462, 2.697 ns, spread 0.617 ns; fast 0.973, 1.150, 1.314 ns, spread 0.341 ns); its setup slack is 0.202 ns larger.
-- Release 1.1 (planned clock tree, ECO rounds at their cause, spare cells) is under way on main: spare cells are in the flow since 553dff2 and passed placement, the tree stage and global route in a trial; the clock network of run 26 is measured (runs: *Clock network of run 26, before the planned tree*); six tree trials have not reached the insertion and spread targets; the best, clock gates split to groups of at most 8 sinks under a tree of smaller buffers (T6), gave a mean insertion of 2.167 ns and a spread of 0.519 ns at the tree stage, with -0.357 ns of slow setup at global route (runs: *First trials of the planned tree, spare cells and ECO timing*).
+- Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not yet declared. Its flow and RTL are those of 51a31de: clock gates on 41 more register groups (2,213 flip-flops; specification, *RTL freeze*), a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers (specification, *Clock tree*), and two ECO rounds, a full one and a sizing-only one, each of which fails its stage when it ends with less slack than it began. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de, ended its tree stage with register arrivals of 1.725 to 2.340 ns (mean 2.083 ns) at the slow corner, its global route at -0.525 ns of slow setup and 0 overflow, its main route with 0 markers at iteration 4, and its first ECO round at +0.039 ns of slow setup and +0.059 ns of fast hold (runs: *Planned tree, gated registers and release 1.1*). Run 30, of the tree before the span limit, was stopped in its tree stage. The mean insertion and spread targets (1.8 and 0.35 ns) are not reached by any tree so far.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s and at adffa9a in 476 s, with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s and at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, with its flow and bench lanes side by side on at most 12 cores.
 
 ## Releases
 
