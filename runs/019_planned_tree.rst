@@ -268,3 +268,101 @@ gives the smaller spread (0.615 against 0.656 ns), so its settings went into
 the flow (51a31de). At r5's global route the slow setup before repair was
 -0.859 ns (TNS -192.07), with -0.177 ns of slow hold and -0.198 ns of fast
 hold; the figures after its repair were not waited for.
+
+ECO rounds
+----------
+
+Runs 24 to 28 had two full ECO rounds and a sizing-only third. The second
+round buffered again on placement estimates that run straight over the
+SRAMs, and on run 26 its ``sg13g2_buf_1`` fanout chain lost 0.585 ns, which
+the third round won back (runs: *ECO round 2's fanout buffers, traced on run
+26*). Since c45c525 the stage has two rounds. The first repairs slew,
+capacitance, fanout, setup and hold on the extracted route and times the
+nets that it changes on placement estimates. The second times them on their
+own extraction and only resizes and mends hold, so no round buffers on an
+estimate that the next cannot correct. ``repair_design`` may not use a delay
+cell, which it took as its cheapest buffer when the small buffers were
+barred. A round that ends with less slow setup or fast hold slack than it
+began with fails its stage and renames its database and views to
+``*_failed``. Slack above the margin that the round repairs to (0.05 ns of
+setup, 0.06 ns of hold in the first round and 0 in the second) counts as
+that margin. The global-route timing of the round's changed nets, which
+stopped with RSZ-0074 before, was not tried again.
+
+Run 31
+------
+
+Run 31 is a clean ``make signoff FLOW_THREADS=12 SIGNOFF_CORES=8`` of
+51a31de in a fresh clone with an empty build folder. Its placement is run
+30's, byte for byte, and its tree stage is trial r5's. The flow's figures by
+stage (slow setup, fast hold):
+
+.. list-table:: Run 31 by stage (flow's estimate, then its extraction)
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup WNS (TNS)
+     - Hold slow, fast
+     - Note
+   * - placement
+     - +0.032
+     -
+     - 1,623,725 um² of design area
+   * - tree
+     - +0.003
+     - +0.040, +0.030
+     - arrivals 1.725 to 2.340 ns, mean 2.083 ns; 426 hold buffers
+   * - global route
+     - -0.525 (-9.05)
+     - -0.115, -0.212
+     - 0 overflow
+   * - detailed route, extracted
+     - -0.114 (-0.11)
+     - -0.293, -0.132
+     - main route 0 markers at iteration 4
+   * - ECO round 1
+     - +0.039
+     - +0.202, +0.059
+     -
+   * - ECO round 2 (sizing)
+     - +0.039
+     - +0.202, +0.057
+     - 1,710,584 um² of design area
+
+Both rounds passed their own rule::
+
+   ECO round 5_3_eco: slow setup -0.114 to 0.039 ns, fast hold -0.132 to 0.059 ns
+   ECO round 5_4_eco: slow setup 0.039 to 0.039 ns, fast hold 0.059 to 0.057 ns
+
+The second round found nothing to resize on the worst path, the read of
+``u_llr_ram1`` into ``u_llr/word_data[1][2]``. Its SRAM clock comes through
+``sram_clock_buffer_5``, which the tree stage makes as a copy of the nearest
+leaf buffer. With the new tree that leaf is an ``sg13g2_buf_4``, and it
+drives the SRAM pin 332 um away with 0.23 pF in 0.37 ns, so the SRAM starts
+its 5.64 ns access late.
+
+Sign-off failed on two checks::
+
+   FAIL  electrical   15 of 19 items passed, 591 s
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst _295_/A 2.78 ns (at most 2.507), ANTENNA_26/A 2.78 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_llr/u_llr_ram1/hold29996/X 300.6 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 710 s
+   FAIL  clocks       8 of 10 items passed, 936 s
+        fail slew/func/typ_1p20V_25C: 218.5 ps (at most 150), u_lane[2]/operand_point[19]$_DFF_P_/CLK; 1903 of 7458 pins over
+
+The clock-pin slew at the typical corner is the tree's own fault. A split
+gate drives up to 8 flip-flops and up to 100 um of wire, and
+``sg13g2_slgcp_1``, the library's only usable gate, cannot do that within
+150 ps, so 1,903 flip-flop clock pins are over the limit. The tree stage
+checks slew against the Liberty limit at the slow corner only, which is why
+it passed. The electrical misses come from the ECO rounds. ``_295_/A`` is
+``llr_read_data[27]``, the memory-window read from ``u_llr``, whose
+``sg13g2_a21oi_1`` driver carries a long wire and an antenna diode, and
+``hold29996`` is a hold buffer. The first round's electrical repair ran
+before its own route, and the sizing-only second round repairs no slew or
+capacitance. The flow of release 1.0.1 had a second full round with that
+repair before its sizing round, and its sign-off runs passed ``electrical``.
+
+The other sign-off checks passed, ``slack`` among them. Sign-off's total
+power on the bench workload is 73.4 mW by the sum of its per-instance
+table, against 114.3 mW for run 29. Run 31 is not a release.

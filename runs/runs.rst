@@ -608,3 +608,13 @@ estimate of each stage unless the row says sign-off.
      - 
      - 
      - *Planned tree, gated registers and release 1.1*
+   * - 31
+     - 51a31de
+     - clean make signoff FLOW_THREADS=12: SIGNOFF FAIL on electrical (slew 2.78 ns on one net, 300.6 fF on one hold buffer) and clocks (clock-pin slew 218.5 ps at typical, 1,903 pins over 150 ps); slack passes; 73.4 mW
+     - +0.039 (ECO round 2, flow)
+     - 0
+     - +0.202, +0.057 (flow)
+     - 0
+     - 0
+     - 1,710,584 (design area, flow)
+     - *Planned tree, gated registers and release 1.1*
