@@ -97,8 +97,8 @@ while {[llength $nets]} {
 }
 puts "clk_core register tree: [llength $leaf_buffers] leaf buffers"
 
-# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf
-# buffer, placed beside it and fed one level above that leaf, from its
+# Each SRAM clock pin gets a sg13g2_buf_16 of its own, placed beside the
+# nearest leaf buffer and fed one level above that leaf, from its
 # driver's input net where that net has a free load. The SRAM is then clocked
 # one stage ahead of that leaf's registers, and its pin's wire does not load
 # a leaf net: on run 6 an SRAM pin on a leaf net gave that leaf's registers a
@@ -148,7 +148,9 @@ foreach pin $sram_clocks {
     error "no clk_core leaf buffer with a free load on its input net for [[$pin getInst] getName]"
   }
   incr count
-  set master [$best getMaster]
+  # A copy of a sg13g2_buf_4 leaf took 0.37 ns to drive u_llr_ram1's pin in
+  # run 31 and left its read into word_data at +0.039 ns.
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
   lassign [$best getLocation] bx by
   $buffer setLocation $bx $by
