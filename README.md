@@ -42,14 +42,15 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err` and the synchronous reset clears of the second review (R15 to R19 in the *Design review*), the cloud phasor register, the LLR output register and the removal of unread and equal registers after the freeze; the top-level bench (12 runs, all passing); mutants 27 of 30 and 20 of 20; coverage 99.44% of lines and 98.87% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains and the final floorplan; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); the north-west corridor, with which the current RTL routes (runs 21 to 23); shared tie cells, which brought the final design under 53% (run 24); hand-off views that read back as intended, with Liberty check arcs that carry the block's derates and the specification's input drive (runs: *Liberty views that match the flat block*); a route stage whose main route clears in 5 iterations at 12, 8 and 6 threads and which fails on a marker it cannot clear (`make route-marker-bad`); clean `make signoff` runs of release 1.0.1 on two machines with SIGNOFF PASS and every own check passing (runs 28 and 29), and `--release` and `make handoff-check` on run 29.
 
 Open, each written down with its reason:
-- ECO round 2 still times its new fanout buffers on placement estimates that run straight over the SRAMs. It lost 0.547 ns in run 28 (0.585 ns in runs 24 to 26), and the sizing-only round 3 won it back to +0.039 ns, less than run 26's +0.067 ns; on run 29's route round 2 gained 0.204 ns (+0.037 to +0.241 ns), so the loss depends on the route (runs: *ECO round 2's fanout buffers, traced on run 26*). Timing the round's changed nets on the global route stopped the round with RSZ-0074 (runs: *First trials of the planned tree, spare cells and ECO timing*).
+- In release 1.0.1's flow, ECO round 2 still times its new fanout buffers on placement estimates that run straight over the SRAMs (main since c45c525 has a sizing-only second round instead). It lost 0.547 ns in run 28 (0.585 ns in runs 24 to 26), and the sizing-only round 3 won it back to +0.039 ns, less than run 26's +0.067 ns; on run 29's route round 2 gained 0.204 ns (+0.037 to +0.241 ns), so the loss depends on the route (runs: *ECO round 2's fanout buffers, traced on run 26*). Timing the round's changed nets on the global route stopped the round with RSZ-0074 (runs: *First trials of the planned tree, spare cells and ECO timing*).
 - The setup margin of release 1.0.1 is +0.241 ns (run 29); run 28, of the same commit on another machine, ended at +0.039 ns on a register-port read path of the SRAM test window, so the margin of a rebuild is not fixed.
 - The flow repeats a database at a fixed thread count on one machine, not across machines: run 29 repeated run 28 through global route in slack, not byte for byte, and its detailed route and ECO rounds differed. Both passed sign-off; two machines are not every machine.
 - The kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points.
 - The cell count, 99,822 placed (run 29) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The *Integration notes* give run 28's figures. Run 29's clock arrivals differ from them by at most 0.003 ns (`make clock-report`: slow 2.080, 2.462, 2.697 ns, spread 0.617 ns; fast 0.973, 1.150, 1.314 ns, spread 0.341 ns); its setup slack is 0.202 ns larger.
-- Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not yet declared. Its flow and RTL are those of 51a31de: clock gates on 41 more register groups (2,213 flip-flops; specification, *RTL freeze*), a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers (specification, *Clock tree*), and two ECO rounds, a full one and a sizing-only one, each of which fails its stage when it ends with less slack than it began. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de, ended its tree stage with register arrivals of 1.725 to 2.340 ns (mean 2.083 ns) at the slow corner, its global route at -0.525 ns of slow setup and 0 overflow, its main route with 0 markers at iteration 4, and its first ECO round at +0.039 ns of slow setup and +0.059 ns of fast hold (runs: *Planned tree, gated registers and release 1.1*). Run 30, of the tree before the span limit, was stopped in its tree stage. The mean insertion and spread targets (1.8 and 0.35 ns) are not reached by any tree so far.
+- Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not declared. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de (clock gates on 41 more register groups, 2,213 flip-flops; a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers; two ECO rounds, full then sizing-only, each failing its stage if it ends with less slack than it began), ended **SIGNOFF FAIL**: `clocks` (clock-pin slew 218.5 ps at the typical corner against 150 ps, 1,903 of 7,458 pins over, because a split `sg13g2_slgcp_1` drives its flip-flops directly) and `electrical` (one net at 2.78 ns of slew against 2.507 ns and one hold buffer at 300.6 fF against 300 fF, left by the ECO rounds, whose second round no longer repairs slew or capacitance). Sign-off's `slack` passed; the flow's extracted slow setup was +0.039 ns after both rounds (run 26: +0.067 ns), on the `u_llr_ram1` read whose SRAM clock buffer had become an `sg13g2_buf_4`. Sign-off's per-instance power on the bench workload sums to 73.4 mW (run 29: 114.3 mW). Its tree stage gave register arrivals of 1.725 to 2.340 ns, mean 2.083 ns, at the slow corner, so the mean insertion (1.8 ns) and spread (0.35 ns) targets are not reached by this tree nor by any of the trials (best mean 1.948 ns, trial tE; best spread 0.476 ns, trial tC). Main after 51a31de gives the SRAM clock pins `sg13g2_buf_16` buffers, judged at the tree stage only. Next: a buffer under each split gate, or smaller groups, for the clock-pin slew, and an electrical repair after the last route of the ECO stage (runs: *Planned tree, gated registers and release 1.1*).
+- The ECO rule that a round which loses slack fails its stage passed on both of run 31's rounds but has not yet been seen to fail on a bad input.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s and at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, with its flow and bench lanes side by side on at most 12 cores.
 
