@@ -8,7 +8,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 ## Status
 
-**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Three have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs) and da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check).
+**The RTL is frozen at commit b75aeda** (specification, *RTL freeze*). Later RTL changes need a reason from a report, a review or a failing test. Four have been made since, and the specification lists them: 6ddfda6 (the cloud phasor register, for run 8's setup miss), 508e636 (the LLR output register, for run 12's slack at the LLR outputs), da4fe28 with 329d3e9 (no unread or equal registers, for sign-off's `rtl` check) and 1ea7b82, 879572a and a11007f on main after release 1.0.1 (clock gates on 41 load-enabled register groups, for the census of run 26's clock network).
 
 **Release 1.0.1** is built from commit **7c49830** by run 29, a `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in a fresh clone with an empty build folder on a machine of the same kind that had not built this design before (1 h 40 min; runs: *Route markers in the register-file fence, and release 1.0.1*). Run 28, the same command on the machine of the route trials, had also ended SIGNOFF PASS; its build was lost with that machine before `--release` ended. The RTL of release 1.0.1 is release 1.0's. Only the route stage changed: it drops the clock tree's double-spacing rule from every clock net, which was behind every marker that outlived a routing iteration (in run 12, in run 26 and in the route of 7aae5f1 on another machine, where one marker stopped the stage), and its marker rounds rip up a window around a marker that outlives a round. The main route now clears at iteration 4, and routes of the same global route at 12, 8 and 6 threads gave the same database, 0 markers and 0 antenna violations. On run 29's machine the global route had the same slack to the picosecond but the main route differed from run 28's from its first iteration, and it also cleared at iteration 4 with 0 antenna violations after its rounds. Run 29 ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and record not applicable), and scan shift, four-state reset, tracker loop, latency, reset domains and `make check-final` passed. `signoff run signoff/demod.toml --release` on the same build ended SIGNOFF PASS with 30 checks, and `make handoff-check` passed every view: LEF, both Liberty views within 0.0010 ns (slow) and 0.0008 ns (fast) of the flat block, netlist and GDS. The table and `runs/signoff.csv` come from run 29. `signoff/pending` is empty.
 
@@ -61,7 +61,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, a
 | 1.0 | cee4c8e, views by `make handoff` of 6ecdeef | run 26 | `git checkout cee4c8e`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder, then `git checkout 6ecdeef` and `make handoff handoff-check` on that build. The route of 7aae5f1, whose flow is that of 1.0, stopped on a marker on another machine, so the rebuild is shown only on the machine of run 26. |
 | 1.0.1 | 7c49830 | run 29 (run 28 the same command on another machine) | `git checkout 7c49830`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder (it writes the views), `signoff run signoff/demod.toml --release`, `make handoff-check`. |
 
-Main after 7c49830 adds spare cells to the placement stage, so `make signoff` on main builds a different database from release 1.0.1.
+Main after 7c49830 adds spare cells to the placement stage, clock gates to the RTL, the planned tree and the new ECO rounds, so `make signoff` on main builds a different database from release 1.0.1.
 
 ## Running it
 
