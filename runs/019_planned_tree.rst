@@ -363,6 +363,70 @@ before its own route, and the sizing-only second round repairs no slew or
 capacitance. The flow of release 1.0.1 had a second full round with that
 repair before its sizing round, and its sign-off runs passed ``electrical``.
 
-The other sign-off checks passed, ``slack`` among them. Sign-off's total
-power on the bench workload is 73.4 mW by the sum of its per-instance
-table, against 114.3 mW for run 29. Run 31 is not a release.
+The other 27 checks passed, ``slack``, ``power``, ``drc`` and ``lvs``
+among them::
+
+   SIGNOFF FAIL demod (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Run 31 against run 29 (sign-off figures, and ``make clock-report`` on the final database)
+   :header-rows: 1
+
+   * - Figure
+     - Run 29 (release 1.0.1)
+     - Run 31
+     - Target of release 1.1
+   * - ``power_mw``, bench workload, typical
+     - 114.3
+     - 73.4
+     - at most 95
+   * - ``clock_power_mw``
+     - 52.56
+     - 22.34
+     - at most 30
+   * - ``sequential_power_mw``, ``combinational_power_mw``
+     -
+     - 30.89, 17.95
+     -
+   * - ``clk_core`` insertion, slow, min, mean, max (ns)
+     - 2.080, 2.462, 2.697
+     - 1.514, 1.725, 2.079
+     - mean at most 1.8
+   * - ``clk_core`` spread, slow, fast (ns)
+     - 0.617, 0.341
+     - 0.565, 0.323
+     - at most 0.35 (slow)
+   * - ``clk_core`` insertion, fast, mean (ns)
+     - 1.150
+     - 0.827
+     -
+   * - setup slack, slow, typical, fast (ns)
+     - +0.241, +1.831,
+     - +0.039, +1.769, +2.533
+     - slow no worse than run 26's +0.067
+   * - hold slack, fast, slow (ns)
+     - +0.060, +0.199
+     - +0.057, +0.202
+     - fast no worse than run 26's +0.054
+   * - clock-pin slew, typical (ps)
+     - 93.9
+     - 218.5
+     - at most 150 (sign-off)
+   * - cell area (um²), utilization
+     - 1,375,662, 52.48%
+     - 1,304,907, 50.40%
+     - at most 53%
+   * - placed cells
+     - 99,822
+     - 96,400
+     -
+   * - static IR drop
+     - 0.161%
+     - 0.105%
+     - 3%
+
+The insertion and spread in this table are the flow's extraction at
+nominal RC, as in the *Integration notes*, and lie below the tree stage's
+figures, which use the placement estimate with 12% more capacitance. Power,
+clock power, the mean insertion and utilization meet the release's targets
+on run 31. The spread, the slow setup margin and sign-off's ``clocks`` and
+``electrical`` checks do not, so run 31 is not a release.
