@@ -400,7 +400,7 @@ among them::
      - 0.827
      -
    * - setup slack, slow, typical, fast (ns)
-     - +0.241, +1.831,
+     - +0.241, +1.831, not listed here
      - +0.039, +1.769, +2.533
      - slow no worse than run 26's +0.067
    * - hold slack, fast, slow (ns)
