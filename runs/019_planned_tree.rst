@@ -424,6 +424,14 @@ among them::
      - 0.105%
      - 3%
 
+The own checks that ``make signoff`` runs after sign-off passed on run 31's
+final database: scan shift through all 8 chains, the four-state reset,
+tracker loop, latency, reset domains and ``make check-final``. ``make
+spare-list`` on the same database listed 448 spare cells in 32 groups, none
+in use::
+
+   448 spare cells in 32 groups listed in build/demod/6_final_spares.txt
+
 The insertion and spread in this table are the flow's extraction at
 nominal RC, as in the *Integration notes*, and lie below the tree stage's
 figures, which use the placement estimate with 12% more capacitance. Power,
