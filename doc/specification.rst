@@ -414,8 +414,11 @@ tree*). Release 1.1 builds it in three steps.
 
 Gates at their sinks
   Before the tree is built, every clock gate is copied once for each group
-  of at most 8 of its flip-flops whose box spans at most 100 um (half
-  perimeter). The groups are cut by halving the sinks' box along its longer
+  of at most 4 of its flip-flops whose box spans at most 100 um (half
+  perimeter). The gate's output slew at the typical corner is about 19 ps
+  plus 4 ps per femtofarad, so 4 clock pins (11 fF) and 100 um of wire
+  (15 fF) give about 125 ps against sign-off's 150 ps. Run 31's groups of 8
+  left 1,903 clock pins at up to 218.5 ps. The groups are cut by halving the sinks' box along its longer
   side, and each copy stands at its group's centre and shares the gate's
   clock, enable and test enable. A gate then drives its own few flip-flops
   over a few tens of microns, with no buffer below it. ``sg13g2_slgcp_1`` is

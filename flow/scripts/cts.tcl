@@ -46,9 +46,13 @@ puts "disconnected [llength $sram_clocks] SRAM clock pins"
 # A gate whose sinks span a lane or the tracker drove them through a tree of
 # its own, and the register tree was padded to match its delay (runs, *Clock
 # network of run 26, before the planned tree*). Each gate is copied for every
-# group of at most 8 flip-flops within 100 um and stands at the group's
+# group of at most 4 flip-flops within 100 um and stands at the group's
 # centre: in run 30 a gate of 4 scattered flip-flops drove 0.19 pF in 0.92 ns.
-set gate_sinks 8
+# sg13g2_slgcp_1's output slew at the typical corner is about 19 ps plus
+# 4 ps a femtofarad, so 4 clock pins (11 fF) and 100 um of wire (15 fF)
+# stay near 125 ps of sign-off's 150 ps. Run 31's groups of 8 left 1,903
+# clock pins at up to 218.5 ps.
+set gate_sinks 4
 set gate_span 100
 split_clock_gates $block $gate_sinks $gate_span
 join_region $block
