@@ -49,7 +49,7 @@ Open, each written down with its reason:
 - The cell count, 99,822 placed (run 29) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The *Integration notes* give run 28's figures. Run 29's clock arrivals differ from them by at most 0.003 ns (`make clock-report`: slow 2.080, 2.462, 2.697 ns, spread 0.617 ns; fast 0.973, 1.150, 1.314 ns, spread 0.341 ns); its setup slack is 0.202 ns larger.
-- Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not declared. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de (clock gates on 41 more register groups, 2,213 flip-flops; a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers; two ECO rounds, full then sizing-only, each failing its stage if it ends with less slack than it began), ended **SIGNOFF FAIL**: `clocks` (clock-pin slew 218.5 ps at the typical corner against 150 ps, 1,903 of 7,458 pins over, because a split `sg13g2_slgcp_1` drives its flip-flops directly) and `electrical` (one net at 2.78 ns of slew against 2.507 ns and one hold buffer at 300.6 fF against 300 fF, left by the ECO rounds, whose second round no longer repairs slew or capacitance). The other 27 checks and every own check (scan shift, four-state reset, tracker loop, latency, reset domains, `make check-final`) passed, and `make spare-list` listed 448 free spare cells in 32 groups. Against the release's targets run 31 gives `power_mw` 73.4 (target 95; run 29 114.3), `clock_power_mw` 22.3 (target 30; run 29 52.6), a mean `clk_core` insertion of 1.725 ns at the slow corner (target 1.8; `make clock-report` on the final database), 50.4% utilization and +0.057 ns of fast hold (run 26 +0.054), all met. It misses the spread (0.565 ns slow against 0.35) and the slow setup margin (+0.039 ns against run 26's +0.067), on the `u_llr_ram1` read whose SRAM clock buffer had become an `sg13g2_buf_4`. Main after 51a31de gives the SRAM clock pins `sg13g2_buf_16` buffers, judged at the tree stage only. Next: a buffer under each split gate, or smaller groups, for the clock-pin slew, and an electrical repair after the last route of the ECO stage (runs: *Planned tree, gated registers and release 1.1*).
+- Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not declared. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de (clock gates on 41 more register groups, 2,213 flip-flops; a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers; two ECO rounds, full then sizing-only, each failing its stage if it ends with less slack than it began), ended **SIGNOFF FAIL**: `clocks` (clock-pin slew 218.5 ps at the typical corner against 150 ps, 1,903 of 7,458 pins over, because a split `sg13g2_slgcp_1` drives its flip-flops directly) and `electrical` (one net at 2.78 ns of slew against 2.507 ns and one hold buffer at 300.6 fF against 300 fF, left by the ECO rounds, whose second round no longer repairs slew or capacitance). The other 27 checks and every own check (scan shift, four-state reset, tracker loop, latency, reset domains, `make check-final`) passed, and `make spare-list` listed 448 free spare cells in 32 groups. Against the release's targets run 31 gives `power_mw` 73.4 (target 95; run 29 114.3), `clock_power_mw` 22.3 (target 30; run 29 52.6), a mean `clk_core` insertion of 1.725 ns at the slow corner (target 1.8; `make clock-report` on the final database), 50.4% utilization and +0.057 ns of fast hold (run 26 +0.054), all met. It misses the spread (0.565 ns slow against 0.35) and the slow setup margin (+0.039 ns against run 26's +0.067), on the `u_llr_ram1` read whose SRAM clock buffer had become an `sg13g2_buf_4`. Main after 51a31de gives the SRAM clock pins `sg13g2_buf_16` buffers (08111e6) and splits the gates into groups of at most 4 flip-flops, from the gate's slew table at the typical corner (d18abf3), both judged at the tree stage only and not yet in a full run. An electrical repair after the last route of the ECO stage is still to be written (runs: *Planned tree, gated registers and release 1.1*).
 - The ECO rule that a round which loses slack fails its stage passed on both of run 31's rounds but has not yet been seen to fail on a bad input.
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s and at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, with its flow and bench lanes side by side on at most 12 cores.
