@@ -11,7 +11,7 @@ SDC_FILES := flow/constraints/demod_func.sdc flow/constraints/demod_scan.sdc
 STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/wire_rc.tcl flow/scripts/repair.tcl flow/scripts/spares.tcl
 DEMOD_SOURCES ?= $(wildcard design.json rtl/*.sv rtl/lib/*.sv)
 
-.PHONY: synth floorplan place cts grt route eco final final-image gds handoff check-floorplan early
+.PHONY: synth floorplan place cts grt route eco eco-loss-test final final-image gds handoff check-floorplan early
 
 synth: $(DEMOD_BUILD)/1_synth.odb
 floorplan: $(DEMOD_BUILD)/2_floorplan.odb
@@ -83,26 +83,51 @@ $(DEMOD_BUILD)/5_2_route.spef: $(DEMOD_BUILD)/5_2_route.odb flow/scripts/extract
 	test -s $@
 
 # ECO on the routed database
-# Two rounds. The first repairs slew, capacitance, fanout, setup and hold on
-# the extracted route, and times the nets that it changes on placement
+# Three rounds. The first repairs slew, capacitance, fanout, setup and hold
+# on the extracted route, and times the nets that it changes on placement
 # estimates. The second times those nets on their own extraction and only
 # resizes and mends hold. Runs 24 to 28 had a second round that buffered
 # again on placement estimates: on run 26 its sg13g2_buf_1 fanout chain
 # drove a detour round the SRAMs and lost 0.585 ns, and a sizing-only third
 # round won it back (runs, *ECO round 2's fanout buffers, traced on run 26*).
-eco: $(DEMOD_BUILD)/5_4_eco.odb
-$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
+# The third repairs only slew and capacitance, on the second's extraction:
+# run 31's final database missed both limits on nets that its first round
+# had routed again. A round that changes nothing routes nothing.
+eco: $(DEMOD_BUILD)/5_5_eco.odb
+ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/5_3_eco.odb: $(DEMOD_BUILD)/5_2_route.odb $(DEMOD_BUILD)/5_2_route.spef $(ECO_INPUTS)
+	ECO_MODE=full $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_3_eco.log flow/scripts/eco.tcl
 
-$(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb flow/scripts/eco.tcl flow/scripts/route_layers.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
-	ECO_SIZING_ONLY=1 ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
+$(DEMOD_BUILD)/5_4_eco.odb: $(DEMOD_BUILD)/5_3_eco.odb $(ECO_INPUTS)
+	ECO_MODE=sizing ECO_FROM=5_3_eco ECO_TO=5_4_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_4_eco.log flow/scripts/eco.tcl
+
+$(DEMOD_BUILD)/5_5_eco.odb: $(DEMOD_BUILD)/5_4_eco.odb $(ECO_INPUTS)
+	ECO_MODE=electrical ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD_STAGE) -log $(DEMOD_BUILD)/5_5_eco.log flow/scripts/eco.tcl
+
+# The loss rule seen to fail on a bad input: an electrical round on a copy of
+# this build's second round, with ECO_TEST_LOSS=1 (a delay cell in front of
+# the worst setup endpoint), must stop with "slow setup fell" and leave only
+# *_failed outputs.
+ECO_LOSS_TEST := $(DEMOD_BUILD)/eco_loss_test
+eco-loss-test: $(DEMOD_BUILD)/5_4_eco.odb $(ECO_INPUTS)
+	rm -rf $(ECO_LOSS_TEST)
+	mkdir -p $(ECO_LOSS_TEST)
+	cp $(DEMOD_BUILD)/views.tcl $(DEMOD_BUILD)/5_4_eco.odb $(DEMOD_BUILD)/5_4_eco.spef $(DEMOD_BUILD)/5_4_eco_drc.rpt $(ECO_LOSS_TEST)/
+	if DEMOD_BUILD=$(ECO_LOSS_TEST) ECO_TEST_LOSS=1 ECO_MODE=electrical ECO_FROM=5_4_eco ECO_TO=5_5_eco \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(ECO_LOSS_TEST)/5_5_eco.log flow/scripts/eco.tcl \
+	  > $(ECO_LOSS_TEST)/out.txt 2>&1; then echo "eco-loss-test: the round passed a bad input"; exit 1; fi
+	grep -q "ECO_TEST_LOSS: delay cell in front of" $(ECO_LOSS_TEST)/out.txt
+	grep -q "slow setup fell from" $(ECO_LOSS_TEST)/out.txt
+	test -f $(ECO_LOSS_TEST)/5_5_eco_failed.odb
+	test ! -e $(ECO_LOSS_TEST)/5_5_eco.odb
+	@echo "eco-loss-test: the round failed on the bad input, as it must"
 
 # Final database and GDS
 # The GDS merge is ORFS's, run on a copy of the final DEF in its results
 # folder, because the layer file finds the LEFs relative to the DEF.
 final: $(DEMOD_BUILD)/6_final.odb
 gds: $(DEMOD_BUILD)/6_final.gds
-$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_4_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/6_final.odb: $(DEMOD_BUILD)/5_5_eco.odb flow/scripts/final.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/6_final.log flow/scripts/final.tcl
 
 $(DEMOD_BUILD)/6_final.gds: $(DEMOD_BUILD)/6_final.odb flow/config.mk

@@ -2,13 +2,28 @@
 
 set ::clock_tree_built 1
 # A round reads ECO_FROM and writes ECO_TO: the first round 5_2_route to
-# 5_3_eco, the second 5_3_eco to 5_4_eco. ECO_SIZING_ONLY=1 makes a round
-# that only resizes cells and mends true hold misses, and adds no buffer for
-# slew, capacitance or fanout. A round that ends with less slow setup or
-# fast hold slack than it began with, on the flow's extraction, fails.
+# 5_3_eco, the second 5_3_eco to 5_4_eco, the third 5_4_eco to 5_5_eco.
+# ECO_MODE chooses what a round repairs:
+#   full        slew, capacitance and fanout, setup, hold (the first round);
+#   sizing      setup by resizing, and hold, with no buffer for slew,
+#               capacitance or fanout (the second round);
+#   electrical  slew and capacitance, and hold, on the extraction of the
+#               round before (the third round). Run 31's second round rerouted the
+#               nets on SRAM and block pins, and its final database missed
+#               sign-off's slew limit on llr_read_data[27] (2.78 ns against
+#               2.51 ns) and the capacitance limit on a hold buffer (300.6 fF).
+# A round that changes no cell routes nothing again. A round that ends with
+# less slow setup or fast hold slack than it began with, on the flow's
+# extraction, fails.
 set stage_input 5_2_route
 set stage_output 5_3_eco
-set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+set eco_mode full
+if {[info exists ::env(ECO_MODE)]} {
+  set eco_mode $::env(ECO_MODE)
+}
+if {$eco_mode ni {full sizing electrical}} {
+  error "ECO_MODE $eco_mode is not full, sizing or electrical"
+}
 if {[info exists ::env(ECO_FROM)]} {
   set stage_input $::env(ECO_FROM)
   set stage_output $::env(ECO_TO)
@@ -60,7 +75,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {!$sizing_only} {
+if {$eco_mode eq "full"} {
   buffer_far_clock_sinks $block 200
   buffer_sram_pins $block 150
 }
@@ -121,26 +136,34 @@ foreach net $diode_nets {
 }
 # The flow's extraction, read with sign-off's corner factors, gave run 12's
 # final database sign-off's own slew and capacitance on the worst 20 pins to
-# 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
-# nets that this stage changes and routes again.
+# 0.1 ps and 0.1 fF. The margin covers the placement estimates on the nets
+# that this stage changes and routes again: 5% until run 31, whose
+# llr_read_data[27] read 2.24 ns of slew on the route stage's extraction
+# (11% under the limit of 2.51 ns), was left alone, and read 2.78 ns once
+# routed again. The margin is now 15%.
 # Delay cells are barred from the buffers of this repair: on run 26's first
 # round repair_design took sg13g2_dlygate4sd3_1 as its cheapest buffer when
 # the small buffers were barred, and the chain cost 3.3 ns (runs, *ECO round
 # 2's fanout buffers, traced on run 26*). Hold repair may still use them.
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
-if {!$sizing_only} {
+if {$eco_mode ne "sizing"} {
   set_dont_use $delay_cells
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 15 -cap_margin 15
   unset_dont_use $delay_cells
 }
 # On the same parasitics, sign-off's setup and hold slack on the worst 20
 # endpoints of run 12 equal this stage's to 0.1 ps. The setup margin of
-# 0.05 ns covers the placement estimates on the nets that this stage changes.
-repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin 0.05
-if {$sizing_only} {
-  repair_timing -hold -hold_margin 0.0 -skip_buffer_removal
-} else {
-  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+# 0.1 ns covers the placement estimates on the nets that this stage changes,
+# and aims above run 26's +0.067 ns at sign-off (run 31 repaired to 0.05 ns
+# and ended at +0.039 ns).
+set setup_goal 0.1e-9
+if {$eco_mode ne "electrical"} {
+  repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin [expr {1e9 * $setup_goal}]
+}
+# Every round mends hold to 0.06 ns, above run 26's +0.054 ns: run 31's
+# sizing round mended only true misses and lost 2 ps to +0.057 ns.
+repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+if {$eco_mode eq "full"} {
   buffer_sram_delay_cells $block
 }
 # Hold buffers come after repair_design, and run 12 ended with three of its
@@ -150,8 +173,18 @@ if {$sizing_only} {
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
-if {!$sizing_only} {
+if {$eco_mode ne "sizing"} {
   buffer_electrical_violators $block sg13g2_buf_4
+}
+# A bad input for the loss rule below: ECO_TEST_LOSS=1 puts a delay cell in
+# front of the worst slow setup endpoint after the repairs, so that the round
+# must fail (make eco-loss-test). No flow stage sets it.
+if {[info exists ::env(ECO_TEST_LOSS)] && $::env(ECO_TEST_LOSS)} {
+  set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins $endpoint]] \
+    -load_pins [get_pins $endpoint] -buffer_name eco_test_loss -net_name eco_test_loss_net
+  puts "ECO_TEST_LOSS: delay cell in front of $endpoint"
 }
 join_region $block
 
@@ -189,22 +222,26 @@ puts "ECO: $changed nets to route again"
 # Nets on SRAM and block pins
 # The router stops with DRT-1010 (non-orthogonal wire) when it reads back its
 # own wires to the off-grid SRAM and block pins, so those nets are routed
-# afresh too.
+# afresh too, when the round routes at all. A round that changed no net
+# routes nothing: run 31's second round changed none and rerouted 990 such
+# nets all the same.
 set pin_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set on_pin [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set on_pin 1
-      break
+if {$changed} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
     }
-  }
-  if {$on_pin} {
-    odb::dbWire_destroy [$net getWire]
-    incr pin_nets
+    set on_pin [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set on_pin 1
+        break
+      }
+    }
+    if {$on_pin} {
+      odb::dbWire_destroy [$net getWire]
+      incr pin_nets
+    }
   }
 }
 puts "ECO: $pin_nets nets on SRAM and block pins routed afresh"
@@ -217,8 +254,13 @@ check_placement -verbose
 
 # Detailed route of the changed nets
 # Antennas, from the ECO's nets and any left by the route stage, in at most
-# two rounds, as in that stage.
-detailed_route -output_drc $build/${stage_output}_drc.rpt -verbose 1
+# two rounds, as in that stage. A round that routes nothing copies its input's
+# marker report.
+if {$changed} {
+  detailed_route -output_drc $build/${stage_output}_drc.rpt -verbose 1
+} else {
+  file copy -force $build/${stage_input}_drc.rpt $build/${stage_output}_drc.rpt
+}
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
   remove_fillers
@@ -264,20 +306,23 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # A round that loses slack fails
-# Slack above the margin that the round repairs to counts as that margin, so
-# a setup fix that takes a little from a hold path well above its margin is
-# no loss. The round's database and views are renamed to *_failed, so that
-# make does not take them for the round's output.
-set setup_goal 0.05e-9
-set hold_goal [expr {$sizing_only ? 0.0 : 0.06e-9}]
+# Slack above a floor counts as that floor, so that a setup fix that takes a
+# little from a hold path well above it is no loss. The floors are release
+# 1.1's: run 26's +0.067 ns slow setup and +0.054 ns fast hold, rounded up.
+# They lie under the margins that the rounds repair to (0.1 and 0.06 ns), so
+# that a path that the round's routing moves by a few picoseconds above the
+# floor does not fail the round. The round's database and views are renamed to
+# *_failed, so that make does not take them for the round's output.
+set setup_floor 0.07e-9
+set hold_floor 0.055e-9
 set end_setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set end_hold [sta::worst_slack_scene [sta::find_scene fast] min]
 puts [format "ECO round %s: slow setup %.3f to %.3f ns, fast hold %.3f to %.3f ns" $stage_output \
   [expr {1e9 * $start_setup}] [expr {1e9 * $end_setup}] [expr {1e9 * $start_hold}] [expr {1e9 * $end_hold}]]
-if {min($end_setup, $setup_goal) < min($start_setup, $setup_goal) - 1e-12} {
+if {min($end_setup, $setup_floor) < min($start_setup, $setup_floor) - 1e-12} {
   lappend problems [format "slow setup fell from %.3f to %.3f ns" [expr {1e9 * $start_setup}] [expr {1e9 * $end_setup}]]
 }
-if {min($end_hold, $hold_goal) < min($start_hold, $hold_goal) - 1e-12} {
+if {min($end_hold, $hold_floor) < min($start_hold, $hold_floor) - 1e-12} {
   lappend problems [format "fast hold fell from %.3f to %.3f ns" [expr {1e9 * $start_hold}] [expr {1e9 * $end_hold}]]
 }
 if {[llength $problems]} {

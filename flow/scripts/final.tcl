@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 # DEMOD_FINAL_FROM names another stage to finish from, such as 5_2_route when
 # the ECO stage is left out.
-set stage_input 5_4_eco
+set stage_input 5_5_eco
 if {[info exists ::env(DEMOD_FINAL_FROM)]} {
   set stage_input $::env(DEMOD_FINAL_FROM)
 }
