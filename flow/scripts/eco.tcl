@@ -7,8 +7,9 @@ set ::clock_tree_built 1
 #   full        slew, capacitance and fanout, setup, hold (the first round);
 #   sizing      setup by resizing, and hold, with no buffer for slew,
 #               capacitance or fanout (the second round);
-#   electrical  slew and capacitance, and hold, on the extraction of the
-#               round before (the third round). Run 31's second round rerouted the
+#   electrical  slew and capacitance by a stronger driver, or a buffer where
+#               there is none, then setup by resizing and hold, on the
+#               extraction of the round before (the third round). Run 31's second round rerouted the
 #               nets on SRAM and block pins, and its final database missed
 #               sign-off's slew limit on llr_read_data[27] (2.78 ns against
 #               2.51 ns) and the capacitance limit on a hold buffer (300.6 fF).
@@ -136,29 +137,50 @@ foreach net $diode_nets {
 }
 # The flow's extraction, read with sign-off's corner factors, gave run 12's
 # final database sign-off's own slew and capacitance on the worst 20 pins to
-# 0.1 ps and 0.1 fF. The margin covers the placement estimates on the nets
-# that this stage changes and routes again: 5% until run 31, whose
-# llr_read_data[27] read 2.24 ns of slew on the route stage's extraction
-# (11% under the limit of 2.51 ns), was left alone, and read 2.78 ns once
-# routed again. The margin is now 15%.
+# 0.1 ps and 0.1 fF. The margin of 5% covers the placement estimates on the
+# nets that this stage changes and routes again.
 # Delay cells are barred from the buffers of this repair: on run 26's first
 # round repair_design took sg13g2_dlygate4sd3_1 as its cheapest buffer when
 # the small buffers were barred, and the chain cost 3.3 ns (runs, *ECO round
 # 2's fanout buffers, traced on run 26*). Hold repair may still use them.
+# The electrical round runs no repair_design. On run 31's second round,
+# repair_design with a margin of 15% added 21 buffers, among them
+# sg13g2_buf_1 fanout buffers that were timed on placement estimates, and
+# once routed the round had lost 0.463 ns of slow setup on the register
+# handshake into u_cfg_regs/xfer_ack and 0.012 ns of fast hold (runs, *Run 32
+# and release 1.1*). It gives each violator's driver the next stronger cell
+# instead, and buffers only what that cannot mend.
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
-if {$eco_mode ne "sizing"} {
+if {$eco_mode eq "full"} {
   set_dont_use $delay_cells
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 5 -cap_margin 5
   unset_dont_use $delay_cells
+} elseif {$eco_mode eq "electrical"} {
+  # Violators are looked for with 4% more capacitance than sign-off's slow
+  # factor: run 31's hold buffer read 300.0 fF here and 300.6 fF at
+  # sign-off. The repairs below stop with EST-0104 after a cell is replaced,
+  # so the estimates and the extraction are read again at sign-off's
+  # factors before them.
+  set nominal_scale $::rc_scale
+  set ::rc_scale [dict replace $nominal_scale slow [expr {1.04 * [dict get $nominal_scale slow]}]]
+  estimate_parasitics -placement
+  read_corner_spef $build/$stage_input.spef
+  lassign [upsize_electrical_violators $DONT_USE_CELLS] upsized unmended
+  set ::rc_scale $nominal_scale
+  estimate_parasitics -placement
+  read_corner_spef $build/$stage_input.spef
 }
 # On the same parasitics, sign-off's setup and hold slack on the worst 20
 # endpoints of run 12 equal this stage's to 0.1 ps. The setup margin of
 # 0.1 ns covers the placement estimates on the nets that this stage changes,
 # and aims above run 26's +0.067 ns at sign-off (run 31 repaired to 0.05 ns
-# and ended at +0.039 ns).
+# and ended at +0.039 ns). Rounds after the first clone no gate, since a
+# clone is a new net timed on placement estimates.
 set setup_goal 0.1e-9
-if {$eco_mode ne "electrical"} {
+if {$eco_mode eq "full"} {
   repair_timing -setup -skip_buffer_removal -skip_buffering -setup_margin [expr {1e9 * $setup_goal}]
+} else {
+  repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin [expr {1e9 * $setup_goal}]
 }
 # Every round mends hold to 0.06 ns, above run 26's +0.054 ns: run 31's
 # sizing round mended only true misses and lost 2 ps to +0.057 ns.
@@ -173,8 +195,10 @@ if {$eco_mode eq "full"} {
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
-if {$eco_mode ne "sizing"} {
+if {$eco_mode eq "full"} {
   buffer_electrical_violators $block sg13g2_buf_4
+} elseif {$eco_mode eq "electrical"} {
+  buffer_electrical_violators $block sg13g2_buf_4 $unmended
 }
 # A bad input for the loss rule below: ECO_TEST_LOSS=1 puts a delay cell in
 # front of the worst slow setup endpoint after the repairs, so that the round

@@ -345,11 +345,92 @@ proc place_port_registers {block distance skipped} {
 # the limit. Each net that still breaks a slew or capacitance limit gets a
 # buffer at the centre of its loads, which then drives them all, or halfway
 # to a single load.
-proc buffer_electrical_violators {block buffer_cell} {
+# Drivers of slew and capacitance violators, one drive strength up
+# A net over a limit gets its driver's next stronger cell of the same
+# function (sg13g2_a21oi_1 to sg13g2_a21oi_2), a change that keeps the net's
+# pins and route. A driver with no stronger cell, a port or a delay cell is
+# left to buffer_electrical_violators. Returns the number of cells resized.
+proc upsize_electrical_violators {dont_use} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        if {![dict exists $drivers $name]} {
+          dict set drivers $name $inst
+        }
+      }
+    }
+  }
+  set count 0
+  set left {}
+  dict for {name inst} $drivers {
+    set master [get_property $inst ref_name]
+    set out_net [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size] || [string match sg13g2_dlygate* $master]} {
+      puts "upsize: $name ($master) has no stronger cell"
+      lappend left $out_net
+      continue
+    }
+    set stronger ""
+    set stronger_size 0
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+      set cell_name [get_name $cell]
+      if {![regexp "^${base}_(\[0-9\]+)\$" $cell_name -> cell_size] || $cell_size <= $size} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $cell_name]} {
+          set barred 1
+        }
+      }
+      if {!$barred && ($stronger eq "" || $cell_size < $stronger_size)} {
+        set stronger $cell_name
+        set stronger_size $cell_size
+      }
+    }
+    if {$stronger eq ""} {
+      puts "upsize: $name ($master) has no stronger cell"
+      lappend left $out_net
+      continue
+    }
+    replace_cell $inst $stronger
+    puts "upsize: $name $master to $stronger"
+    incr count
+  }
+  puts "resized $count drivers of slew or capacitance violators, [llength $left] left to buffer"
+  return [list $count $left]
+}
+
+proc buffer_electrical_violators {block buffer_cell {extra_nets {}}} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set report [sta::redirect_string_end]
   set nets {}
+  foreach name $extra_nets {
+    set sta_net [get_nets -quiet $name]
+    if {![llength $sta_net]} {
+      error "buffer_electrical_violators: no net $name"
+    }
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
       set pin [get_pins -quiet $pin_name]
