@@ -618,3 +618,23 @@ estimate of each stage unless the row says sign-off.
      - 0
      - 1,710,584 (design area, flow)
      - *Planned tree, gated registers and release 1.1*
+   * - 32
+     - 81da16b
+     - clean make signoff FLOW_THREADS=12 with gates split to 4 flip-flops; stopped in its route stage, once a trial of its third ECO round on run 31's database had lost 0.463 ns; placement equal to run 31's byte for byte
+     - -0.430 (global route, after repair)
+     - -2.19
+     - +0.083, -0.043
+     - 0
+     -
+     - 1,715,922 (design area, flow)
+     - *Run 32 and release 1.1*
+   * - run 31 ECO r3a, r3b, r3c
+     - 81da16b, 03f918f, main after 03f918f
+     - third (electrical) round on run 31's second-round database: r3a repair_design at 15% lost setup (0.039 to -0.424 ns), r3b stronger drivers and a buffer lost hold (0.057 to 0.035 ns); both failed the loss rule
+     - +0.042 (r3b, flow)
+     - 0
+     - +0.202, +0.035 (r3b, flow)
+     -
+     -
+     - 1,710,676 (design area, r3b)
+     - *Run 32 and release 1.1*

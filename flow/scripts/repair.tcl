@@ -478,9 +478,18 @@ proc buffer_electrical_violators {block buffer_cell {extra_nets {}}} {
     set x [expr {$x / $units}]
     set y [expr {$y / $units}]
     incr count
-    insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell -location [list $x $y] \
+    # A delay cell's net is split by another of its kind, so that the path
+    # keeps its hold delay: in run 31's second round an sg13g2_buf_4 after
+    # hold buffer hold29996 took 0.022 ns of fast hold from the SRAM address
+    # path behind it (runs, *Run 32 and release 1.1*).
+    set cell $buffer_cell
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_dlygate* $driver_master]} {
+      set cell $driver_master
+    }
+    insert_buffer -net [get_nets $name] -buffer_cell $cell -location [list $x $y] \
       -buffer_name electrical_buffer_$count -net_name electrical_net_$count
-    puts "buffered $name ([llength $loads] loads) at [format {%.1f %.1f} $x $y]"
+    puts "buffered $name ([llength $loads] loads) with $cell at [format {%.1f %.1f} $x $y]"
   }
   puts "buffered $count nets over their slew or capacitance limit"
 }
