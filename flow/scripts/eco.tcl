@@ -184,14 +184,17 @@ if {$eco_mode eq "full"} {
 }
 # Every round mends hold to 0.06 ns, above run 26's +0.054 ns: run 31's
 # sizing round mended only true misses and lost 2 ps to +0.057 ns.
-repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
-if {$eco_mode eq "full"} {
-  buffer_sram_delay_cells $block
-}
-# Hold buffers come after repair_design, and run 12 ended with three of its
-# seven capacitance misses on hold buffers in u_llr, so the nets over a limit
-# are buffered here. A second repair_design pass at this point changed no net
-# in run 13's first round and stopped its second with RSZ-0074.
+# Slew and capacitance buffers go in before hold repair, which then times
+# them: run 33's first round buffered u_llr/llr_address[0][3] after its hold
+# repair, and the sg13g2_buf_4 took 0.16 ns of fast hold from
+# u_llr_ram0/A_ADDR[3], so the round lost hold and failed (runs, *Run 32
+# and release 1.1*). Hold buffers can bring nets over a limit in turn (three
+# of run 12's seven capacitance misses were on hold buffers in u_llr), so
+# the nets over a limit are buffered once more, and hold is mended again.
+# A delay cell's net is split by a delay cell, so the second hold pass
+# rarely has work. A repair_design pass after hold repair changed no net in
+# run 13's first round and stopped its second with RSZ-0074, so these
+# passes buffer by script.
 foreach net $diode_nets {
   $net setDoNotTouch 0
 }
@@ -199,6 +202,14 @@ if {$eco_mode eq "full"} {
   buffer_electrical_violators $block sg13g2_buf_4
 } elseif {$eco_mode eq "electrical"} {
   buffer_electrical_violators $block sg13g2_buf_4 $unmended
+}
+repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+if {$eco_mode eq "full"} {
+  buffer_sram_delay_cells $block
+}
+if {$eco_mode ne "sizing"} {
+  buffer_electrical_violators $block sg13g2_buf_4
+  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
 }
 # A bad input for the loss rule below: ECO_TEST_LOSS=1 puts a delay cell in
 # front of the worst slow setup endpoint after the repairs, so that the round
