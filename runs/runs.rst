@@ -629,12 +629,22 @@ estimate of each stage unless the row says sign-off.
      - 1,715,922 (design area, flow)
      - *Run 32 and release 1.1*
    * - run 31 ECO r3a, r3b, r3c
-     - 81da16b, 03f918f, main after 03f918f
-     - third (electrical) round on run 31's second-round database: r3a repair_design at 15% lost setup (0.039 to -0.424 ns), r3b stronger drivers and a buffer lost hold (0.057 to 0.035 ns); both failed the loss rule
-     - +0.042 (r3b, flow)
+     - 81da16b, 03f918f, b126a86
+     - third (electrical) round on run 31's second-round database: r3a repair_design at 15% lost setup (0.039 to -0.424 ns), r3b stronger drivers and a buffer lost hold (0.057 to 0.035 ns), both failing the loss rule; r3c (a delay cell's net split by a delay cell) passed, 0.039 to 0.042 ns and 0.057 to 0.062 ns, no slew or capacitance violator
+     - +0.042 (r3c, flow)
      - 0
-     - +0.202, +0.035 (r3b, flow)
+     - +0.202, +0.062 (r3c, flow)
      -
      -
      - 1,710,676 (design area, r3b)
+     - *Run 32 and release 1.1*
+   * - 33
+     - 03f918f
+     - clean make signoff FLOW_THREADS=12: equal to run 32 through global route; route extracted +0.209 ns; stopped when ECO round 1 failed the loss rule (fast hold -0.099 to -0.162 ns at u_llr_ram0/A_ADDR[3], behind a buffer put in after hold repair)
+     - +0.208 (ECO round 1, flow)
+     - 0
+     - +0.070, -0.162 (ECO round 1, flow)
+     - 0
+     - 0
+     - 1,716,303 (design area before the round, flow)
      - *Run 32 and release 1.1*
