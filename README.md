@@ -77,13 +77,14 @@ The test command is `make ci` (also `.ci/run`, which first installs any missing 
 | `make bench` | the sign-off groups that need only the sources |
 | `make check-loop check-latency check-reset4` | own simulation checks |
 | `make check-reset-domains` | no flip-flop is cleared asynchronously from the other clock domain's reset (`check-reset-domains-bad` must fail) |
-| `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's openroad stages; each saves a database in `build/demod/` |
+| `make synth floorplan place cts grt route eco final gds` | ORFS synthesis, then the project's openroad stages; each saves a database in `build/demod/` (`eco` is three rounds, `5_3_eco` full, `5_4_eco` sizing-only, `5_5_eco` electrical, each failing its stage if it ends with less slack than it began with) |
 | `make final-image` | the layout picture of the final routed database |
 | `make handoff` | GDS, LEF, Liberty for the slow and fast corners (each from its own openroad run, its input checks then measured again with the block's derates and drive), netlist, SPEF, SDC of `func` and `shift`, pin file, in `build/demod/views/` |
 | `make handoff-check` | reads the views back as the chip does: the LEF against the pin file and layer plan, each Liberty at a chip-level top against sign-off's port slacks (20 ps), the netlist and GDS against the sign-off run; reports in `views/readback/` (`readback-lef-bad` and `view-margins-bad` must fail) |
 | `make clock-report` | insertion delay, skew and port-register arrival of both clocks at each corner, on the final database |
 | `make clock-census` | power of the clock network by group, cell role and net, the tree, the clock gates and the flip-flops behind no gate, from a build with its clock report and sign-off run |
 | `make spare-list` | the spare cells of the final database by group, place and type, for a metal-only change; it stops with an error on a database without spares (run 29's); on run 31's final database it listed 448 free cells in 32 groups |
+| `make eco-loss-test` | an electrical ECO round on a copy of a build's second-round database with a delay cell planted in front of its worst setup endpoint, which must fail the round's loss rule and leave only `*_failed` outputs |
 | `make route-marker-bad` | plants a supply strip over an SRAM pin on a global-routed copy and resumes the route stage, which must fail after its marker rounds |
 | `make check-floorplan check-scan early` | floorplan and scan targets, scan shift simulation, and `signoff run --early`, on the placed database |
 | `make check-final` | utilization, outline, pins and register-file region on the final database |
