@@ -54,7 +54,7 @@ Open, each written down with its reason:
 - The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed after three different attempts: the stock tree with lighter settings (trials T1 to T6), trees built on the port nets with split gates as sinks or subtrees (tA to tJ), and the split by count and span with a root buffer at the pin (r1 to r7, run 31). The best figure on a final database is 0.565 ns (run 31, `make clock-report`), the best at the tree stage 0.476 ns (tC). What limits it: `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely, with delay buffers ahead of the register tree (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
 - The ECO loss rule has failed three rounds that did lose slack (trials r3a and r3b on run 31's database, run 33's first round), each with its outputs renamed to `*_failed`. `make eco-loss-test`, its must-fail test on a planted delay cell, is written and has not been run.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s, at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, and at 81da16b in 950 s while run 32 shared it (the ECO scripts changed after it, and CI runs no ECO round), with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s, at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, at 81da16b in 950 s while run 32 shared it, and at cb8c00e (the ECO rounds of 72df5df) in 1013 s while a continuation of run 33 shared it, with its flow and bench lanes side by side on at most 12 cores.
 
 ## Releases
 
