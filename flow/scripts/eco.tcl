@@ -215,7 +215,14 @@ if {$eco_mode ne "sizing"} {
 # front of the worst slow setup endpoint after the repairs, so that the round
 # must fail (make eco-loss-test). No flow stage sets it.
 if {[info exists ::env(ECO_TEST_LOSS)] && $::env(ECO_TEST_LOSS)} {
-  set worst [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+  # The worst path over every path group: the first group's path, which
+  # the first run of the test took, was a recovery check with 0.76 ns.
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
   set endpoint [get_full_name [get_property $worst endpoint]]
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects [get_pins $endpoint]] \
     -load_pins [get_pins $endpoint] -buffer_name eco_test_loss -net_name eco_test_loss_net
