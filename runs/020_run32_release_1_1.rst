@@ -57,6 +57,13 @@ the round failed its own rule::
    ECO round 5_5_eco: slow setup 0.039 to -0.424 ns, fast hold 0.057 to 0.045 ns
    Error: eco.tcl, 337 slow setup fell from 0.039 to -0.424 ns; fast hold fell from 0.057 to 0.045 ns
 
+``eco.tcl`` was edited in the working tree while r3a ran, and OpenROAD
+reads its script as it goes, so r3a's last lines ran the edited text: its
+loss rule is that of 81da16b, with the floors, and its repairs are those of
+the text before it (``repair_design`` at 15%, no hold repair in the
+electrical round). Its setup loss fails the rule in either text. The later
+trials ran from a script left alone.
+
 The lost path is the register handshake from ``u_cfg_port/xfer_write_data[2]``
 to ``u_cfg_regs/xfer_ack`` (a ``set_max_delay`` of one ``clk_core`` period).
 It now runs through two new ``sg13g2_buf_1`` fanout buffers,
@@ -158,5 +165,13 @@ The rule that a round which ends with less slack than it began with fails
 its stage has now failed three rounds that did lose slack: trials r3a and
 r3b and run 33's first round. Each renamed its database and views to
 ``*_failed``, and in run 33 the stage stopped ``make``. ``make
-eco-loss-test`` (a delay cell in front of the worst setup endpoint of an
-electrical round, which must fail) is written and has not been run.
+eco-loss-test`` plants a delay cell in front of the worst slow setup
+endpoint of an electrical round on a copy of a build's second-round
+database, and must see the round fail with "slow setup fell". Its first run,
+on run 31's build with 3 threads, put the cell on
+``u_cfg_regs/offset[7]/RESET_B``, the worst path of the first path group
+(a recovery check with 0.76 ns), so the round passed the planted input
+(setup 0.039 to 0.066 ns, hold 0.057 to 0.062 ns) and the test failed at its
+``grep`` for the message, as it must when the round does not fail. (That run
+also ended in a Tcl error on its last lines, because ``eco.tcl`` was edited
+while it ran.) f4d8e86 takes the worst path over every group.
