@@ -175,3 +175,45 @@ on run 31's build with 3 threads, put the cell on
 ``grep`` for the message, as it must when the round does not fail. (That run
 also ended in a Tcl error on its last lines, because ``eco.tcl`` was edited
 while it ran.) f4d8e86 takes the worst path over every group.
+
+Run 33 continued, a trial
+-------------------------
+
+To see the ECO rounds of 72df5df on a real route, run 33's build was taken
+on from its route stage with 72df5df checked out in the same clone
+(``make gds handoff`` with every stage before the ECO marked old by ``-o``,
+then ``signoff run`` without ``--record`` and the own checks). It is not a
+clean run and cannot make a release. A first attempt through ``make
+signoff`` was stopped at once, because the recursive ``make gds handoff``
+does not carry ``-o`` and began to redo the floorplan; the placed database
+it would have replaced was still run 33's (md5 adafaa00...).
+
+.. list-table:: Run 33 continued, ECO rounds of 72df5df (flow's extraction)
+   :header-rows: 1
+
+   * - Round
+     - Slow setup
+     - Fast hold
+     - Note
+   * - route stage
+     - +0.209
+     - -0.099
+     - run 33's route, as extracted
+   * - 1, full
+     - +0.247
+     - +0.022
+     - 28 repair buffers, 3 nets buffered before 119 hold buffers; one capacitance miss left (``u_llr/window_source`` 0.31 pF)
+   * - 2, sizing
+     - +0.245
+     - +0.053
+     -
+   * - 3, electrical
+     - +0.245
+     - +0.061
+     - 3 drivers to a stronger cell, 2 hold buffers' nets split by delay cells, 4 hold buffers; no slew or capacitance violator (worst 2.38 ns of 2.51, 0.29 pF of 0.30)
+
+Every round passed its loss rule::
+
+   ECO round 5_3_eco: slow setup 0.209 to 0.247 ns, fast hold -0.099 to 0.022 ns
+   ECO round 5_4_eco: slow setup 0.247 to 0.245 ns, fast hold 0.022 to 0.053 ns
+   ECO round 5_5_eco: slow setup 0.245 to 0.245 ns, fast hold 0.053 to 0.061 ns
