@@ -217,3 +217,19 @@ Every round passed its loss rule::
    ECO round 5_3_eco: slow setup 0.209 to 0.247 ns, fast hold -0.099 to 0.022 ns
    ECO round 5_4_eco: slow setup 0.247 to 0.245 ns, fast hold 0.022 to 0.053 ns
    ECO round 5_5_eco: slow setup 0.245 to 0.245 ns, fast hold 0.053 to 0.061 ns
+
+Its sign-off (``signoff run signoff/demod.toml -j 8``, without
+``--record``) passed ``electrical`` (19 of 19) and ``slack`` (39 of 39), which
+run 31 had failed and passed, and failed ``clocks`` on 12 pins::
+
+   FAIL  clocks       8 of 10 items passed, 1183 s
+        fail slew/func/typ_1p20V_25C: 165.35 ps (at most 150), u_lane[7]/operand_point[12]$_DFF_P_/CLK; 12 of 7458 pins over
+
+Run 31 had 1,903 pins over, at up to 218.5 ps, so the groups of 4 took the
+miss from the gate's load. What is left is where a gate stands: the worst
+pin's net, ``u_lane[7]/operand_clk_split3``, is driven by
+``u_lane[7]/u_operand_gate/u_cell_split3`` at x = 1133.3 um, and its four
+flip-flops stand at x = 1033.9 um, 100 um west of it and 30 um apart. The
+split bounds the span of a group's sinks, not the gate's distance from them.
+The next change is to place each split gate at its sinks' centre, or to
+count that distance in the split.
