@@ -233,3 +233,44 @@ flip-flops stand at x = 1033.9 um, 100 um west of it and 30 um apart. The
 split bounds the span of a group's sinks, not the gate's distance from them.
 The next change is to place each split gate at its sinks' centre, or to
 count that distance in the split.
+
+The whole run ended::
+
+   SIGNOFF FAIL demod (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels, faults
+
+``record`` failed because this trial ran without ``--record``, so sign-off
+compared it with the figures recorded for release 1.0.1 (114.3 mW, 87,888
+synthesized cells and others), which the gated RTL and the new tree change
+on purpose; ``make signoff`` passes ``--record``. ``drc``, ``lvs``,
+``power``, ``ir``, ``routing`` and the logic checks passed. Its sign-off
+figures against release 1.1's targets, for a trial and not a release:
+
+.. list-table:: Run 33 continued, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 33 continued
+     - Target of release 1.1
+   * - ``power_mw``, ``clock_power_mw``
+     - 75.1, 24.05
+     - at most 95, at most 30
+   * - setup slack, slow, typical (ns)
+     - +0.245, +1.715
+     - slow no worse than run 26's +0.067
+   * - hold slack, fast, slow (ns)
+     - +0.061, +0.200
+     - fast no worse than run 26's +0.054
+   * - utilization, cell area
+     - 50.65%, 1,313,460 um²
+     - at most 53%
+   * - clock-pin slew, typical
+     - 165.4 ps, 12 pins over
+     - at most 150 ps (sign-off)
+   * - static IR drop
+     - 0.114%
+     - 3%
+
+The own checks, ``make clock-report`` and the census were not run on it
+before the working time ended, and a second run of ``make eco-loss-test``
+(f4d8e86, which put its delay cell in front of ``u_llr/word_data[1][2]``,
+the worst setup endpoint) had not ended.
