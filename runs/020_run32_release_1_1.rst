@@ -271,6 +271,12 @@ figures against release 1.1's targets, for a trial and not a release:
      - 3%
 
 The own checks, ``make clock-report`` and the census were not run on it
-before the working time ended, and a second run of ``make eco-loss-test``
-(f4d8e86, which put its delay cell in front of ``u_llr/word_data[1][2]``,
-the worst setup endpoint) had not ended.
+before the working time ended.
+
+The second run of ``make eco-loss-test`` (f4d8e86, on run 31's build with 6
+threads) put its delay cell in front of ``u_llr/word_data[1][2]``, the worst
+setup endpoint, and passed, the round failing as it must::
+
+   ECO round 5_5_eco: slow setup 0.039 to -0.616 ns, fast hold 0.057 to 0.062 ns
+   Error: eco.tcl, 377 slow setup fell from 0.039 to -0.616 ns
+   eco-loss-test: the round failed on the bad input, as it must

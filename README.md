@@ -52,7 +52,7 @@ Open, each written down with its reason:
 - Release 1.1 (planned clock tree, clock gates on load-enabled registers, ECO rounds at their cause, spare cells) is under way on main and not declared: no clean run of main has passed sign-off. Run 31, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 51a31de (clock gates on 41 more register groups, 2,213 flip-flops; a tree built on the two port nets only with gates split to groups of at most 8 flip-flops within 100 um, `sg13g2_buf_4` leaves, no dummy loads and 500 um between trunk buffers; two ECO rounds), ended **SIGNOFF FAIL** on `clocks` (clock-pin slew 218.5 ps at the typical corner against 150 ps, 1,903 of 7,458 pins over, because a split `sg13g2_slgcp_1` drives its flip-flops directly) and `electrical` (one net at 2.78 ns of slew against 2.507 ns and one hold buffer at 300.6 fF against 300 fF, left by the ECO rounds). Its other 27 checks and every own check passed, and `make spare-list` listed 448 free spare cells in 32 groups. Against the release's targets run 31 gives `power_mw` 73.4 (target 95; run 29 114.3), `clock_power_mw` 22.3 (target 30; run 29 52.6), a mean `clk_core` insertion of 1.725 ns at the slow corner (target 1.8; `make clock-report` on the final database), 50.4% utilization and +0.057 ns of fast hold (run 26 +0.054), all met; it misses the spread (0.565 ns slow against 0.35) and the slow setup margin (+0.039 ns against run 26's +0.067) (runs: *Planned tree, gated registers and release 1.1*).
 - Since run 31, main splits the gates into groups of at most 4 flip-flops (d18abf3), gives the SRAM clock pins `sg13g2_buf_16` buffers (08111e6), and has three ECO rounds: full, sizing-only, and an electrical round that gives each slew or capacitance violator's driver its next stronger cell and buffers only where none exists (03f918f, b126a86); every round repairs setup to 0.1 ns and hold to 0.06 ns, and buffers nets over a limit before its hold repair (72df5df). Run 32, a clean run of 81da16b, was stopped in its route stage when a trial of its third round on run 31's database lost 0.463 ns of setup to `sg13g2_buf_1` fanout buffers from `repair_design`. Run 33, a clean run of 03f918f, repeated run 32 through global route (tree stage -0.081 ns, arrivals 1.650 to 2.306 ns, mean 2.034 ns; global route 0 overflow, -0.430 ns after repair), routed to +0.209 ns of slow setup and -0.099 ns of fast hold on the flow's extraction, and stopped when its first ECO round failed the loss rule: a buffer put in after hold repair took fast hold at `u_llr_ram0/A_ADDR[3]` to -0.162 ns. 72df5df is the fix: run 33's build taken on from its route with 72df5df's rounds (a trial, not a clean run) passed all three rounds' rules and ended at +0.245 ns of slow setup and +0.061 ns of fast hold with no slew or capacitance violator on the flow's extraction; its sign-off (without `--record`) passed `electrical` and `slack` (+0.245 ns slow setup, +0.061 ns fast hold, 75.1 mW, clock 24.05 mW, 50.65%) and failed `clocks` on 12 pins at 165.4 ps, behind a split gate standing 100 um from its four flip-flops, and `record`, which compares with release 1.0.1's figures when `--record` is left out. The electrical round of b126a86 also passed on run 31's second-round database (trial r3c: +0.039 to +0.042 ns setup, +0.057 to +0.062 ns hold, no slew or capacitance violator on the flow's extraction). No clean run of 72df5df has been made, so d18abf3's clock-pin slew and the new ECO rounds have not been through sign-off (runs: *Run 32 and release 1.1*).
 - The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed after three different attempts: the stock tree with lighter settings (trials T1 to T6), trees built on the port nets with split gates as sinks or subtrees (tA to tJ), and the split by count and span with a root buffer at the pin (r1 to r7, run 31). The best figure on a final database is 0.565 ns (run 31, `make clock-report`), the best at the tree stage 0.476 ns (tC). What limits it: `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely, with delay buffers ahead of the register tree (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
-- The ECO loss rule has failed three rounds that did lose slack (trials r3a and r3b on run 31's database, run 33's first round), each with its outputs renamed to `*_failed`. `make eco-loss-test`, its must-fail test on a planted delay cell, failed its first run because the planted cell went to a recovery path with 0.76 ns of slack and the round passed; f4d8e86 takes the worst path over every group (runs: *Run 32 and release 1.1*).
+- The ECO loss rule has failed three rounds that did lose slack (trials r3a and r3b on run 31's database, run 33's first round), each with its outputs renamed to `*_failed`. `make eco-loss-test`, its must-fail test on a planted delay cell, failed its first run because the planted cell went to a recovery path with 0.76 ns of slack and the round passed; with f4d8e86, which takes the worst path over every group, its second run passed: the round fell from +0.039 to -0.616 ns and failed (runs: *Run 32 and release 1.1*).
 
 CI (`.ci/run` in a clean clone with an empty HOME) passed at 553dff2 in 574 s, at adffa9a in 476 s, at 68ec3c8 (the flow and RTL of 51a31de) in 998 s while run 31 shared the machine, at 81da16b in 950 s while run 32 shared it, and at cb8c00e (the ECO rounds of 72df5df) in 1013 s while a continuation of run 33 shared it, with its flow and bench lanes side by side on at most 12 cores.
 
