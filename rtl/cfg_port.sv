@@ -40,6 +40,10 @@ module cfg_port (
   logic request_low_seen;
   logic launched;
   logic cut;
+  logic host_write;
+  logic [11:0] host_address;
+  logic [31:0] host_write_data;
+  logic launch;
 
   // Core reset seen from clk_cfg
   reset_sync u_core_reset_view (
@@ -79,20 +83,34 @@ module cfg_port (
     end
   end
 
+  // Host's direction, address and data, taken while idle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xfer_write <= 1'b0;
-      xfer_address <= '0;
+      host_write <= 1'b0;
+      host_address <= '0;
     end else if (state == IDLE) begin
-      xfer_write <= cfg_write;
-      xfer_address <= cfg_addr;
+      host_write <= cfg_write;
+      host_address <= cfg_addr;
     end
   end
 
-  // Write data, no reset
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      xfer_write_data <= cfg_wdata;
+      host_write_data <= cfg_wdata;
+    end
+  end
+
+  // The registers that cross with the request load only as an access is
+  // launched and have no reset. A port reset can meet an access that the
+  // core has already started, which then still reads them.
+  assign launch = (state == IDLE) && host_sampled && host_request && request_low_seen
+                  && (host_address != PORT_STATUS_ADDRESS);
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      xfer_write <= host_write;
+      xfer_address <= host_address;
+      xfer_write_data <= host_write_data;
     end
   end
 
@@ -126,11 +144,11 @@ module cfg_port (
               cfg_err <= 1'b1;
               cfg_ack <= 1'b1;
               state <= ANSWER;
-            end else if (xfer_address == PORT_STATUS_ADDRESS) begin
-              if (xfer_write && xfer_write_data[0]) begin
+            end else if (host_address == PORT_STATUS_ADDRESS) begin
+              if (host_write && host_write_data[0]) begin
                 cut <= 1'b0;
               end
-              cfg_rdata <= xfer_write ? '0 : {31'd0, cut};
+              cfg_rdata <= host_write ? '0 : {31'd0, cut};
               cfg_ack <= 1'b1;
               state <= ANSWER;
             end else begin

@@ -87,6 +87,7 @@ module cfg_regs (
   logic request_seen;
   logic [11:0] access_address;
   logic access_write;
+  logic [31:0] access_write_data;
   logic [2:0] memory_cycle;
 
   logic [1:0] shadow_modcod;
@@ -141,7 +142,7 @@ module cfg_regs (
 
   assign access_start = (state == IDLE) && cfg_running && request_seen;
   assign register_write = (state == DECODE) && access_write;
-  assign memory_access = register_write && (access_address == ADDRESS_MEM_CTRL) && !run && (xfer_write_data[2:0] <= LAST_MEMORY);
+  assign memory_access = register_write && (access_address == ADDRESS_MEM_CTRL) && !run && (access_write_data[2:0] <= LAST_MEMORY);
   assign memory_done = (state == MEMORY) && (memory_cycle == READ_DATA_CYCLE);
 
   // A reset leaves the machine in RELEASE, which waits for the request to be
@@ -208,13 +209,17 @@ module cfg_regs (
     .gated_clk   (access_clk)
   );
 
+  // The whole access is taken here, so that nothing later reads the crossing
+  // registers, whatever the register port does meanwhile
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_address <= '0;
       access_write <= 1'b0;
+      access_write_data <= '0;
     end else begin
       access_address <= xfer_address;
       access_write <= xfer_write;
+      access_write_data <= xfer_write_data;
     end
   end
 
@@ -293,7 +298,7 @@ module cfg_regs (
     if (!rst_n) begin
       run <= 1'b0;
     end else if (write_ctrl) begin
-      run <= xfer_write_data[0];
+      run <= access_write_data[0];
     end
   end
 
@@ -303,8 +308,8 @@ module cfg_regs (
       modcod_mismatch <= 1'b0;
       mem_err <= 1'b0;
     end else begin
-      modcod_mismatch <= mismatch_event || (modcod_mismatch && !(write_status && xfer_write_data[0]));
-      mem_err <= (write_mem_ctrl && run) || (mem_err && !(write_status && xfer_write_data[1]));
+      modcod_mismatch <= mismatch_event || (modcod_mismatch && !(write_status && access_write_data[0]));
+      mem_err <= (write_mem_ctrl && run) || (mem_err && !(write_status && access_write_data[1]));
     end
   end
 
@@ -363,18 +368,18 @@ module cfg_regs (
       shadow_modcod <= 2'd2;
       shadow_own_mod <= 2'd2;
     end else begin
-      shadow_modcod <= xfer_write_data[1:0];
-      shadow_own_mod <= xfer_write_data[5:4];
+      shadow_modcod <= access_write_data[1:0];
+      shadow_own_mod <= access_write_data[5:4];
     end
   end
 
   always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_offset <= '0;
-    end else if (xfer_write_data[11:0] > OFFSET_LIMIT) begin
+    end else if (access_write_data[11:0] > OFFSET_LIMIT) begin
       shadow_offset <= OFFSET_LIMIT;
     end else begin
-      shadow_offset <= xfer_write_data[11:0];
+      shadow_offset <= access_write_data[11:0];
     end
   end
 
@@ -382,7 +387,7 @@ module cfg_regs (
     if (!rst_n) begin
       shadow_step <= 32'h1010_1010;
     end else begin
-      shadow_step <= xfer_write_data;
+      shadow_step <= access_write_data;
     end
   end
 
@@ -390,7 +395,7 @@ module cfg_regs (
     if (!rst_n) begin
       shadow_spacing <= 12'h100;
     end else begin
-      shadow_spacing <= xfer_write_data[11:0];
+      shadow_spacing <= access_write_data[11:0];
     end
   end
 
@@ -398,7 +403,7 @@ module cfg_regs (
     if (!rst_n) begin
       shadow_des_amp <= 11'h400;
     end else begin
-      shadow_des_amp <= xfer_write_data[10:0];
+      shadow_des_amp <= access_write_data[10:0];
     end
   end
 
@@ -406,7 +411,7 @@ module cfg_regs (
     if (!rst_n) begin
       shadow_noise_target <= 16'h0800;
     end else begin
-      shadow_noise_target <= xfer_write_data[15:0];
+      shadow_noise_target <= access_write_data[15:0];
     end
   end
 
@@ -498,8 +503,8 @@ module cfg_regs (
       init_phase_d <= '0;
       init_phase_o <= '0;
     end else begin
-      init_phase_d <= xfer_write_data[15:0];
-      init_phase_o <= xfer_write_data[31:16];
+      init_phase_d <= access_write_data[15:0];
+      init_phase_o <= access_write_data[31:16];
     end
   end
 
@@ -508,8 +513,8 @@ module cfg_regs (
       init_amp <= 11'h200;
       init_scale <= 12'h200;
     end else begin
-      init_amp <= xfer_write_data[10:0];
-      init_scale <= xfer_write_data[27:16];
+      init_amp <= access_write_data[10:0];
+      init_scale <= access_write_data[27:16];
     end
   end
 
@@ -543,7 +548,7 @@ module cfg_regs (
     if (!rst_n) begin
       mem_wdata_low <= '0;
     end else begin
-      mem_wdata_low <= xfer_write_data;
+      mem_wdata_low <= access_write_data;
     end
   end
 
@@ -551,7 +556,7 @@ module cfg_regs (
     if (!rst_n) begin
       mem_wdata_high <= '0;
     end else begin
-      mem_wdata_high <= xfer_write_data;
+      mem_wdata_high <= access_write_data;
     end
   end
 
@@ -580,9 +585,9 @@ module cfg_regs (
       mem_select <= '0;
       mem_address <= '0;
     end else begin
-      mem_write <= xfer_write_data[16];
-      mem_select <= xfer_write_data[2:0];
-      mem_address <= xfer_write_data[15:8];
+      mem_write <= access_write_data[16];
+      mem_select <= access_write_data[2:0];
+      mem_address <= access_write_data[15:8];
     end
   end
 
