@@ -57,6 +57,7 @@ set gate_span 100
 split_clock_gates $block $gate_sinks $gate_span
 join_region $block
 detailed_placement
+report_gate_reach $block 60
 
 # Clock tree
 # The library's fanout limit of 8 holds on clock nets too, so leaf clusters
@@ -294,6 +295,7 @@ join_region $block
 detailed_placement
 estimate_parasitics -placement
 report_stage "after repair_timing"
+report_gate_reach $block 60
 puts "hold buffers inserted: $hold_buffers"
 
 # Clock figures

@@ -28,6 +28,22 @@ proc split_groups {points max_sinks max_span} {
                  [split_groups [lrange $sorted $left end] $max_sinks $max_span]]
 }
 
+# A gate that keeps its region's group while its group of sinks lies outside
+# the region would be legalized back into the region, away from its sinks.
+proc leave_foreign_region {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return
+  }
+  lassign [$inst getLocation] x y
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return
+    }
+  }
+  $group removeInst $inst
+}
+
 proc split_clock_gates {block max_sinks max_span} {
   set gates 0
   set copies 0
@@ -72,8 +88,39 @@ proc split_clock_gates {block max_sinks max_span} {
       }
       $gate setLocation $cx $cy
       $gate setPlacementStatus PLACED
+      leave_foreign_region $gate
       incr k
     }
   }
   puts "clock gates split: $gates gates, $copies copies, at most $max_sinks sinks and $max_span um (half perimeter) each"
+}
+
+# Clock gates far from their sinks
+# Prints the gates whose farthest clock pin lies more than limit um away
+# (Manhattan, from the gate's origin), the worst first.
+proc report_gate_reach {block limit} {
+  set units [$block getDbUnitsPerMicron]
+  set rows {}
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    lassign [$inst getLocation] gx gy
+    set reach 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [expr {max($reach, abs($x - $gx) + abs($y - $gy))}]
+      }
+    }
+    if {$reach > $limit * $units} {
+      lappend rows [list [expr {double($reach) / $units}] [$inst getName] [expr {double($gx) / $units}] [expr {double($gy) / $units}]]
+    }
+  }
+  puts [format "clock gates farther than %g um from a sink: %d of %d" $limit [llength $rows] $gates]
+  foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 9] {
+    puts [format "  %.1f um  %s at (%.1f, %.1f)" {*}$row]
+  }
 }
