@@ -185,7 +185,8 @@ Clocks
 paths between them are the register handshake and the reset synchronizers.
 Inside the block those paths are bounded by ``set_max_delay`` of one
 ``clk_core`` period with no hold check. The chip treats the two clocks as
-unrelated at this block. In ``shift`` both clocks run at 25 MHz (40 ns).
+unrelated at this block. ``clk_cfg`` may stop while no access is in progress.
+The streams carry on. In ``shift`` both clocks run at 25 MHz (40 ns).
 
 Each clock has a built tree from its pin. The insertion delay counts from the
 clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock

@@ -109,11 +109,12 @@ the datapath was started (see *Starting*).
 ``s_sym_tready`` is high only when the datapath runs and no accepted symbol is
 still waiting for its slot. A symbol waits from its acceptance until its slot
 starts. This rule keeps the latency bound for bursts: an accepted symbol waits
-at most for the slot in progress. While the slots are stopped because the LLR
-buffer is full, ``s_sym_tready`` is high as long as the 256-entry receive FIFO
-has room, so a short LLR stall costs the sender nothing. Once the slots run
-again, ``s_sym_tready`` stays low until every symbol in the FIFO has started
-its slot.
+at most for the slot in progress. While the slots are stopped because fewer
+than 16 half words of the LLR buffer are free (a stall from an empty block
+takes at least 1,264 symbols), ``s_sym_tready`` is high as long as the
+256-entry receive FIFO has room, so a short LLR stall costs the sender
+nothing. Once the slots run again, ``s_sym_tready`` stays low until every
+symbol in the FIFO has started its slot.
 
 The tag's ModCod is compared with the ModCod in use for that symbol. A
 difference sets ``STATUS.MODCOD_MISMATCH``; the symbol is demodulated with the
@@ -150,7 +151,7 @@ word is already filled, that word is closed with ``m_llr_tuser[1]`` set and an
 empty upper half, and the frame start opens the next word with
 ``m_llr_tuser[0]`` set. A frame start that falls into the lower half anyway
 sets ``m_llr_tuser[0]`` on its word and nothing more. A last lone symbol stays
-in the buffer until its word is completed or closed.
+in the buffer until its word is completed or closed, also after RUN = 0.
 
 ``m_llr_tvalid`` follows the AXI4-Stream rules: once high, it stays high with
 stable data until ``m_llr_tready`` is high. ``m_llr_tdata``, ``m_llr_tuser``
@@ -158,7 +159,9 @@ and ``m_llr_tvalid`` come straight from flip-flops, and every path from
 ``m_llr_tready`` ends at a flip-flop, so no path through the block joins an
 input to these outputs. The LLR buffer holds 512 words.
 While more than four frame starts wait in the buffer, the slots stop as they
-do for a full buffer.
+do for a full buffer. The slots already started still finish (with every
+symbol a frame start, a stall from empty takes 10 or 11 symbols beyond the
+receive FIFO).
 
 Latency
 -------
@@ -171,7 +174,7 @@ high and no earlier word waiting in the LLR buffer, each word is presented
 (``m_llr_tvalid`` high) no later than 36 cycles after the acceptance of the
 symbol that completes it, that is its upper symbol or the frame start that
 closes it. After a stall the first three waiting words leave in consecutive
-cycles and the rest at about one word every two cycles, and words queue
+cycles and the rest at one word every two cycles, and words queue
 behind them until the buffer is empty.
 
 The slots take one symbol every T = 4M/8 cycles for a constellation of M points
@@ -195,9 +198,11 @@ An access is a four-phase handshake on ``clk_cfg``:
 
 The request crosses to ``clk_core`` through a two-flop synchronizer and the
 acknowledge returns through another, while address, data and read data are
-held by the protocol. An access takes about 10 ``clk_cfg`` cycles from request
-to acknowledge. ``cfg_rdata`` is zero for a write. Addresses are word
-addresses. Reads of unlisted addresses return zero and writes to them are
+held by the protocol. The block raises ``cfg_ack`` at the seventh rising
+``clk_cfg`` edge after ``cfg_req`` rises for every register read and write, at
+the eighth or ninth for a MEM_CTRL write that performs a window access, and at
+the second for PORT_STATUS. ``cfg_rdata`` is zero for a write. Addresses are
+word addresses. Reads of unlisted addresses return zero and writes to them are
 ignored.
 
 ``cfg_err`` is 0 for every access that the block performs, PORT_STATUS
@@ -215,7 +220,8 @@ Registers
 All registers but ``PORT_STATUS`` live in ``clk_core`` and return to their reset
 values on a core reset. Registers marked *shadowed* are written into a shadow
 copy and read back from it; the shadow values take effect together at the next
-bank switch (see *Bank switches*).
+bank switch (see *Bank switches*). Bits outside the listed fields read as zero,
+and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +296,9 @@ bank switch (see *Bank switches*).
      - EPOCH
      - RO
      - 0
-     - [15:0] epoch in which the last shadow values took effect, [31:16]
-       current epoch (the epoch of the last symbol that started a slot).
+     - [15:0] epoch of the last bank switch that applied a shadow write (0
+       until then), [31:16] current epoch (the epoch of the last symbol that
+       started a slot).
    * - 0x012
      - SYMBOLS
      - RO
@@ -313,7 +320,7 @@ bank switch (see *Bank switches*).
      - WO
      -
      - [2:0] memory, [15:8] word address, [16] 1 for write. A write performs
-       the access (see *Memory test window*).
+       the access (see *Memory test window*). Reads as zero.
    * - 0x021, 0x022
      - MEM_WDATA_LO, _HI
      - RW
@@ -329,8 +336,9 @@ bank switch (see *Bank switches*).
      - RO, W1C
      - 0
      - [0] CUT: a request was cut by a reset (answered with ``cfg_err``).
-       Lives in ``clk_cfg``, is answered without crossing, and is cleared
-       only by ``rst_cfg_n`` or by writing 1.
+       Lives in ``clk_cfg`` and is answered at once without crossing, also
+       while the core is in reset. Cleared only by ``rst_cfg_n`` or by
+       writing 1.
 
 Starting
 --------
@@ -343,7 +351,9 @@ loads the estimates from INIT_PHASE and INIT_GAIN, applies the shadow registers
 then raises ``s_sym_tready`` and ``s_own_tready``. Symbol and own-symbol counts
 start at zero. Writing RUN = 0 later lowers both ready signals at once; the
 symbols already accepted are still demodulated and sent, and RUN = 1 carries on
-where the stream stopped. The configuration in use is not reloaded.
+where the stream stopped. A symbol that still waits for its own symbol starts
+its slot only after RUN = 1, because ``s_own_tready`` stays low. The
+configuration in use is not reloaded.
 
 Bank switches
 -------------
@@ -353,12 +363,13 @@ from that block, and the shadow registers that were written since the last
 switch are captured once that symbol has been scored. A register write
 acknowledged before symbol 256b + 255 is accepted takes effect in epoch b + 1.
 One acknowledged later takes effect in epoch b + 1 or a later one, because a
-full LLR buffer or a lagging own stream can delay the capture; EPOCH tells
-which. Without such stalls, a write acknowledged more than 40 ``clk_core``
-cycles after that acceptance takes effect in epoch b + 2 or later. The refreshed bank, the replica phasors, the LLR
-scale and the captured registers apply from symbol 256(b + 1) + J - 1, the
-first symbol of epoch b + 1. J is 14, 8 and 5 for QPSK, 8PSK and 16APSK, taken
-from the ModCod in use before the switch. Step sizes and NOISE_TARGET of epoch
+full LLR buffer or a lagging own stream can delay the capture. EPOCH tells
+which, unless another shadow write waits for the same capture. Without such
+stalls, a write acknowledged more than 40 ``clk_core`` cycles after that
+acceptance takes effect in epoch b + 2 or later. The refreshed bank, the
+replica phasors, the LLR scale and the captured registers apply from symbol
+256(b + 1) + J - 1, the first symbol of epoch b + 1. J is 14, 8 and 5 for
+QPSK, 8PSK and 16APSK, taken from the ModCod in use before the switch. Step sizes and NOISE_TARGET of epoch
 b + 1 are used first for the update that closes block b + 1.
 
 Memory test window
@@ -412,7 +423,10 @@ register port, this means:
 - The port sees a core reset at the second rising ``clk_cfg`` edge after
   ``rst_core_n`` falls (the third if a synchronizer resolves late). From the
   next edge on it holds back new requests and withdraws one that it has passed
-  to the core.
+  to the core. The port passes a request to the core at the second edge after
+  the one that first samples it, so a request that it first samples at the
+  first edge after ``rst_core_n`` falls, or later, waits. If a synchronizer
+  resolves late, one first sampled at that first edge is passed on and cut.
 - It sees the core running again at the fourth rising ``clk_cfg`` edge after
   ``rst_core_n`` rises (or the fifth). At the next edge it passes a waiting
   request on, or raises ``cfg_ack`` for a cut one.
@@ -422,8 +436,8 @@ register port, this means:
   perform that access. A register it wrote returns to its reset value with the
   rest of the core.
 - After a core reset the core takes a request only once it has seen the
-  request low, so a request that was already high when the reset began is never
-  performed after it.
+  request low, so a request that the port had passed on before it saw the
+  reset is never performed after it.
 
 ``rst_core_n`` must be held low for at least 40 ns (two ``clk_cfg`` periods)
 while both clocks run. The port only sees a core reset two or three edges late.
@@ -453,8 +467,9 @@ that is still in reset.
        ``cfg_ack`` rises exactly once with ``cfg_rdata`` = 0, ``cfg_err`` = 1
        and PORT_STATUS.CUT set. The access is not performed after the reset.
        A cut write to the memory window may or may not have reached the SRAM.
-       A request that rises while the port sees the core in reset waits, and
-       is performed normally after the reset with ``cfg_err`` = 0.
+       A request that the port has not passed on, such as one that rises
+       while the port sees the core in reset, waits and is performed normally
+       after the reset with ``cfg_err`` = 0.
    * - Core reset while ``cfg_ack`` is high
      - The access has been answered. ``cfg_ack`` and ``cfg_err`` fall once
        ``cfg_req`` has fallen, as usual, and the access is never performed
@@ -471,9 +486,11 @@ that is still in reset.
        first, without acknowledge, so a write is either performed whole or not
        at all. A request that is high at the port's first active edge (the
        third rising ``clk_cfg`` edge after ``rst_cfg_n`` rises) is answered as
-       cut (``cfg_ack`` once, ``cfg_rdata`` = 0, ``cfg_err`` = 1,
-       PORT_STATUS.CUT set) and is not performed after the reset. A write that
-       the core had already performed stays performed.
+       cut at the next edge, the fourth after ``rst_cfg_n`` rises or the fifth
+       if a synchronizer resolves late. The answer is ``cfg_ack`` once with
+       ``cfg_rdata`` = 0, ``cfg_err`` = 1 and PORT_STATUS.CUT set, and the
+       access is not performed after the reset. A write that the core had
+       already performed stays performed.
    * - Register access in the first cycle after a register-port reset
      - The port's flip-flops first sample on the third rising ``clk_cfg``
        edge after ``rst_cfg_n`` rises. A request that is high at that edge is
@@ -490,8 +507,9 @@ Meeting requests
    * - Requests
      - Outcome
    * - Write to a shadowed register while a capture takes place
-     - The capture takes the shadow value before or after the write; EPOCH
-       tells which epoch applied it.
+     - The capture takes the shadow value before or after the write. EPOCH
+       tells which epoch applied it, unless another shadow write waits for
+       the same capture.
    * - Two writes to one shadowed register before a switch
      - The later value takes effect; the earlier is never used.
    * - Host writes STATUS with 1 while the datapath sets the same bit

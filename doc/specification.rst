@@ -1,5 +1,5 @@
 Paired-carrier soft demodulator
-========================
+===============================
 The demodulator sits between timing recovery and the LDPC decoder of the modem.
 Its transponder channel carries the far terminal's carrier and the echo of our
 own uplink on top of each other. We do not cancel the echo. For every received
@@ -377,9 +377,9 @@ is running by then, because its own reset synchronizer released it within two
 
 After its own reset ``cfg_regs`` starts in RELEASE, and its request
 synchronizer resets to 1, so it leaves RELEASE only on a real low sample of the
-request. A request that was already high when a core reset began may have been
-performed before it, so the core never takes it again, and the port withdraws
-it and answers it as cut.
+request. A request that the port had passed on when a core reset began may
+have been performed before it, so the core never takes it again, and the port
+withdraws it and answers it as cut.
 
 This relies on the minimum width of ``rst_core_n`` that the interface document
 gives (section *Resets*). The port can still launch a request up to 40 ns after

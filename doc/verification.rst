@@ -368,9 +368,10 @@ Property checks
      - Equal metrics go to the lower label, then the lower replica, and a
        lower metric wins over a lower label.
    * - Noise-free signs
-     - Symbols built exactly on a joint hypothesis give non-zero LLRs whose
-       signs equal the sent bits, in the byte order of the LLR stream, for
-       every constellation and code 3.
+     - Symbols built exactly on a joint hypothesis, where no other joint
+       hypothesis lands on the same point, give non-zero LLRs whose signs
+       equal the sent bits, in the byte order of the LLR stream, for every
+       constellation and code 3.
    * - OFFSET clamp
      - 4095 and 3841 are stored as 3840, and symbol 3840 then needs own
        symbol 0.
