@@ -28,20 +28,28 @@ proc split_groups {points max_sinks max_span} {
                  [split_groups [lrange $sorted $left end] $max_sinks $max_span]]
 }
 
-# A gate that keeps its region's group while its group of sinks lies outside
-# the region would be legalized back into the region, away from its sinks.
-proc leave_foreign_region {inst} {
-  set group [$inst getGroup]
-  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+# Region of a gate copy
+# The detailed placer keeps cells that are not in a region's group out of it,
+# even out of an inclusive band, so a gate whose flip-flops all lie in one
+# band (the lane operand registers) is pushed to the band's far edge, 100 um
+# from them, unless it joins their group. A gate whose sinks share no group
+# leaves its own group, which would draw it back into that region.
+proc join_sink_group {gate points} {
+  set groups [lsort -unique [lmap p $points {[[lindex $p 2] getInst] getGroup}]]
+  set current [$gate getGroup]
+  set target NULL
+  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+    set target [lindex $groups 0]
+  }
+  if {$current eq $target} {
     return
   }
-  lassign [$inst getLocation] x y
-  foreach box [[$group getRegion] getBoundaries] {
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      return
-    }
+  if {$current ne "NULL"} {
+    $current removeInst $gate
   }
-  $group removeInst $inst
+  if {$target ne "NULL"} {
+    $target addInst $gate
+  }
 }
 
 proc split_clock_gates {block max_sinks max_span} {
@@ -88,7 +96,7 @@ proc split_clock_gates {block max_sinks max_span} {
       }
       $gate setLocation $cx $cy
       $gate setPlacementStatus PLACED
-      leave_foreign_region $gate
+      join_sink_group $gate $group
       incr k
     }
   }
