@@ -210,10 +210,13 @@ finding and where it stands; a status names the run that gave it.
        access that has started in the core finishes. ``rst_core_n`` must be
        low for at least 40 ns.
      - ``make check-reset-domains`` (no flop cleared from the other domain's
-       reset); unit bench ``cfg_port_tb`` (reset swept across the write);
-       bench run ``cfg_reset``
+       reset); unit benches ``cfg_port_tb`` (reset swept across the write)
+       and ``cfg_reset_tb`` (the same with the host changing its bus during
+       the reset); bench run ``cfg_reset``
      - fixed: check-reset-domains failed on d474172 (11 registers) and passes
-       at b75aeda; unit bench passes
+       at b75aeda; unit benches pass. ``cfg_reset_tb`` failed on the RTL
+       before 659a2e0, whose crossing registers followed the host's bus
+       during a port reset, and passes at 659a2e0
    * - R16
      - medium
      - Settings written after a core reset and before traffic were thought

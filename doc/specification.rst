@@ -332,7 +332,11 @@ Clocks and resets
 
 The only crossing is the register handshake. ``cfg_req`` and the acknowledge
 each pass a two-flop synchronizer, and address, data and read data are
-qualified by them. Each reset is asserted asynchronously and released through
+qualified by them. The direction, address and write data cross from registers
+in ``cfg_port`` that load only as an access is launched and have no reset, and
+``cfg_regs`` takes all three when it starts the access. A register-port reset
+that meets a started access therefore cannot change what the core writes, and
+a write is performed whole or not at all. Each reset is asserted asynchronously and released through
 a two-flop synchronizer of its own clock. In ``test_mode`` the flip-flop resets
 come straight from the pins.
 
@@ -355,7 +359,8 @@ one more edge whenever a synchronizer flip-flop resolves late:
    * - ``rst_cfg_n`` falls
      - ``cfg_regs`` sees it at ``clk_core`` edge 2 and clears at edge 3. It
        finishes an access in DECODE or MEMORY first (at most five more
-       cycles) and then waits in RELEASE with ``xfer_ack`` low.
+       cycles), with the direction, address and data that it took at the
+       start, and then waits in RELEASE with ``xfer_ack`` low.
    * - ``rst_cfg_n`` rises
      - The clear in ``cfg_regs`` ends at ``clk_core`` edge 4, before the
        port's first active edge (``clk_cfg`` edge 3).
@@ -657,6 +662,22 @@ Changes after the freeze:
      - the census of run 26's clock network (runs, *Clock network of run 26,
        before the planned tree*), which found 83 ungated enables worth an
        estimated 14.2 mW
+   * - 659a2e0
+     - ``cfg_port`` registers the host's direction, address and data while
+       idle and loads the crossing registers (``xfer_write``,
+       ``xfer_address``, ``xfer_write_data``) from them only as it launches
+       an access, with no reset. ``cfg_regs`` takes the write data at
+       ``access_start`` with the address and direction, and every write
+       strobe and the memory window command read that copy. 77 flip-flops
+       are added, and the access times are unchanged.
+     - a register write of INIT_PHASE (0x91A6_7EB6 over 0xC6B3_0947) whose
+       request was withdrawn by ``rst_cfg_n`` 78 or 80 ns after ``cfg_req``
+       rose, with the host driving ``cfg_wdata`` = 0 during the reset, left
+       INIT_PHASE = 0x0000_0000. A MEM_CTRL write for history word 89
+       withdrawn 76 ns after the request wrote word 235, named by the bus
+       during the reset. ``cfg_port`` reloaded the write data on every edge
+       of IDLE and cleared address and direction with its reset, while
+       ``cfg_regs`` read the data a cycle after the access had started.
 
 Unit interfaces
 ---------------

@@ -685,6 +685,23 @@ behaviour at the ports. On the RTL of commit b75aeda each register read the
 old value 16 times and the new one 16 times, and the run also passed with
 ``clk_cfg`` started 5.1, 11.7 and 17.3 ns late (``+cfg_offset_ns``).
 
+The unit bench ``cfg_reset_tb`` (``make unit``, in CI) covers a host that is
+reset with the port. In 3,804 cases it lowers ``cfg_req`` as ``rst_cfg_n``
+falls and drives zero, noise, another register's address or another memory
+command on ``cfg_addr``, ``cfg_write`` and ``cfg_wdata`` until the reset ends.
+The fall is swept in 1 ns steps from 30 to 130 ns after ``cfg_req`` rises for
+seven register writes, and from 50 to 110 ns for four MEM_CTRL writes, at four
+phases of ``clk_core``. A register must then read its old or new value whole,
+the named SRAM word must hold its old or new data, every other word of the six
+SRAMs must be unchanged, and each sweep must see both outcomes. The bench also
+requires ``xfer_write``, ``xfer_address`` and ``xfer_write_data`` to hold from
+the rise of ``xfer_request`` until five ``clk_core`` edges after it falls,
+since a simulation cannot show a capture that meets a changing crossing
+register. On the RTL before commit 659a2e0 it failed 2,804 cases in Verilator
+and Icarus alike, 68 of them with a wrong register value or a window access
+that no request named (reset 74 to 78 ns after the request), and at 659a2e0
+it passes.
+
 Settings written before RUN
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -79,6 +79,7 @@ run_bench() {
 
 status=0
 run_bench cfg_port_tb rtl/cfg_port.sv rtl/cfg_regs.sv || status=1
+run_bench cfg_reset_tb rtl/cfg_port.sv rtl/cfg_regs.sv || status=1
 run_bench align_tb rtl/align.sv || status=1
 run_bench llr_out_tb rtl/llr_out.sv || status=1
 exit $status
