@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 out=build/rtl_io
 mkdir -p "$out"
 
-for tool in verilator iverilog vvp yosys make; do
+for tool in verilator iverilog vvp yosys make patch; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL run_io: $tool not found"
     exit 1
@@ -82,4 +82,30 @@ run_bench cfg_port_tb rtl/cfg_port.sv rtl/cfg_regs.sv || status=1
 run_bench cfg_reset_tb rtl/cfg_port.sv rtl/cfg_regs.sv || status=1
 run_bench align_tb rtl/align.sv || status=1
 run_bench llr_out_tb rtl/llr_out.sv || status=1
+
+# cfg_reset_tb must fail on the register port from before commit 659a2e0
+bad=$out/cfg_reset_bad
+rm -rf "$bad"
+mkdir -p "$bad/rtl"
+cp rtl/cfg_port.sv rtl/cfg_regs.sv "$bad/rtl/"
+if ! patch -s -d "$bad" -p1 < tests/cases/cfg_reset_bad/before_659a2e0.patch > "$bad/patch.log" 2>&1; then
+  cat "$bad/patch.log"
+  echo "FAIL cfg_reset_bad: the patch does not apply"
+  status=1
+elif ! iverilog -g2012 -DFUNCTIONAL -s cfg_reset_tb -o "$bad/bench.vvp" tests/unit/cfg_reset_tb.sv \
+    "$bad/rtl/cfg_port.sv" "$bad/rtl/cfg_regs.sv" "${library[@]}" "${models[@]}" > "$bad/iverilog.log" 2>&1; then
+  tail -20 "$bad/iverilog.log"
+  echo "FAIL cfg_reset_bad: Icarus build"
+  status=1
+else
+  vvp -n "$bad/bench.vvp" > "$bad/icarus.log" 2>&1 || true
+  verdict=$(grep -m1 -o "FAIL cfg_reset_tb, [0-9]* of [0-9]* cases failed.*" "$bad/icarus.log" || true)
+  if [ -z "$verdict" ] || grep -q "^PASS cfg_reset_tb" "$bad/icarus.log"; then
+    tail -20 "$bad/icarus.log"
+    echo "FAIL cfg_reset_bad: the bench did not fail on the old register port"
+    status=1
+  else
+    echo "cfg_reset_bad fails as it must: ${verdict#FAIL }"
+  fi
+fi
 exit $status
