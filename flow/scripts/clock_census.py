@@ -573,10 +573,11 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    out = os.path.abspath(arguments.out)
-    repository = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-    if os.path.commonpath([out, repository]) == repository:
-        fail(f"{out} is inside the repository")
+    out = os.path.realpath(arguments.out)
+    repository = os.path.realpath(os.path.join(os.path.dirname(__file__), "..", ".."))
+    build = os.path.join(repository, "build")
+    if os.path.commonpath([out, repository]) == repository and os.path.commonpath([out, build]) != build:
+        fail(f"{out} is inside the repository, outside its build folder")
 
     final_odb = need_file(os.path.join(arguments.build, "6_final.odb"))
     cts_odb = need_file(os.path.join(arguments.build, "4_cts.odb"))
@@ -883,19 +884,29 @@ def main():
     # spends its internal power on the clock alone, so the median energy per
     # cycle of such flops stands for the clock pin's internal power. The
     # flop's share of its leaf net's switching power is added.
+    # A cell with no still flop on a free-running clock is measured on still
+    # flops behind a gate, per cycle of their gated clock.
     still = {}
+    still_gated = {}
     for clock, tree in trees.items():
         for iterm, level, gate in tree["sinks"]:
             inst = iterm.getInst()
-            if gate is not None:
-                continue
             d_rate = pin_activity(activity, inst.findITerm("D"))[0]
             q_rate = pin_activity(activity, inst.findITerm("Q"))[0]
             scan_rate = pin_activity(activity, inst.findITerm("SCD"))[0]
-            if d_rate == 0 and q_rate == 0 and scan_rate == 0:
+            if d_rate != 0 or q_rate != 0 or scan_rate != 0:
+                continue
+            if gate is None:
                 energy = power[plain(inst.getName())][1] / frequency[clock]
                 still.setdefault(inst.getMaster().getName(), []).append(energy)
-    clock_pin_energy = {cell: statistics.median(values) for cell, values in still.items()}
+                continue
+            clk_rate = pin_activity(activity, gate.findITerm("CLK"))[0]
+            gclk_rate = pin_activity(activity, gate.findITerm("GCLK"))[0]
+            if clk_rate > 0 and gclk_rate > 0:
+                energy = power[plain(inst.getName())][1] / (frequency[clock] * gclk_rate / clk_rate)
+                still_gated.setdefault(inst.getMaster().getName(), []).append(energy)
+    clock_pin_energy = {cell: statistics.median(values) for cell, values in still_gated.items()}
+    clock_pin_energy.update({cell: statistics.median(values) for cell, values in still.items()})
     gate_internal = statistics.median(power[plain(name)][1] for tree in trees.values()
                                       for name, (inst, level, gate) in tree["cells"].items()
                                       if is_clock_gate(inst.getMaster().getName()))
@@ -981,6 +992,8 @@ def main():
     summary["dummy_loads"] = len(dummy_rows)
     summary["clock_pin_energy_fj"] = {cell: value * 1e15 for cell, value in clock_pin_energy.items()}
     summary["still_flip_flops"] = {cell: len(values) for cell, values in still.items()}
+    summary["still_gated_flip_flops"] = {cell: len(values) for cell, values in still_gated.items()
+                                         if cell not in still}
     summary["clock_gate_internal_uw"] = gate_internal * 1e6
     summary["enable_flip_flops_unresolved"] = len(unresolved)
     TABLES[os.path.join(out, "summary.json")] = json.dumps(summary, indent=1, sort_keys=True) + "\n"
