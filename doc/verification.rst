@@ -873,7 +873,7 @@ test at the ports can catch them:
   are ready 8 cycles after a capture and the earliest replica switch comes 9
   cycles after it, so the interlock never acts. It guards a margin of one
   cycle.
-- ``rtl/cfg_port.sv`` line 150: bit 1 of the state value under
+- ``rtl/cfg_port.sv`` line 168: bit 1 of the state value under
   ``if (core_running)`` stuck at 1. That value is ``ANSWER`` (2'b10), whose
   bit 1 is already 1, so the mutant is equivalent. The tool did not prove it.
 
