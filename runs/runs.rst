@@ -525,18 +525,18 @@ estimate of each stage unless the row says sign-off.
      - -3.66
      - +0.062, -0.104
      - 0
-     - 
-     - 
+     -
+     -
      - *Route markers in the register-file fence, and release 1.0.1*
    * - 26 rt8, rt6
      - 7c49830 stage
      - main route of run 26's global route at 8 and 6 threads, same database as run 28's
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0 markers
-     - 
+     -
      - *Route markers in the register-file fence, and release 1.0.1*
    * - 28
      - 7c49830
@@ -562,11 +562,11 @@ estimate of each stage unless the row says sign-off.
      - 553dff2 trials
      - tree trials: smaller buffers, no dummy loads, gates at their sinks, buf_8 tree level; mean insertion 2.369 to 2.491 ns at the tree stage
      - -0.265 to -0.597 (global route)
-     - 
-     - 
+     -
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - *First trials of the planned tree, spare cells and ECO timing*
    * - 29 T6
      - 7c49830 + trial
@@ -575,8 +575,8 @@ estimate of each stage unless the row says sign-off.
      - -3.51
      - +0.041, -0.065
      - 0
-     - 
-     - 
+     -
+     -
      - *First trials of the planned tree, spare cells and ECO timing*
    * - tA to tJ
      - 05341df trials
@@ -584,19 +584,19 @@ estimate of each stage unless the row says sign-off.
      - -0.158 to -0.869 (global route, tA, tE, tF, tG)
      - -1.78 (tG)
      - -0.109, -0.180 (tG)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - *Planned tree, gated registers and release 1.1*
    * - 30
      - f2aec5c
      - clean make signoff with the gated RTL and tG's tree; stopped in the tree stage at -2.527 ns before repair, register arrivals 1.779 to 3.206 ns (trial r1)
      - -0.008 (tree stage, r1)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - *Planned tree, gated registers and release 1.1*
    * - 30 r1 to r5
      - f2aec5c trials
@@ -604,9 +604,9 @@ estimate of each stage unless the row says sign-off.
      - -0.525 (global route, r5)
      - -9.05
      - -0.115, -0.212
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - *Planned tree, gated registers and release 1.1*
    * - 31
      - 51a31de
@@ -648,3 +648,23 @@ estimate of each stage unless the row says sign-off.
      - 0
      - 1,716,303 (design area before the round, flow)
      - *Run 32 and release 1.1*
+   * - 34
+     - 7b805c1
+     - clean make signoff FLOW_THREADS=12; stopped in detailed route once its tree stage listed 121 of 1,787 clock gates more than 60 um from a flip-flop (split copies pushed out of the lane bands)
+     - -0.535 (global route, after repair)
+     -
+     -
+     - 0
+     -
+     -
+     - *Run 35 and release 1.1*
+   * - 35
+     - 6327700
+     - clean make signoff FLOW_THREADS=12 SIGNOFF_CORES=8: SIGNOFF PASS (29 passed), every own check passed; --release and make handoff-check passed; 75.6 mW, clock 24.73 mW; release 1.1
+     - +0.077 (sign-off)
+     - 0
+     - +0.201, +0.062 (sign-off)
+     - 0
+     - 0
+     - 1,320,700 (sign-off)
+     - *Run 35 and release 1.1*
