@@ -10,14 +10,15 @@ What the block does at its ports is given in the *Interface* document, and the
 plan with its floorplan and clocking in the specification (*Paired-carrier
 soft demodulator*).
 
-The figures come from run 28, a ``make signoff`` of commit 7c49830 in a
+The figures come from run 35, a ``make signoff`` of commit 6327700 in a
 fresh clone with an empty build folder, which also wrote the views (runs:
-*Route markers in the register-file fence, and release 1.0.1*). Sign-off
-ended SIGNOFF PASS with 29 checks passed, every own check passed (``make
-check-final`` at 52.5% utilization), and ``make handoff-check`` passed. This
-is release 1.0.1. Its RTL is that of release 1.0 (run 26), and only the
-route stage differs, so the block's outline, pins, grid and ports are those
-of release 1.0, while slacks and clock arrivals moved by up to 0.03 ns.
+*Run 35 and release 1.1*). Sign-off ended SIGNOFF PASS with 29 checks
+passed, every own check passed (``make check-final`` at 50.9% utilization),
+and ``make handoff-check`` passed. This is release 1.1. It keeps the outline,
+pins, grid and ports of release 1.0, but its register-port crossing, the
+clock gates on the load-enabled registers, the clock tree and the spare
+cells are new, so its slacks and clock arrivals are not those of release
+1.0.1.
 
 Views
 -----
@@ -51,15 +52,15 @@ final database.
      - The pin file (``flow/demod.pins``).
 
 ``make handoff-check`` reads the views back as the chip does and writes a
-report per view into ``views/readback/``. On run 28 the LEF, both Liberty
-views, the netlist and the GDS passed it (see *Port timing*). ``make clock-report`` writes the clock figures of this
-document.
+report per view into ``views/readback/``. On run 35 the LEF, both Liberty
+views, the netlist and the GDS passed it (see *Port timing*). ``make
+clock-report`` writes the clock figures of this document.
 
 Outline and pins
 ----------------
 
 The die is 1475.52 x 2354.94 um and the core lies 10.08 um inside it on the
-west and east edges and 11.34 um on the south and north. Run 26's LEF has
+west and east edges and 11.34 um on the south and north. Run 35's LEF has
 this outline and all 222 signal pins where the pin file puts them, as
 ``make handoff-check`` read it back. The block is placed in R0. A mirrored or
 rotated placement would move the buses off the west edge or reverse their
@@ -124,13 +125,13 @@ corner to the first pin of the group.
 The LLR group sits between 142.0 and 198.2 um below the north edge, level
 with the channel between the two LLR SRAMs. The north-west stack of SRAMs
 (``u_llr_ram0``, ``u_llr_ram1`` and ``u_hist_ram``) stands 120.42 um east of
-the core's west edge on run 28, as on runs 22 and 26 (``make check-final``). The
-corridor between the stack and the edge is kept free of cells beside the
-SRAMs and stays open beside the channel, so the LLR output register can sit
-close to its pins. Run 26's LEF obstructs Metal1 to TopMetal1 from the west
-edge to x = 1466.07 um over the full height (``make handoff-check``), so the
-chip routes to each pin from outside the outline. The 9.45 um strip along
-the east edge is left free in the LEF, and TopMetal2 is free everywhere.
+the core's west edge on run 35 (``make check-final``). The corridor between
+the stack and the edge is kept free of cells beside the SRAMs and stays open
+beside the channel, so the LLR output register can sit close to its pins.
+Run 35's LEF obstructs Metal1 to TopMetal1 from the west edge to
+x = 1465.44 um over the full height (``make handoff-check``), so the chip
+routes to each pin from outside the outline. The 10.08 um strip along the
+east edge is left free in the LEF, and TopMetal2 is free everywhere.
 
 Power grid
 ----------
@@ -169,9 +170,9 @@ strap through TopVia2. The Metal1 rails reach TopMetal1 through via stacks at
 every strap, and the SRAMs through their Metal5 straps, so the block has no
 supply path of its own between straps other than the thin rails.
 
-Sign-off's static IR drop on run 28 (check ``ir``) was 0.161% on ``VDD``
-(1.93 mV) and 0.146% on ``VSS`` (1.75 mV) against the specification's 3% per
-rail, with 114.3 mW from the bench workload at the typical corner (check
+Sign-off's static IR drop on run 35 (check ``ir``) was 0.096% on ``VDD``
+(1.16 mV) and 0.109% on ``VSS`` (1.31 mV) against the specification's 3% per
+rail, with 75.6 mW from the bench workload at the typical corner (check
 ``power``). That check feeds each net at all of its TopMetal1 pin shapes,
 along the whole length of every strap, as an ideal supply. The chip's
 TopMetal2 feeds each strap only where it crosses, so the drop inside the
@@ -188,12 +189,15 @@ Inside the block those paths are bounded by ``set_max_delay`` of one
 unrelated at this block. ``clk_cfg`` may stop while no access is in progress.
 The streams carry on. In ``shift`` both clocks run at 25 MHz (40 ns).
 
-Each clock has a built tree from its pin. The insertion delay counts from the
-clock pin with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock
-pins of the flip-flops (SRAMs left out), midway between the early and late
-arrival under the 5% derates. The skew is the spread of those latencies.
+Each clock has a tree built from its pin with ``sg13g2_buf_4`` leaves and no
+dummy loads. Every clock gate is copied for each group of at most 4 of its
+flip-flops within 100 um and drives them with no buffer below it
+(specification, *Clock tree*). The insertion delay counts from the clock pin
+with the SDC's ``sg13g2_buf_4`` driver on the port, to the clock pins of the
+flip-flops (SRAMs left out), midway between the early and late arrival under
+the 5% derates. The skew is the spread of those latencies.
 
-.. list-table:: Insertion delay and skew, run 28, ``make clock-report`` (flow's extraction, nominal RC)
+.. list-table:: Insertion delay and skew, run 35, ``make clock-report`` (flow's extraction, nominal RC)
    :header-rows: 1
 
    * - Clock
@@ -205,46 +209,46 @@ arrival under the 5% derates. The skew is the spread of those latencies.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 7,362
-     - 2.077
-     - 2.461
-     - 2.695
-     - 0.618
+     - 7,394
+     - 1.394
+     - 1.600
+     - 1.932
+     - 0.538
    * - ``clk_core``
      - fast
-     - 7,362
-     - 0.971
-     - 1.150
-     - 1.313
-     - 0.342
+     - 7,394
+     - 0.666
+     - 0.783
+     - 0.938
+     - 0.272
    * - ``clk_cfg``
      - slow
-     - 96
-     - 0.455
-     - 0.461
-     - 0.469
-     - 0.014
+     - 141
+     - 0.521
+     - 0.596
+     - 0.734
+     - 0.212
    * - ``clk_cfg``
      - fast
-     - 96
-     - 0.197
-     - 0.204
-     - 0.209
-     - 0.012
+     - 141
+     - 0.227
+     - 0.265
+     - 0.332
+     - 0.105
 
 With its own parasitics, 12% more capacitance at the slow corner and 12% less
-at the fast one, sign-off measured a mean of 2.525 and 1.119 ns for
-``clk_core`` and 0.470 and 0.200 ns for ``clk_cfg`` on run 28 (check
+at the fast one, sign-off measured a mean of 1.664 and 0.749 ns for
+``clk_core`` and 0.614 and 0.258 ns for ``clk_cfg`` on run 35 (check
 ``clocks``). The Liberty views carry the spread as minimum and maximum clock
 tree paths of each clock pin, which a chip tree builder uses as the block's
-insertion delay. Run 28's slow view (``make handoff``) gives 1.90 to 2.63 ns
-for ``clk_core`` and 0.37 to 0.39 ns for ``clk_cfg``.
+insertion delay. Run 35's slow view (``make handoff``) gives 1.19 to 1.97 ns
+for ``clk_core`` and 0.41 to 0.64 ns for ``clk_cfg``.
 
 The port budgets count from the clock's mean arrival, taken at the register
 nearest to it, and the port registers of every interface lie close to that
 mean:
 
-.. list-table:: Port registers, run 28, ``make clock-report``
+.. list-table:: Port registers, run 35, ``make clock-report``
    :header-rows: 1
 
    * - Interface
@@ -256,31 +260,31 @@ mean:
    * - symbol input
      - ``clk_core``
      - 34
-     - 2.452
-     - -0.009
-     - +0.003
+     - 1.619
+     - +0.019
+     - +0.023
    * - own-symbol input
      - ``clk_core``
      - 29
-     - 2.435
-     - -0.027
-     - -0.006
+     - 1.601
+     - +0.001
+     - +0.009
    * - LLR output
      - ``clk_core``
      - 90
-     - 2.462
-     - 0.000
-     - +0.017
+     - 1.631
+     - +0.031
+     - +0.025
    * - register port
      - ``clk_cfg``
      - 80
-     - 0.462
-     - +0.001
-     - +0.001
+     - 0.578
+     - -0.018
+     - -0.010
 
 With sign-off's parasitics every one of the 153 ``clk_core`` port registers
-lies within 0.158 ns of the mean at the slow corner, and the 80 ``clk_cfg``
-port registers within 0.008 ns (run 28, check ``clocks``).
+lies within 0.232 ns of the mean at the slow corner, and the 80 ``clk_cfg``
+port registers within 0.147 ns (run 35, check ``clocks``).
 
 The chip's tree should therefore bring the block's clock pins about one mean
 insertion delay ahead of the neighbours' flip-flops, so that the budgets
@@ -354,38 +358,38 @@ OCV.
      - 3.0 / 0
      - 3.0 / 0
      - timing recovery, next to the block
-     - +1.833
-     - +0.082
+     - +1.776
+     - +0.076
    * - own symbol
      - ``clk_core``
      - 3.7 / 0
      - 3.7 / 0
      - delay-line controller, across the die
-     - +0.777
-     - +0.065
+     - +0.805
+     - +0.102
    * - LLR
      - ``clk_core``
      - 3.3 / 0
      - 3.3 / 0
      - LDPC decoder
-     - +0.574
-     - +0.158
+     - +0.161
+     - +0.276
    * - register port
      - ``clk_cfg``
      - 10.0 / 0
      - 10.0 / 0
      - register host
-     - +7.160
-     - +0.067
+     - +7.619
+     - +0.090
 
-The slacks are sign-off's on run 28 (check ``slack`` and its timing of the
+The slacks are sign-off's on run 35 (check ``slack`` and its timing of the
 ``func`` mode), per interface at its worst port. In setup that port is
 ``s_sym_tvalid`` for the symbol bus and ``s_own_tvalid`` for the own-symbol
-bus, and in hold it is ``s_sym_tdata[22]`` and ``s_own_tdata[2]``. For the
-register port it is ``cfg_wdata[2]`` in setup and ``cfg_req`` in hold. The
+bus, and in hold it is ``s_sym_tdata[7]`` and ``s_own_tdata[1]``. For the
+register port it is ``cfg_wdata[5]`` in setup and ``cfg_req`` in hold. The
 LLR figures are those of ``m_llr_tready``. The LLR outputs are driven straight
-from the output register and have +2.129 ns of setup (``m_llr_tdata[3]``)
-and +0.161 ns of hold (``m_llr_tdata[5]``). The cycles at the LLR port are
+from the output register and have +1.662 ns of setup (``m_llr_tdata[46]``)
+and +0.182 ns of hold (``m_llr_tdata[7]``). The cycles at the LLR port are
 given in the *Interface* document (sections *LLR stream* and *Latency*).
 
 The budgets assume this of the neighbours:
@@ -416,8 +420,8 @@ derates them as any cell's. The setup and hold arcs of the inputs are
 measured again in a session of their own (``view_margins.tcl``): with the
 block's 5% derates and the SDC's ``sg13g2_buf_4`` on the inputs, less that
 driver's own delay, after a nominal pass that must give the model's own
-values within 2 ps. On run 28 those values are up to 0.257 ns above the
-nominal ones at the slow corner and 0.105 ns at the fast one. So the chip:
+values within 2 ps. On run 35 those values are up to 0.244 ns above the
+nominal ones at the slow corner and 0.096 ns at the fast one. So the chip:
 
 - applies ``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, as
   the block's SDC does, and no ``-cell_check`` derate, which would count the
@@ -436,10 +440,10 @@ paths and early for hold paths, as a negative latency, less the share of the
 SDC's driver on the clock port, which the views' arcs do not contain (a
 second flat session times the reference registers from an ideal edge). The
 check compares every port's slack there with the slack of the block timed
-flat with sign-off's parasitics, and allows 20 ps. Both views of run 28
+flat with sign-off's parasitics, and allows 20 ps. Both views of run 35
 passed:
 
-.. list-table:: Liberty readback against the flat block, run 28, ``make handoff-check``
+.. list-table:: Liberty readback against the flat block, run 35, ``make handoff-check``
    :header-rows: 1
    :widths: 40 30 30
 
@@ -447,34 +451,36 @@ passed:
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - ``s_sym_tdata``, ``s_sym_tvalid`` (33)
-     - -0.0001 to +0.0001
-     - -0.0001 to +0.0000
+     - -0.0001 to +0.0002
+     - -0.0002 to -0.0000
    * - ``s_own_tdata``, ``s_own_tvalid`` (17)
-     - -0.0001 to +0.0000
-     - -0.0001 to +0.0000
+     - -0.0001 to +0.0001
+     - -0.0001 to -0.0000
    * - ``m_llr_tready``
-     - -0.0001
+     - +0.0002
      - -0.0001
    * - register port inputs (46)
-     - -0.0003 to +0.0001
-     - -0.0001 to -0.0000
+     - -0.0001 to +0.0002
+     - -0.0002 to -0.0000
    * - ``s_sym_tready``, ``s_own_tready``
-     - +0.0001 to +0.0002
-     - -0.0001
+     - +0.0003
+     - -0.0002
    * - ``m_llr_*`` outputs (67)
-     - -0.0001 to +0.0006
+     - -0.0005 to +0.0003
      - -0.0003 to -0.0000
    * - register port outputs (34)
-     - +0.0002 to +0.0010
-     - -0.0009 to -0.0000
+     - +0.0001 to +0.0009
+     - -0.0004 to +0.0001
 
 The figures are view minus flat, so a positive one is the view's optimism.
 The flat session matches sign-off's own line for every port that sign-off
 lists as an endpoint's worst path (0.0000 ns apart at the slow corner, 0.0001
-ns at the fast one, run 28). Where an input's worst path ends at a register whose
-worst path starts elsewhere, as ``s_sym_tvalid``'s does, sign-off lists the
-input only with a path of more slack, and the check asks only that the flat
-figure be no higher. The views of run 25, written before the derates and
+ns at the fast one, run 35). Where an input's worst path ends at a register
+whose worst path starts elsewhere, as ``s_sym_tvalid``'s does, sign-off lists
+the input only with a path of more slack, and the check asks only that the
+flat figure be no higher. On run 35 the flat block gives ``s_sym_tvalid``
++1.323 ns of setup at the slow corner, against the +1.776 ns of sign-off's
+line in the table above. The views of run 25, written before the derates and
 the driver were measured into the checks, had read the LLR outputs up to
 0.149 ns and the input holds up to 0.129 ns optimistic (runs: *Liberty views
 that match the flat block*).
@@ -489,7 +495,7 @@ Scan
 Every flip-flop is a scan flip-flop on one of eight chains, and no chain mixes
 the clocks. The SRAMs are not on the chains.
 
-.. list-table:: Chains, run 28 (``make check-scan``)
+.. list-table:: Chains, run 35 (``make check-scan``)
    :header-rows: 1
 
    * - Chains
@@ -498,15 +504,15 @@ the clocks. The SRAMs are not on the chains.
      - Pins
    * - 0 to 5
      - ``clk_core``
-     - 1,052
+     - 1,057
      - ``scan_in[0:5]``, ``scan_out[0:5]``
    * - 6
      - ``clk_core``
-     - 1,050
+     - 1,052
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk_cfg``
-     - 96
+     - 141
      - ``scan_in[7]``, ``scan_out[7]``
 
 ``scan_en`` selects the scan input of every flip-flop and opens every clock
@@ -514,8 +520,8 @@ gate. ``test_mode`` takes the flip-flop resets from the reset pins. The
 ``shift`` mode holds both at 1 and runs both clocks at 25 MHz, and in
 functional use both are held at 0. The scan ports are bounded by the 40 ns
 shift period, and their delays of 3.0 ns (maximum) and 0 (minimum) against
-their chain's clock stay for the hold check. On run 28's final database
-``make check-scan`` shifted every chain bit for bit at gate level, 7,458
+their chain's clock stay for the hold check. On run 35's final database
+``make check-scan`` shifted every chain bit for bit at gate level, 7,535
 flip-flops in all, with no bit wrong. Capture and the ``test_mode`` reset
 path were not simulated.
 
@@ -527,7 +533,7 @@ SRAMs (*Interface*, section *Memory test window*).
 Spare cells
 -----------
 
-From release 1.1 the base layers hold 32 groups of spare logic cells for a
+Since release 1.1 the base layers hold 32 groups of spare logic cells for a
 later change in the metal layers alone. Each group has two
 ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, one each of
 ``sg13g2_buf_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and
@@ -555,7 +561,7 @@ These were not checked in the block and fall to the chip's sign-off:
 - Metal fill and density. The block's GDS holds filler cells but no metal
   fill, and sign-off's DRC did not check density.
 - The kit's extra DRC rules. The block's configuration leaves them out, as a
-  release over 10,000 cells does, so on run 28 only the 590 rules of the main
+  release over 10,000 cells does, so on run 35 only the 590 rules of the main
   deck ran (sign-off ``drc``).
 - Static and dynamic IR drop with the chip's real TopMetal2 feed points, and
   the share of the 3% budget that the chip's own grid takes.
