@@ -51,7 +51,7 @@ Open, each written down with its reason:
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The register-port change of 659a2e0 was laid out in a new run (run 35), not as an ECO on a signed-off database, so there is no ECO script or patch for it in the tree.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of release 1.1 with the `cfg_reset_tb` bench) in 537 s while run 35's ECO rounds shared the machine, with its flow and bench lanes side by side on at most 12 cores.
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of release 1.1 with the `cfg_reset_tb` bench) in 537 s while run 35's ECO rounds shared the machine, and at 9a770bf (release 1.1's documents, the census fix and `scripts/signoff_csv.py`) in 609 s on an idle machine, with its flow and bench lanes side by side on at most 12 cores. The figures in this README come from run 35 (commit 6327700).
 
 ## Releases
 
@@ -88,4 +88,4 @@ The test command is `make ci` (also `.ci/run`, which first installs any missing 
 | `make check-final` | utilization, outline, pins and register-file region on the final database |
 | `make signoff` | everything above from a clean checkout, then `signoff run` and every own check; it fails at the end if any of them failed |
 
-Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog 13, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, the IHP SG13G2 PDK (`$PDK_ROOT`), Python 3 with its standard library. `build/` holds every result and is never committed.
+Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, Verilator, Icarus Verilog 13, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, the IHP SG13G2 PDK (`$PDK_ROOT`), Python 3 with its standard library, GNU patch (for the must-fail run of `cfg_reset_tb`). `build/` holds every result and is never committed.
