@@ -175,7 +175,8 @@ high and no earlier word waiting in the LLR buffer, each word is presented
 symbol that completes it, that is its upper symbol or the frame start that
 closes it. After a stall the first three waiting words leave in consecutive
 cycles and the rest at one word every two cycles, and words queue
-behind them until the buffer is empty.
+behind them until the buffer is empty. Each half word that a slot writes into
+the buffer meanwhile can hold the rest back by one cycle.
 
 The slots take one symbol every T = 4M/8 cycles for a constellation of M points
 (8 cycles for 16APSK, 4 for 8PSK, 2 for QPSK). The input port takes at most one

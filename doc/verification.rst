@@ -368,10 +368,17 @@ Property checks
      - Equal metrics go to the lower label, then the lower replica, and a
        lower metric wins over a lower label.
    * - Noise-free signs
-     - Symbols built exactly on a joint hypothesis, where no other joint
-       hypothesis lands on the same point, give non-zero LLRs whose signs
-       equal the sent bits, in the byte order of the LLR stream, for every
-       constellation and code 3.
+     - Symbols built exactly on a joint hypothesis never give an LLR of the
+       wrong sign, in the byte order of the LLR stream, for every
+       constellation and code 3. An LLR is zero only where a joint hypothesis
+       with the other value of its bit has m · s ≤ 2048. The check also
+       asserts that every LLR is non-zero at its own settings: DES_AMP 1024,
+       ρ 512, s 512, SPACING 256, STEP 0, OFFSET 3, θd 5000 and θo 60000,
+       with 200 random symbols of a fixed seed for each MODE of 0x20 (QPSK
+       against own 16APSK), 0x01, 0x12 and 0x33. At MODE 0x21, DES_AMP 786,
+       INIT_GAIN 0x0817_035B, SPACING 3676, INIT_PHASE 0xC17A_E323, STEP 0
+       and OFFSET 0 it asserts LLR[2] = 0 for the symbol p_3 + o_2 of own
+       label 8, which lies 7.2 LSB from p_7 + o_3.
    * - OFFSET clamp
      - 4095 and 3841 are stored as 3840, and symbol 3840 then needs own
        symbol 0.

@@ -92,41 +92,126 @@ class Registers(unittest.TestCase):
             dm.run([(dm.SETUP, dm.CTRL, 1)], [], [])
 
 
+def sign_rule_faults(llrs, labels, bits, scale, hypotheses):
+    """Faults against the noise-free sign rule, one string each.
+
+    llrs[n] holds LLR[0..bits-1] of symbol n, built exactly on label
+    labels[n]; hypotheses[n] lists the (label, metric) of every joint
+    hypothesis of symbol n. An LLR must not have the wrong sign, and may be
+    zero only where a hypothesis with the other value of its bit has
+    m * s <= 2048.
+    """
+    faults = []
+    for n, values in enumerate(llrs):
+        for b in range(bits):
+            sent = (labels[n] >> b) & 1
+            value = values[b]
+            if (sent and value > 0) or (not sent and value < 0):
+                faults.append(f"symbol {n} LLR[{b}] = {value} has the wrong sign")
+            elif value == 0 and not any(((d >> b) & 1) != sent and m * scale <= 2048
+                                        for d, m in hypotheses[n]):
+                faults.append(f"symbol {n} LLR[{b}] is zero with no other-bit hypothesis at m * s <= 2048")
+    return faults
+
+
+def joint_hypotheses(y, bank, cloud):
+    return [(d, dm.metric(dm.residual((y[0] - replica[0], y[1] - replica[1]), point)))
+            for replica in cloud for d, point in enumerate(bank)]
+
+
 class NoiseFree(unittest.TestCase):
-    def check_signs(self, modcod, own_mod, theta_d, theta_o):
-        rng = random.Random(modcod * 16 + own_mod)
-        writes = [(dm.SETUP, dm.MODE, own_mod << 4 | modcod), (dm.SETUP, dm.OFFSET, 3),
+    """Symbols built exactly on a joint hypothesis (sent metric 0).
+
+    Every run asserts the rule of sign_rule_faults, and that the bytes of
+    the LLR stream carry LLR[B - 1 - j] in byte j. Where require_nonzero is
+    set, every LLR must also be non-zero: that holds at the settings of
+    test_signs_equal_sent_bits, and the case of test_zero_llr_at_close_hypothesis
+    shows that it does not hold in general.
+    """
+
+    def run_exact(self, own_mod, modcod, des_amp=0x400, rho=0x200, scale=0x200, spacing=0x100,
+                  theta_d=0, theta_o=0, offset=3, count=200, seed=None, first=None,
+                  own_labels=None, require_nonzero=False):
+        rng = random.Random(modcod * 16 + own_mod if seed is None else seed)
+        writes = [(dm.SETUP, dm.MODE, own_mod << 4 | modcod), (dm.SETUP, dm.OFFSET, offset),
+                  (dm.SETUP, dm.STEP, 0), (dm.SETUP, dm.SPACING, spacing),
+                  (dm.SETUP, dm.DES_AMP, des_amp), (dm.SETUP, dm.INIT_GAIN, scale << 16 | rho),
                   (dm.SETUP, dm.INIT_PHASE, theta_o << 16 | theta_d)]
         constellation = dm.constellation_of(modcod)
-        bank = dm.bank_points(constellation, 1024, theta_d)
-        phasors = dm.replica_phasors(theta_o, 512, 0x100)
-        own_labels = [rng.randrange(16) for _ in range(200)]
+        bits = dm.BITS[constellation]
+        bank = dm.bank_points(constellation, des_amp, theta_d)
+        phasors = dm.replica_phasors(theta_o, rho, spacing)
+        if own_labels is None:
+            own_labels = [rng.randrange(16) for _ in range(count)]
         labels = []
         symbols = []
-        for n in range(200):
-            d = rng.randrange(len(bank))
-            if n >= 3:
-                replica = dm.replica_cloud(phasors, dm.constellation_of(own_mod), own_labels[n - 3])[rng.randrange(4)]
+        hypotheses = []
+        for n in range(count):
+            if n >= offset:
+                cloud = dm.replica_cloud(phasors, dm.constellation_of(own_mod), own_labels[n - offset])
             else:
-                replica = (0, 0)
+                cloud = [(0, 0)] * 4
+            if n == 0 and first is not None:
+                d, k = first
+            else:
+                d, k = rng.randrange(len(bank)), rng.randrange(4)
+            y = (bank[d][0] + cloud[k][0], bank[d][1] + cloud[k][1])
+            self.assertTrue(all(-2048 <= v < 2048 for v in y), f"symbol {n} {y} does not fit")
             labels.append(d)
-            symbols.append(symbol_word((bank[d][0] + replica[0], bank[d][1] + replica[1]), n == 0, modcod))
+            symbols.append(symbol_word(y, n == 0, modcod))
+            hypotheses.append(joint_hypotheses(y, bank, cloud))
         result = dm.run(writes, symbols, own_words_of(own_labels))
-
-        bits = dm.BITS[constellation]
-        for n, half in enumerate(halves(result.words)):
-            values = llr_bytes(half)
-            for j in range(bits):
-                sent = (labels[n] >> (bits - 1 - j)) & 1
-                self.assertNotEqual(values[j], 0)
-                self.assertEqual(values[j] < 0, bool(sent), f"symbol {n} byte {j}")
-            self.assertEqual(values[bits:], [0] * (4 - bits))
         self.assertEqual(result.modcod_mismatches, [])
 
+        llrs = []
+        for n, half in enumerate(halves(result.words)):
+            values = llr_bytes(half)
+            self.assertEqual(values[bits:], [0] * (4 - bits), f"symbol {n}")
+            llrs.append([values[bits - 1 - b] for b in range(bits)])
+        self.assertEqual(len(llrs), count)
+        self.assertEqual(sign_rule_faults(llrs, labels, bits, scale, hypotheses), [])
+        if require_nonzero:
+            for n, values in enumerate(llrs):
+                self.assertNotIn(0, values, f"symbol {n}")
+        return llrs
+
     def test_signs_equal_sent_bits(self):
+        # Reset amplitudes (DES_AMP 1024, rho 512, s = 512, SPACING 256),
+        # OFFSET 3, STEP 0, phases 5000 and 60000, 200 symbols for each pair.
         for modcod, own_mod in ((QPSK, APSK16), (PSK8, QPSK), (APSK16, PSK8), (3, 3)):
             with self.subTest(modcod=modcod, own_mod=own_mod):
-                self.check_signs(modcod, own_mod, theta_d=5000, theta_o=60000)
+                self.run_exact(own_mod, modcod, theta_d=5000, theta_o=60000, require_nonzero=True)
+
+    def test_zero_llr_at_close_hypothesis(self):
+        # MODE 0x21, own label 8: y = p3 + o2 = (70, 45) lies 7.2 LSB from
+        # p7 + o3 = (66, 39), so m(7, 3) = 52 >> 6 = 0 and LLR[2] = 0, while
+        # no other hypothesis lands on y. Labels 3 and 7 differ in bit 2 only.
+        settings = dict(des_amp=786, rho=0x35B, scale=0x817, spacing=3676,
+                        theta_d=0xE323, theta_o=0xC17A, offset=0)
+        bank = dm.bank_points(PSK8, 786, 0xE323)
+        phasors = dm.replica_phasors(0xC17A, 0x35B, 3676)
+        own_cloud = dm.replica_cloud(phasors, APSK16, 8)
+        y = (bank[3][0] + own_cloud[2][0], bank[3][1] + own_cloud[2][1])
+        self.assertEqual(y, (70, 45))
+        self.assertEqual([m for _, m in joint_hypotheses(y, bank, own_cloud)].count(0), 2)
+        self.assertEqual(sum(1 for d in range(8) for k in range(4)
+                             if (bank[d][0] + own_cloud[k][0], bank[d][1] + own_cloud[k][1]) == y), 1)
+
+        # The first symbol is the case; the other 199 are random exact symbols.
+        rng = random.Random(0x21)
+        own_labels = [8] + [rng.randrange(16) for _ in range(199)]
+        llrs = self.run_exact(APSK16, PSK8, seed=0x21, first=(3, 2), own_labels=own_labels, **settings)
+        self.assertEqual(llrs[0][2], 0)
+        self.assertLess(llrs[0][0], 0)
+        self.assertLess(llrs[0][1], 0)
+
+    def test_rule_check_finds_faults(self):
+        # The rule check must fail on a wrong sign and on an unexplained zero.
+        hypotheses = [[(0, 0), (1, 40)]]
+        self.assertEqual(sign_rule_faults([[-3]], [1], 1, 512, hypotheses), [])
+        self.assertEqual(len(sign_rule_faults([[3]], [1], 1, 512, hypotheses)), 1)
+        self.assertEqual(len(sign_rule_faults([[0]], [0], 1, 512, hypotheses)), 1)
+        self.assertEqual(sign_rule_faults([[0]], [0], 1, 512, [[(0, 0), (1, 4)]]), [])
 
 
 class Packing(unittest.TestCase):
