@@ -6,6 +6,7 @@ source flow/scripts/region.tcl
 source flow/scripts/repair.tcl
 source flow/scripts/spares.tcl
 source flow/scripts/gate_split.tcl
+source flow/scripts/clock_balance.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -264,6 +265,19 @@ estimate_parasitics -placement
 report_stage "after clock tree"
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Delay stages on early clock nets (flow/scripts/clock_balance.tcl)
+# The target is the arrival below which 97% of the registers lie after the
+# tree. On run 36's placed database (trial b2) five passes took the slow
+# corner's register arrivals from 1.720 to 2.365 ns (mean 2.094) to 2.150
+# to 2.365 ns (mean 2.206) with 797 delayed nets, and the repair below then
+# ended at +0.006 ns of slow setup with 251 hold buffers, against -0.003 ns
+# and 472 hold buffers without the stages.
+set balance_stages [::clock_balance::balance $block 0.97 0.09e-9 5]
+join_region $block
+detailed_placement
+estimate_parasitics -placement
+report_stage "after clock balance"
 
 # Timing repair
 # Setup is repaired by sizing, pin swaps and cloning only. Rebuffering in
