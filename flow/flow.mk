@@ -39,7 +39,7 @@ $(DEMOD_BUILD)/3_place.odb: $(DEMOD_BUILD)/2_floorplan.odb flow/scripts/place.tc
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/3_place.log flow/scripts/place.tcl
 
 # Clock tree, hold and timing repair
-$(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/gate_split.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
+$(DEMOD_BUILD)/4_cts.odb: $(DEMOD_BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/gate_split.tcl flow/scripts/clock_balance.tcl flow/scripts/region.tcl $(STAGE_SCRIPTS) $(SDC_FILES)
 	$(OPENROAD_STAGE) -log $(DEMOD_BUILD)/4_cts.log flow/scripts/cts.tcl
 
 # Global route, antennas and repair on the route estimate
@@ -146,7 +146,7 @@ HANDOFF := $(VIEWS)/demod_slow.lib $(VIEWS)/demod_fast.lib $(VIEWS)/demod_func.s
 handoff: $(HANDOFF)
 # The model's setup and hold arcs then get the block's derates in a session
 # of their own (view_margins.tcl), which writes demod_CORNER.lib.
-$(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl flow/scripts/view_margins.tcl $(SDC_FILES)
+$(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl flow/scripts/view_margins.tcl flow/scripts/lef_antenna.py $(SDC_FILES)
 	mkdir -p $(VIEWS)
 	rm -f $@
 	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
@@ -155,6 +155,13 @@ $(VIEWS)/demod_%.lib: $(DEMOD_BUILD)/6_final.odb flow/scripts/views.tcl flow/scr
 	DEMOD_BUILD=$(DEMOD_BUILD) VIEW_CORNER=$* openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	  -log $(VIEWS)/view_margins_$*.log flow/scripts/view_margins.tcl
 	test -s $@
+	if [ $* = slow ]; then \
+	  rm -f $(VIEWS)/demod.lef; \
+	  ANTENNA_MODE=write ANTENNA_ODB=$(DEMOD_BUILD)/6_final.odb ANTENNA_LEF_IN=$(VIEWS)/demod_abstract.lef \
+	    ANTENNA_LEF_OUT=$(VIEWS)/demod.lef ANTENNA_TABLE=$(VIEWS)/demod_antenna.json \
+	    openroad -python -no_splash -exit flow/scripts/lef_antenna.py; \
+	  test -s $(VIEWS)/demod.lef; \
+	fi
 
 $(VIEWS)/demod_func.sdc $(VIEWS)/demod_shift.sdc: $(VIEWS)/demod_%.sdc: $(DEMOD_BUILD)/6_final.odb flow/scripts/sdc_view.tcl $(SDC_FILES)
 	mkdir -p $(VIEWS)
@@ -180,7 +187,7 @@ check-final: $(DEMOD_BUILD)/6_final.odb
 READBACK_THREADS ?= 4
 READBACK := $(VIEWS)/readback
 READBACK_SIGNOFF ?= $(BUILD)/signoff/demod
-.PHONY: clock-report handoff-check readback-lef readback-lef-bad readback-lib view-margins-bad route-marker-bad clock-census spare-list
+.PHONY: clock-report handoff-check readback-lef readback-antenna readback-antenna-bad readback-lef-bad readback-lib view-margins-bad route-marker-bad clock-census spare-list
 
 # Parasitics of the final database, from a session of its own
 $(DEMOD_BUILD)/6_final.spef: flow/scripts/extract.tcl
@@ -203,7 +210,7 @@ $(DEMOD_BUILD)/clocks_%.rpt: $(DEMOD_BUILD)/6_final.spef flow/scripts/clock_repo
 # the end if any of them failed.
 handoff-check:
 	failed=""; \
-	for check in readback-lef readback-lib; do \
+	for check in readback-lef readback-antenna readback-lib; do \
 	  $(MAKE) --no-print-directory $$check DEMOD_BUILD=$(DEMOD_BUILD) READBACK_SIGNOFF=$(READBACK_SIGNOFF) || failed="$$failed $$check"; \
 	done; \
 	$(PYTHON) flow/scripts/readback_views.py --build $(DEMOD_BUILD) --signoff $(READBACK_SIGNOFF) || failed="$$failed views"; \
@@ -211,6 +218,22 @@ handoff-check:
 
 readback-lef:
 	DEMOD_BUILD=$(DEMOD_BUILD) openroad -no_init -no_splash -exit flow/scripts/readback_lef.tcl
+
+# The pins' antenna areas in the hand-off LEF, read back by OpenROAD's LEF
+# reader against the areas that lef_antenna.py summed from the final database
+ANTENNA_CHECK = ANTENNA_MODE=check ANTENNA_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  ANTENNA_TABLE=$(VIEWS)/demod_antenna.json openroad -python -no_splash -exit flow/scripts/lef_antenna.py
+readback-antenna:
+	ANTENNA_LEF=$(VIEWS)/demod.lef ANTENNA_REPORT=$(READBACK)/antenna.rpt $(ANTENNA_CHECK)
+
+# Must fail: the LEF with the antenna lines of its first pin that has any
+# taken out
+readback-antenna-bad:
+	mkdir -p $(READBACK)
+	awk '/^ *PIN / { pin = $$2 } /^ *ANTENNA/ { if (cut == "") cut = pin; if (pin == cut) next } { print }' \
+	  $(VIEWS)/demod.lef > $(READBACK)/demod_no_antenna.lef
+	! cmp -s $(VIEWS)/demod.lef $(READBACK)/demod_no_antenna.lef
+	ANTENNA_LEF=$(READBACK)/demod_no_antenna.lef ANTENNA_REPORT=$(READBACK)/antenna_bad.rpt $(ANTENNA_CHECK)
 
 # Spare cells of the final database by group and place, for a metal-only change
 spare-list: $(DEMOD_BUILD)/6_final.odb

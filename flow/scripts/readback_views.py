@@ -86,6 +86,7 @@ result(ok and same, "gds", f"{views}/demod.gds is the GDS that sign-off judged"
 
 # Other views
 result(last_line(readback / "lef.rpt") == "LEF READBACK PASS", "lef", last_line(readback / "lef.rpt"))
+result(last_line(readback / "antenna.rpt") == "ANTENNA READBACK PASS", "antenna", last_line(readback / "antenna.rpt"))
 for corner in ("slow", "fast"):
     text = last_line(readback / f"lib_{corner}.rpt")
     result(text.startswith("LIBERTY READBACK PASS"), "liberty", f"{corner}: {text}")

@@ -1,4 +1,4 @@
-# demod hand-off views of one corner: Liberty, SPEF and, at the slow corner, LEF and netlist
+# demod hand-off views of one corner: Liberty, SPEF and, at the slow corner, abstract LEF and netlist
 #
 # Each corner is written in a session of its own. With both corners loaded the
 # fast timing model gets the slow corner's clock-to-output delays.
@@ -73,6 +73,7 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name demod_$corner $views/demod_${corner}_model.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/demod.lef
+  # lef_antenna.py adds the pins' antenna areas and writes demod.lef.
+  write_abstract_lef -bloat_occupied_layers $views/demod_abstract.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/demod.v
 }
