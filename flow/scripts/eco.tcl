@@ -99,6 +99,10 @@ report_stage "routed, extracted"
 set start_setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set start_hold [sta::worst_slack_scene [sta::find_scene fast] min]
 
+# Loss floors of the round (see the loss rule at the end)
+set setup_floor 0.07e-9
+set hold_floor 0.055e-9
+
 # A net with a slew or capacitance miss, or over 0.255 pF (85% of the cells'
 # 300 fF limit), is left to repair_design all the same: sign-off counts the
 # diodes' capacitance, and after run 12's first round, which kept
@@ -203,13 +207,23 @@ if {$eco_mode eq "full"} {
 } elseif {$eco_mode eq "electrical"} {
   buffer_electrical_violators $block sg13g2_buf_4 $unmended
 }
-repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+# Hold is repaired only while the fast hold is under its floor. Run 37's
+# sizing round put one hold buffer on u_llr_ram1/A_DIN[58] at +0.059 ns, and
+# the routing around it took u_llr_ram0/A_ADDR[6] to +0.042 ns.
+proc hold_under_floor {} {
+  expr {[sta::worst_slack_scene [sta::find_scene fast] min] < $::hold_floor}
+}
+if {[hold_under_floor]} {
+  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+}
 if {$eco_mode eq "full"} {
   buffer_sram_delay_cells $block
 }
 if {$eco_mode ne "sizing"} {
   buffer_electrical_violators $block sg13g2_buf_4
-  repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+  if {[hold_under_floor]} {
+    repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+  }
 }
 # A bad input for the loss rule below: ECO_TEST_LOSS=1 puts a delay cell in
 # front of the worst slow setup endpoint after the repairs, so that the round
@@ -355,8 +369,6 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # that a path that the round's routing moves by a few picoseconds above the
 # floor does not fail the round. The round's database and views are renamed to
 # *_failed, so that make does not take them for the round's output.
-set setup_floor 0.07e-9
-set hold_floor 0.055e-9
 set end_setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set end_hold [sta::worst_slack_scene [sta::find_scene fast] min]
 puts [format "ECO round %s: slow setup %.3f to %.3f ns, fast hold %.3f to %.3f ns" $stage_output \
