@@ -272,12 +272,17 @@ report_clock_skew -hold
 # corner's register arrivals from 1.720 to 2.365 ns (mean 2.094) to 2.150
 # to 2.365 ns (mean 2.206) with 797 delayed nets, and the repair below then
 # ended at +0.006 ns of slow setup with 251 hold buffers, against -0.003 ns
-# and 472 hold buffers without the stages.
-set balance_stages [::clock_balance::balance $block 0.97 0.09e-9 5]
-join_region $block
-detailed_placement
-estimate_parasitics -placement
-report_stage "after clock balance"
+# and 472 hold buffers without the stages. The stages are left out unless
+# CLOCK_BALANCE is 1 in the environment: run 37, which had them, failed its
+# third ECO round (runs, *Run 36 on a new machine, and run 37 with a
+# balanced clock tree*), so the release flow builds without them.
+if {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) eq "1"} {
+  ::clock_balance::balance $block 0.97 0.09e-9 5
+  join_region $block
+  detailed_placement
+  estimate_parasitics -placement
+  report_stage "after clock balance"
+}
 
 # Timing repair
 # Setup is repaired by sizing, pin swaps and cloning only. Rebuffering in
