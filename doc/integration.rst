@@ -567,3 +567,10 @@ These were not checked in the block and fall to the chip's sign-off:
   the share of the 3% budget that the chip's own grid takes.
 - The SRAM cells themselves, which were black boxes in the block's DRC and
   LVS.
+- Antennas on the chip's wires into the block. Release 1.1's LEF gives the
+  pins no antenna areas, so the chip's antenna check sees no gate behind an
+  input. The flow after release 1.1 writes them (``ANTENNAGATEAREA`` of the
+  cell inputs on an input's net, ``ANTENNADIFFAREA`` of an output's driver).
+  On run 36's database an input has 0.1092 to 1.4508 um² of gate area and
+  an output 0.7086 um² of diffusion. No pin has a diode inside the block, and
+  the block's own wire from pin to gate is not in these areas.

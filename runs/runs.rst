@@ -668,3 +668,23 @@ estimate of each stage unless the row says sign-off.
      - 0
      - 1,320,700 (sign-off)
      - *Run 35 and release 1.1*
+   * - 36
+     - 284f0d7
+     - clean make signoff FLOW_THREADS=12 SIGNOFF_CORES=8 on a new machine: SIGNOFF PASS (29 passed), every own check passed; every sign-off figure equal to run 35's
+     - +0.077 (sign-off)
+     - 0
+     - +0.201, +0.062 (sign-off)
+     - 0
+     - 0
+     - 1,320,700 (sign-off)
+     - *Run 36 on a new machine, and run 37 with a balanced clock tree*
+   * - 37
+     - ce3d6ec, ECO rounds again at b01d316
+     - clean make signoff FLOW_THREADS=12 with clock balance stages: tree arrivals 2.150 to 2.365 ns; stopped when ECO round 3 failed its loss rule (fast hold 0.059 to 0.042 ns at u_llr_ram0/A_ADDR[6] after the SRAM pin nets were routed afresh)
+     - +0.181 (ECO round 2, flow)
+     - 0
+     - +0.181, +0.059 (ECO round 2, flow)
+     - 0
+     - 0
+     - 1,734,200 (design area, flow)
+     - *Run 36 on a new machine, and run 37 with a balanced clock tree*

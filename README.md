@@ -14,6 +14,8 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 Release 1.1 against its targets (run 35): power 75.6 mW (at most 95), clock power 24.73 mW (at most 30), mean `clk_core` insertion 1.600 ns at the slow corner (at most 1.8; `make clock-report`), slow setup +0.077 ns and fast hold +0.062 ns (no worse than run 26's +0.067 and +0.054), utilization 50.9% (at most 53%), sign-off passing. The `clk_core` spread target of 0.35 ns is **not met**: 0.538 ns at the slow corner (see Open).
 
+Run 36, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 284f0d7 (release 1.1's flow and RTL) on a machine that had not built the design, ended SIGNOFF PASS with every own check passing and repeated run 35's figures to the last digit that `runs/signoff.csv` prints (+0.076905 ns setup, +0.062466 ns hold, 24.7316 mW of clock power). Run 37 tried delay stages on the early clock nets after the tree (`flow/scripts/clock_balance.tcl`). Its tree stage took the slow register arrivals from 1.720–2.365 ns to 2.150–2.365 ns with the flow's estimate, and its first two ECO rounds ended at +0.181 ns slow setup and +0.059 ns fast hold. Its third round failed the loss rule, because rerouting the nets on the SRAM pins took `u_llr_ram0/A_ADDR[6]` to +0.042 ns of fast hold. The stages therefore run only with `CLOCK_BALANCE=1` in the environment (d0ae6b4), and no run of them has reached sign-off (runs: *Run 36 on a new machine, and run 37 with a balanced clock tree*).
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Setup, slow corner, 5% OCV, 220 ps | 7.407 ns | +0.077 ns (`u_llr/u_llr_ram1` read into `u_llr/word_data[1][0]`); typical +1.631 ns; `shift` +2.790 ns | sign-off `slack`, run 35 |
@@ -43,10 +45,11 @@ Release 1.1 against its targets (run 35): power 75.6 mW (at most 95), clock powe
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err`, the synchronous reset clears of the second review (R15 to R19 in the *Design review*) and the changes after the freeze listed above; the top-level bench (12 runs, all passing); the unit benches, among them `cfg_reset_tb` for a register-port reset under a write with the host changing its bus, which `make unit` also requires to fail on the port from before 659a2e0; mutants 27 of 30 and 20 of 20; coverage 99.45% of lines and 98.83% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains and the final floorplan; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); hand-off views that read back as intended (runs: *Liberty views that match the flat block*); a route stage that fails on a marker it cannot clear (`make route-marker-bad`); ECO rounds that fail when they lose slack (`make eco-loss-test`); releases 1.0.1 (run 29) and 1.1 (run 35), each a clean `make signoff` with SIGNOFF PASS and every own check passing, `--release` and `make handoff-check`.
 
 Open, each written down with its reason:
-- The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed: 0.538 ns on run 35's final database, the best yet, after three different attempts (the stock tree with lighter settings, trials T1 to T6; trees built on the port nets with split gates as sinks or subtrees, tA to tJ; the split by count and span with a root buffer at the pin, r1 to r7 and runs 31 to 35). `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
+- The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed: 0.538 ns on run 35's final database, the best yet on a final database. Delay stages on the early clock nets (run 37, `CLOCK_BALANCE=1`) cut the spread at the tree stage from 0.645 to 0.215 ns, but that run failed its third ECO round on an SRAM address pin's hold, so no final database shows their effect. The ECO rounds reroute every net on an SRAM pin when they route at all (a workaround for DRT-1010), and those nets' hold needs a guard before the stages can go into the release flow. Three earlier attempts (the stock tree with lighter settings, trials T1 to T6; trees built on the port nets with split gates as sinks or subtrees, tA to tJ; the split by count and span with a root buffer at the pin, r1 to r7 and runs 31 to 35). `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
 - The slow setup margin of release 1.1 is +0.077 ns on the read of `u_llr_ram1` into `u_llr/word_data[1][0]`, 0.010 ns above run 26's. The routes of runs 33 and 35 extracted at +0.209 and +0.065 ns, so the margin of a rebuild depends on its route. The clock-pin slew of 148.4 ps passes with 1.6 ps to spare.
-- The flow repeats a database at a fixed thread count on one machine, not across machines (runs 28 and 29 differed from their detailed route on).
+- Repeatability across machines rests on one pair. Runs 35 and 36 (release 1.1's flow, 12 threads, two machines) agree in every sign-off figure, while runs 28 and 29 (release 1.0.1's flow) differed from their detailed route on. The two databases of runs 35 and 36 were not compared byte for byte.
 - The kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points.
+- The hand-off LEF's antenna areas (ce3d6ec) were written and read back by hand on run 36's final database: 111 inputs with 0.1092 to 1.4508 um² of gate area and 111 outputs with 0.7086 um² of diffusion, and the readback failed as it must on a LEF without one pin's lines. No `make signoff` has written them yet, so release 1.1's LEF has none. They leave out the block's own wire from pin to gate (no partial metal area).
 - The cell count, 96,681 placed (run 35) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The register-port change of 659a2e0 was laid out in a new run (run 35), not as an ECO on a signed-off database, so there is no ECO script or patch for it in the tree.
@@ -61,7 +64,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of
 | 1.0.1 | 7c49830 | run 29 (run 28 the same command on another machine) | `git checkout 7c49830`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder (it writes the views), `signoff run signoff/demod.toml --release`, `make handoff-check`. |
 | 1.1 | 6327700 | run 35 | `git checkout 6327700`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder (it writes the views), `signoff run signoff/demod.toml --release --out build/signoff/release`, `make handoff-check`. `make clock-census READBACK_SIGNOFF=build/signoff/demod` needs the census script of a later commit (see the run record). |
 
-Release 1.0.1 (run 29) and release 1.0 (run 26) have the clock tree of the stock builder and no clock gates beyond the first ones; release 1.0.1 gave 114.3 mW, 52.6 mW of it in the clock, and +0.241 ns of slow setup (runs: *Route markers in the register-file fence, and release 1.0.1*). The commits after 6327700 change documents, tests and the census script, not the flow or the RTL, so `make signoff` on main builds release 1.1's database.
+Release 1.0.1 (run 29) and release 1.0 (run 26) have the clock tree of the stock builder and no clock gates beyond the first ones; release 1.0.1 gave 114.3 mW, 52.6 mW of it in the clock, and +0.241 ns of slow setup (runs: *Route markers in the register-file fence, and release 1.0.1*). Up to 284f0d7 the commits after 6327700 change documents, tests and the census script, and run 36 rebuilt release 1.1's database from 284f0d7. The later commits add the clock balance stages behind `CLOCK_BALANCE=1`, an ECO rule that skips a hold pass while the fast hold is above the round's floor (b01d316), and antenna areas on the hand-off LEF's pins (ce3d6ec). Without `CLOCK_BALANCE`, every hold pass that the rule skips found no violation in runs 35 and 36, so `make signoff` on main should build release 1.1's database with a LEF that also carries antenna areas. That was argued from the logs of runs 35 and 36, not rerun.
 
 ## Running it
 
