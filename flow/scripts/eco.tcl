@@ -207,6 +207,38 @@ if {$eco_mode eq "full"} {
 } elseif {$eco_mode eq "electrical"} {
   buffer_electrical_violators $block sg13g2_buf_4 $unmended
 }
+# SRAM inputs near the hold floor
+# A round that routes at all routes every net on an SRAM pin afresh (see
+# below), and the new wire moves the pin's hold: run 37's third round took
+# u_llr_ram0/A_ADDR[6] from +0.067 to +0.042 ns. An SRAM input within
+# 0.04 ns of the floor gets a sg13g2_buf_1 ahead of it, which costs its setup
+# nothing that matters, since the SRAM inputs have ns to spare.
+set guard [expr {1e9 * $hold_floor + 0.04}]
+set guarded {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property [get_pins $pin] slack_min]
+    if {[string is double -strict $slack] && $slack < $guard} {
+      lappend guarded $pin
+    }
+  }
+}
+set count 0
+foreach pin $guarded {
+  incr count
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin] \
+    -buffer_name sram_hold_guard_$count -net_name sram_hold_guard_net_$count
+}
+puts "ECO: [llength $guarded] SRAM inputs under [format %.3f $guard] ns of fast hold, each behind a sg13g2_buf_1"
+
 # Hold is repaired only while the fast hold is under its floor. Run 37's
 # sizing round put one hold buffer on u_llr_ram1/A_DIN[58] at +0.059 ns, and
 # the routing around it took u_llr_ram0/A_ADDR[6] to +0.042 ns.
