@@ -150,4 +150,5 @@ Not run or not met
 - The antenna lines of the hand-off LEF (ce3d6ec) were written and read back
   by hand on run 36's database, not by a ``make signoff``.
 - ``make signoff`` on d0ae6b4 was not rerun; that it builds release 1.1's
-  database rests on the logs of runs 35 and 36.
+  database rests on the logs of runs 35 and 36. From a878448 on, the ECO
+  rounds guard the SRAM inputs' hold, and main no longer builds it.

@@ -64,7 +64,7 @@ CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of
 | 1.0.1 | 7c49830 | run 29 (run 28 the same command on another machine) | `git checkout 7c49830`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder (it writes the views), `signoff run signoff/demod.toml --release`, `make handoff-check`. |
 | 1.1 | 6327700 | run 35 | `git checkout 6327700`, `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` in an empty build folder (it writes the views), `signoff run signoff/demod.toml --release --out build/signoff/release`, `make handoff-check`. `make clock-census READBACK_SIGNOFF=build/signoff/demod` needs the census script of a later commit (see the run record). |
 
-Release 1.0.1 (run 29) and release 1.0 (run 26) have the clock tree of the stock builder and no clock gates beyond the first ones; release 1.0.1 gave 114.3 mW, 52.6 mW of it in the clock, and +0.241 ns of slow setup (runs: *Route markers in the register-file fence, and release 1.0.1*). Up to 284f0d7 the commits after 6327700 change documents, tests and the census script, and run 36 rebuilt release 1.1's database from 284f0d7. The later commits add the clock balance stages behind `CLOCK_BALANCE=1`, an ECO rule that skips a hold pass while the fast hold is above the round's floor (b01d316), and antenna areas on the hand-off LEF's pins (ce3d6ec). Without `CLOCK_BALANCE`, every hold pass that the rule skips found no violation in runs 35 and 36, so `make signoff` on main should build release 1.1's database with a LEF that also carries antenna areas. That was argued from the logs of runs 35 and 36, not rerun.
+Release 1.0.1 (run 29) and release 1.0 (run 26) have the clock tree of the stock builder and no clock gates beyond the first ones; release 1.0.1 gave 114.3 mW, 52.6 mW of it in the clock, and +0.241 ns of slow setup (runs: *Route markers in the register-file fence, and release 1.0.1*). Up to 284f0d7 the commits after 6327700 change documents, tests and the census script, and run 36 rebuilt release 1.1's database from 284f0d7. The later commits add the clock balance stages behind `CLOCK_BALANCE=1`, an ECO rule that skips a hold pass while the fast hold is above the round's floor (b01d316), and antenna areas on the hand-off LEF's pins (ce3d6ec). Since a878448 every ECO round also puts a `sg13g2_buf_1` ahead of each SRAM input within 0.04 ns of the hold floor, so `make signoff` on main no longer builds release 1.1's database; release 1.1 is rebuilt from 6327700 as the table says.
 
 ## Running it
 
