@@ -139,16 +139,109 @@ rounds repair it against the old wires.
 d0ae6b4 keeps the stages out of the flow unless ``CLOCK_BALANCE=1`` is set,
 so that ``make signoff`` builds release 1.1's database again.
 
+Run 38: the ECO rounds with a hold guard on the SRAM inputs
+-----------------------------------------------------------
+
+a878448 puts a ``sg13g2_buf_1`` ahead of every SRAM input with less than
+0.095 ns of hold (0.04 ns above the floor) before a round routes. Run 38
+continues run 37's build at a878448 from the route database, with ``make gds
+handoff FLOW_THREADS=12 -o build/demod/4_cts.odb``. The ``-o`` keeps run 37's
+tree stage, whose script changed at d0ae6b4 only by the ``CLOCK_BALANCE``
+switch, so that make does not rebuild it without the stages. Every round
+passed its loss rule::
+
+   ECO: 73 SRAM inputs under 0.095 ns of fast hold, each behind a sg13g2_buf_1
+   ECO round 5_3_eco: slow setup 0.072 to 0.181 ns, fast hold -0.028 to 0.056 ns
+   ECO: 12 SRAM inputs under 0.095 ns of fast hold, each behind a sg13g2_buf_1
+   ECO round 5_4_eco: slow setup 0.181 to 0.181 ns, fast hold 0.056 to 0.061 ns
+   ECO: 1 SRAM inputs under 0.095 ns of fast hold, each behind a sg13g2_buf_1
+   ECO round 5_5_eco: slow setup 0.181 to 0.181 ns, fast hold 0.061 to 0.061 ns
+
+Round 1 still left ``u_tracker/u_hist_ram/A_DIN[45]`` at +0.056 ns once its
+new wire was extracted, and round 2 guarded it. The logs give only the count
+of guarded inputs, so whether round 1 had guarded it was not read.
+
+.. image:: images/038_final.png
+   :width: 240
+   :alt: routed demod, run 38
+
+Sign-off of run 38 failed one check::
+
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/typ_1p20V_25C: 153.59 ps (at most 150), u_lane[3]/operand_replica[1]$_DFF_P_/CLK; 4 of 7535 pins over
+   SIGNOFF FAIL demod (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, and so did scan shift, four-state reset, tracker
+loop, latency and reset domains. The floorplan check on the final database
+(``scripts/check_floorplan.tcl``, run directly for the reason given under
+*Not run or not met*) passed at 51.1% utilization. ``make
+handoff-check`` ended ``HANDOFF READBACK PASS``: LEF, the new antenna
+readback (222 signal pins), netlist, GDS, and both Liberty views within
++0.0008 ns (slow) and -0.0006 ns (fast) of the flat block. Four clock pins are over the typical
+corner's 150 ps, where release 1.1 had 1.6 ps to spare. Which stage of the
+balance put them there was not traced.
+
+.. list-table:: Run 38 against run 36 (sign-off, and ``make clock-report`` on the final database)
+   :header-rows: 1
+
+   * - Figure
+     - Run 36 (release 1.1's flow)
+     - Run 38 (clock balance, SRAM hold guard)
+     - Target
+   * - ``clk_core`` insertion, slow, min, mean, max (ns)
+     - 1.394, 1.600, 1.932 (run 35)
+     - 1.605, 1.745, 1.988
+     - mean at most 1.8
+   * - ``clk_core`` spread, slow, fast (ns)
+     - 0.538, 0.272 (run 35)
+     - 0.384, 0.171
+     - at most 0.35 (slow), missed
+   * - setup slack, slow, typical (ns)
+     - +0.077, +1.631
+     - +0.181, +1.719
+     - slow no worse than +0.067
+   * - hold slack, fast, slow (ns)
+     - +0.062, +0.201
+     - +0.061, +0.181
+     - fast no worse than +0.054
+   * - power, clock power (mW)
+     - 75.6, 24.73
+     - 80.1, 29.27
+     - at most 95 and 30
+   * - clock-pin slew, typical (ps)
+     - 148.4
+     - 153.6, 4 pins over
+     - at most 150 (sign-off)
+   * - cell area (um²), utilization
+     - 1,320,700, 50.86%
+     - 1,328,955, 51.10%
+     - at most 53%
+   * - port registers from the mean, slow (ns)
+     - 0.232
+     - 0.186
+     -
+
+The spread at the tree stage was 0.215 ns on the flow's placement estimate,
+and 0.384 ns on the final database's extraction, so the balance that the
+estimate showed held only in part once the clock nets were routed. ``make
+clock-report`` was not run on run 36's build, so its column gives run 35's
+clock figures, from the same flow and the same sign-off figures.
+
 Not run or not met
 ------------------
 
-- No run with the stages has reached sign-off, so their effect on the final
-  spread, the mean insertion and the clock power (27.1 against 23.9 mW at
-  b1's tree stage) is not known.
-- The SRAM pin nets need a hold guard in the ECO rounds, or a route that
-  keeps their wires, before the stages can go into the release flow.
-- The antenna lines of the hand-off LEF (ce3d6ec) were written and read back
-  by hand on run 36's database, not by a ``make signoff``.
+- Run 38 failed sign-off's clock-pin slew on 4 pins (153.6 ps against 150),
+  and its spread of 0.384 ns misses the target of 0.35 ns.
+- Run 38 is not a clean run: it kept run 37's tree stage by ``make -o``. A
+  later ``make final-image`` in the same build, given without ``-o``, rebuilt
+  the tree stage and global route without the stages before it was stopped,
+  so run 38's tree and global-route databases are gone. The same happened
+  to ``make check-final``, which was stopped in its detailed route and then
+  run as its own command on the final database. The final database,
+  sign-off and ``make clock-report`` had been run before, and the layout
+  picture was drawn from the final database by ``final_image.tcl`` directly.
+- The SRAM hold guard (a878448) has run only with the balance stages, in run
+  38, not in the release flow.
 - ``make signoff`` on d0ae6b4 was not rerun; that it builds release 1.1's
   database rests on the logs of runs 35 and 36. From a878448 on, the ECO
   rounds guard the SRAM inputs' hold, and main no longer builds it.

@@ -688,3 +688,13 @@ estimate of each stage unless the row says sign-off.
      - 0
      - 1,734,200 (design area, flow)
      - *Run 36 on a new machine, and run 37 with a balanced clock tree*
+   * - 38
+     - a878448 (run 37's build from its route; tree stage kept by make -o)
+     - ECO rounds with the SRAM hold guard, all passing; sign-off: SIGNOFF FAIL, clocks only (4 clock pins at up to 153.6 ps against 150 at typical); 80.1 mW, clock 29.27 mW; clk_core 1.605 to 1.988 ns, spread 0.384 ns
+     - +0.181 (sign-off)
+     - 0
+     - +0.181, +0.061 (sign-off)
+     - 0
+     - 0
+     - 1,328,955 (sign-off)
+     - *Run 36 on a new machine, and run 37 with a balanced clock tree*

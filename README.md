@@ -14,7 +14,7 @@ The documents are in `doc/`: the specification (*Paired-carrier soft demodulator
 
 Release 1.1 against its targets (run 35): power 75.6 mW (at most 95), clock power 24.73 mW (at most 30), mean `clk_core` insertion 1.600 ns at the slow corner (at most 1.8; `make clock-report`), slow setup +0.077 ns and fast hold +0.062 ns (no worse than run 26's +0.067 and +0.054), utilization 50.9% (at most 53%), sign-off passing. The `clk_core` spread target of 0.35 ns is **not met**: 0.538 ns at the slow corner (see Open).
 
-Run 36, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 284f0d7 (release 1.1's flow and RTL) on a machine that had not built the design, ended SIGNOFF PASS with every own check passing and repeated run 35's figures to the last digit that `runs/signoff.csv` prints (+0.076905 ns setup, +0.062466 ns hold, 24.7316 mW of clock power). Run 37 tried delay stages on the early clock nets after the tree (`flow/scripts/clock_balance.tcl`). Its tree stage took the slow register arrivals from 1.720–2.365 ns to 2.150–2.365 ns with the flow's estimate, and its first two ECO rounds ended at +0.181 ns slow setup and +0.059 ns fast hold. Its third round failed the loss rule, because rerouting the nets on the SRAM pins took `u_llr_ram0/A_ADDR[6]` to +0.042 ns of fast hold. The stages therefore run only with `CLOCK_BALANCE=1` in the environment (d0ae6b4), and no run of them has reached sign-off (runs: *Run 36 on a new machine, and run 37 with a balanced clock tree*).
+Run 36, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 284f0d7 (release 1.1's flow and RTL) on a machine that had not built the design, ended SIGNOFF PASS with every own check passing and repeated run 35's figures to the last digit that `runs/signoff.csv` prints (+0.076905 ns setup, +0.062466 ns hold, 24.7316 mW of clock power). Run 37 tried delay stages on the early clock nets after the tree (`flow/scripts/clock_balance.tcl`). Its tree stage took the slow register arrivals from 1.720–2.365 ns to 2.150–2.365 ns with the flow's estimate, and its first two ECO rounds ended at +0.181 ns slow setup and +0.059 ns fast hold. Its third round failed the loss rule, because rerouting the nets on the SRAM pins took `u_llr_ram0/A_ADDR[6]` to +0.042 ns of fast hold. The stages therefore run only with `CLOCK_BALANCE=1` in the environment (d0ae6b4). Run 38 continued run 37's build from its route with a hold guard on the SRAM inputs (a878448), and every ECO round passed. Its sign-off failed only `clocks`, with 4 clock pins at up to 153.6 ps of slew at the typical corner against 150. It gave +0.181 ns slow setup, +0.061 ns fast hold, 80.1 mW with 29.27 mW in the clock, and `clk_core` at 1.605 to 1.988 ns (mean 1.745, spread 0.384 ns) at the slow corner, so the spread target is still missed (runs: *Run 36 on a new machine, and run 37 with a balanced clock tree*).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -45,11 +45,12 @@ Run 36, a clean `make signoff FLOW_THREADS=12 SIGNOFF_CORES=8` of 284f0d7 (relea
 Closed: the specification, interface and bit-exact model; the whole RTL with `cfg_err`, the synchronous reset clears of the second review (R15 to R19 in the *Design review*) and the changes after the freeze listed above; the top-level bench (12 runs, all passing); the unit benches, among them `cfg_reset_tb` for a register-port reset under a write with the host changing its bus, which `make unit` also requires to fail on the port from before 659a2e0; mutants 27 of 30 and 20 of 20; coverage 99.45% of lines and 98.83% of branches, in CI; the own checks of scan shift, four-state reset, latency, tracker loop, reset domains and the final floorplan; the flow's parasitics against sign-off's (runs: *Flow against sign-off, run 13, and the output stage*); hand-off views that read back as intended (runs: *Liberty views that match the flat block*); a route stage that fails on a marker it cannot clear (`make route-marker-bad`); ECO rounds that fail when they lose slack (`make eco-loss-test`); releases 1.0.1 (run 29) and 1.1 (run 35), each a clean `make signoff` with SIGNOFF PASS and every own check passing, `--release` and `make handoff-check`.
 
 Open, each written down with its reason:
-- The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed: 0.538 ns on run 35's final database, the best yet on a final database. Delay stages on the early clock nets (run 37, `CLOCK_BALANCE=1`) cut the spread at the tree stage from 0.645 to 0.215 ns, but that run failed its third ECO round on an SRAM address pin's hold, so no final database shows their effect. The ECO rounds reroute every net on an SRAM pin when they route at all (a workaround for DRT-1010), and those nets' hold needs a guard before the stages can go into the release flow. Three earlier attempts (the stock tree with lighter settings, trials T1 to T6; trees built on the port nets with split gates as sinks or subtrees, tA to tJ; the split by count and span with a root buffer at the pin, r1 to r7 and runs 31 to 35). `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
+- The `clk_core` spread target of release 1.1 (0.35 ns at the slow corner) is missed: 0.538 ns on run 35's final database, the best yet on a final database. Delay stages on the early clock nets (`CLOCK_BALANCE=1`) cut the spread at the tree stage from 0.645 to 0.215 ns, and run 38's final database has 0.384 ns, but four clock pins then broke sign-off's 150 ps slew limit (153.6 ps), so the stages stay out of the release flow. Three earlier attempts (the stock tree with lighter settings, trials T1 to T6; trees built on the port nets with split gates as sinks or subtrees, tA to tJ; the split by count and span with a root buffer at the pin, r1 to r7 and runs 31 to 35). `sg13g2_slgcp_1` is the library's only usable gate and adds 0.18 to 0.25 ns, so every gated register sits a gate's delay after its ungated neighbours, and the tree builder balances the gated and ungated branches only coarsely (runs: *First trials of the planned tree, spare cells and ECO timing*, *Planned tree, gated registers and release 1.1*).
 - The slow setup margin of release 1.1 is +0.077 ns on the read of `u_llr_ram1` into `u_llr/word_data[1][0]`, 0.010 ns above run 26's. The routes of runs 33 and 35 extracted at +0.209 and +0.065 ns, so the margin of a rebuild depends on its route. The clock-pin slew of 148.4 ps passes with 1.6 ps to spare.
 - Repeatability across machines rests on one pair. Runs 35 and 36 (release 1.1's flow, 12 threads, two machines) agree in every sign-off figure, while runs 28 and 29 (release 1.0.1's flow) differed from their detailed route on. The two databases of runs 35 and 36 were not compared byte for byte.
 - The kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points.
-- The hand-off LEF's antenna areas (ce3d6ec) were written and read back by hand on run 36's final database: 111 inputs with 0.1092 to 1.4508 um² of gate area and 111 outputs with 0.7086 um² of diffusion, and the readback failed as it must on a LEF without one pin's lines. No `make signoff` has written them yet, so release 1.1's LEF has none. They leave out the block's own wire from pin to gate (no partial metal area).
+- The hand-off LEF's antenna areas (ce3d6ec) were written and read back by hand on run 36's final database: 111 inputs with 0.1092 to 1.4508 um² of gate area and 111 outputs with 0.7086 um² of diffusion, and the readback failed as it must on a LEF without one pin's lines. Run 38's `make handoff` wrote the same areas, and its `make handoff-check` read them back (`ANTENNA READBACK PASS`). No passing run has written them, so release 1.1's LEF has none.
+- The SRAM hold guard of the ECO rounds (a878448) has run only with the balance stages (run 38), not in the flow that `make signoff` runs by default. They leave out the block's own wire from pin to gate (no partial metal area).
 - The cell count, 96,681 placed (run 35) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The register-port change of 659a2e0 was laid out in a new run (run 35), not as an ECO on a signed-off database, so there is no ECO script or patch for it in the tree.
