@@ -55,7 +55,7 @@ Open, each written down with its reason:
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The register-port change of 659a2e0 was laid out in a new run (run 35), not as an ECO on a signed-off database, so there is no ECO script or patch for it in the tree.
 
-CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of release 1.1 with the `cfg_reset_tb` bench) in 537 s while run 35's ECO rounds shared the machine, and at 9a770bf (release 1.1's documents, the census fix and `scripts/signoff_csv.py`) in 609 s on an idle machine, with its flow and bench lanes side by side on at most 12 cores. The figures in this README come from run 35 (commit 6327700).
+CI (`.ci/run` in a clean clone with an empty HOME) passed at 3154a67 (the RTL of release 1.1 with the `cfg_reset_tb` bench) in 537 s, at 9a770bf in 609 s, at 284f0d7 (the noise-free sign check of the model) in 580 s and at fef6332 (the clock balance switch and the antenna LEF) in 589 s, with its flow and bench lanes side by side on at most 12 cores. The release figures in this README come from run 35 (commit 6327700); runs 36 (284f0d7) and 38 (a878448) are named where their figures are used.
 
 ## Releases
 
