@@ -49,8 +49,8 @@ Open, each written down with its reason:
 - The slow setup margin of release 1.1 is +0.077 ns on the read of `u_llr_ram1` into `u_llr/word_data[1][0]`, 0.010 ns above run 26's. The routes of runs 33 and 35 extracted at +0.209 and +0.065 ns, so the margin of a rebuild depends on its route. The clock-pin slew of 148.4 ps passes with 1.6 ps to spare.
 - Repeatability across machines rests on one pair. Runs 35 and 36 (release 1.1's flow, 12 threads, two machines) agree in every sign-off figure, while runs 28 and 29 (release 1.0.1's flow) differed from their detailed route on. The two databases of runs 35 and 36 were not compared byte for byte.
 - The kit's extra DRC rules and density, which the configuration leaves out, as at a release over 10,000 cells; IR drop with the chip's real feed points.
-- The hand-off LEF's antenna areas (ce3d6ec) were written and read back by hand on run 36's final database: 111 inputs with 0.1092 to 1.4508 um² of gate area and 111 outputs with 0.7086 um² of diffusion, and the readback failed as it must on a LEF without one pin's lines. Run 38's `make handoff` wrote the same areas, and its `make handoff-check` read them back (`ANTENNA READBACK PASS`). No passing run has written them, so release 1.1's LEF has none.
-- The SRAM hold guard of the ECO rounds (a878448) has run only with the balance stages (run 38), not in the flow that `make signoff` runs by default. They leave out the block's own wire from pin to gate (no partial metal area).
+- The hand-off LEF's antenna areas (ce3d6ec) were written and read back by hand on run 36's final database: 111 inputs with 0.1092 to 1.4508 um² of gate area and 111 outputs with 0.7086 um² of diffusion, and the readback failed as it must on a LEF without one pin's lines. Run 38's `make handoff` wrote the same areas, and its `make handoff-check` read them back (`ANTENNA READBACK PASS`). No passing run has written them, so release 1.1's LEF has none. They leave out the block's own wire from pin to gate (no partial metal area).
+- The SRAM hold guard of the ECO rounds (a878448) has run only with the balance stages (run 38), not in the flow that `make signoff` runs by default.
 - The cell count, 96,681 placed (run 35) against the plan's estimate of about 32,000 (runs: *Trial synthesis and the lane count*).
 - Three mutant survivors, two that no port can show and one equivalent (*Verification*, *Mutants and coverage*); five `u_align.head_register` bits (30 to 26) that have loads but reach no output or SRAM.
 - The register-port change of 659a2e0 was laid out in a new run (run 35), not as an ECO on a signed-off database, so there is no ECO script or patch for it in the tree.
